@@ -4,9 +4,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# Sign-off names the corner role. The flow loads slow and fast together and
-# takes the fast values, which are the earlier ones on every hold side.
-set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "fast"}]
+# Sign-off and the view sessions name the corner. The flow loads slow and
+# fast together and names none.
+set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "both"}]
 
 # =============================================================================
 # Clocks
@@ -51,16 +51,21 @@ set_timing_derate -late  1.05
 # corner. Elsewhere its insertion matches that of the port flops, which sit at
 # the tree's mean.
 if {$corner_role eq "slow"} {
-    set pcs_edge 2.4
+    set pcs_edge [list -clock clk_mac 2.4]
+} elseif {$corner_role eq "fast"} {
+    set pcs_edge [list -clock clk_mac [expr {min(2.4, [mean_clock_arrival clk_mac fast])}]]
 } else {
-    set pcs_edge [expr {min(2.4, [mean_clock_arrival clk_mac fast])}]
+    # With both corners loaded one value serves both, so the flow takes the
+    # tree's mean at each corner. The fast figure at the slow corner gave
+    # 1.3 ns of false hold, and its repair would cost the setup side.
+    set pcs_edge [concat [at_mean_arrival clk_mac] 0.0]
 }
 
 set pcs_inputs  [get_ports pcs_tx_hold]
 set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 
 set_input_delay  -clock clk_mac -max 7.6       $pcs_inputs
-set_input_delay  -clock clk_mac -min $pcs_edge $pcs_inputs
+set_input_delay  -min {*}$pcs_edge $pcs_inputs
 set_output_delay -clock clk_mac -max 2.8       $pcs_outputs
 set_output_delay -clock clk_mac -min 0.0       $pcs_outputs
 

@@ -3,7 +3,7 @@
 # =============================================================================
 
 FLOW_BUILD        ?= build/flow/ctb
-FLOW_THREADS      := 4
+FLOW_THREADS      := 8
 FLOW_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
 export FLOW_BUILD FLOW_RTL_FILES FLOW_RTL_INCLUDES
@@ -11,11 +11,8 @@ export FLOW_BUILD FLOW_RTL_FILES FLOW_RTL_INCLUDES
 FLOW_OPENROAD     := openroad -exit -no_init -threads $(FLOW_THREADS)
 FLOW_YOSYS        := yosys -q
 
-FLOW_LIBRARY      := flow/ctb/setup.tcl flow/lib/stage.tcl flow/lib/facts.tcl
+FLOW_LIBRARY      := flow/ctb/setup.tcl flow/lib/stage.tcl flow/lib/facts.tcl flow/ctb/scan.tcl
 FLOW_SDC          := constraints/ctb_func.sdc
-
-# Scan chains are not inserted by the flow yet
-FLOW_CHECK_ARGS   ?= --before-scan
 
 .PHONY: synth floorplan pdn place check-floorplan check-floorplan-case flow-force
 .DELETE_ON_ERROR:
@@ -72,7 +69,7 @@ $(eval $(call flow_stage,place,pdn.odb))
 # Floorplan check
 # =============================================================================
 check-floorplan: $(FLOW_BUILD)/place.odb
-	python3 scripts/check_floorplan.py $(FLOW_BUILD)/place.facts.json $(FLOW_CHECK_ARGS)
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/place.facts.json
 
 # The check must fail on facts with a pin on the wrong side. Its own count
 # line is left out, so that the expected failure reads as no test result.

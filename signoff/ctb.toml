@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/ctb/synth.v"
-odb   = "build/flow/ctb/final.odb"
-gds   = "build/flow/ctb/final.gds"
+odb   = "build/flow/ctb/finish.odb"
+gds   = "build/flow/ctb/handoff/ctb.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -48,6 +48,50 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches join chain segments on different clock branches"
+
+[[allow]]
+what   = "unread_input"
+names  = ["exp_tkeep[0]"]
+reason = "the first byte of a word is always valid, so the byte count of a last word comes from exp_tkeep[3:1]"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_mac_n", "rst_csi_n", "rst_rx_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_line_buffer.read_pair_gray[*]_reg", "u_line_buffer.desc_write_gray[*]_reg", "u_line_buffer.desc_read_gray[*]_reg",
+          "u_line_buffer.start_toggle_reg", "u_line_buffer.almost_full_level_reg",
+          "u_command_fifo.read_gray[*]_reg", "u_command_fifo.commit_request_reg", "u_command_fifo.commit_ack_reg",
+          "u_config_registers.u_map_handshake.request_reg", "u_config_registers.u_map_handshake.ack_reg",
+          "u_config_registers.map_valid_reg", "u_status_port.csi_gray[*]_reg", "u_status_port.dropped_gray[*]_reg"]
+reason = "Gray pointers and counters, the line-start toggle, handshake requests and acknowledges and two level flags, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_line_buffer.desc_entries[*]_reg", "u_line_buffer.desc_void[*]_reg"]
+reason = "descriptor FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_command_fifo.entries[*][*]_reg", "u_command_fifo.commit_hold[*]_reg"]
+reason = "command words and the committed pointer are held from request to acknowledge and read behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_registers.u_map_handshake.snapshot[*]_reg"]
+reason = "the map snapshot is held from request to acknowledge and loaded in clk_csi on the synchronized request"
 
 # ------------------------------------------------------------------------------
 # Power

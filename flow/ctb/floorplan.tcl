@@ -182,6 +182,14 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance 4 -min_distance_in_tracks -corner_avoidance 50
 
 # =============================================================================
+# Scan flops
+# =============================================================================
+# The scan twins go in before the power grid, since the replacement fails on
+# a database that has one
+source flow/ctb/scan.tcl
+scan_replace
+
+# =============================================================================
 # Result
 # =============================================================================
 report_stage floorplan

@@ -17,6 +17,10 @@ buffer_ports -inputs -outputs
 # =============================================================================
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
+
+# Chains follow the placed flops of each region
+source flow/ctb/scan.tcl
+scan_stitch
 estimate_parasitics -placement
 
 # =============================================================================

@@ -66,7 +66,9 @@ set aspect_ratio        1.5
 # Cell area still to come after each stage, as a factor on the cell area at
 # its end. From the synthesized area without buffers, scan flops add about
 # 12% and the tree and timing repair 17%, of which placement repair is 6%.
-set growth_after        {floorplan 1.31 place 1.23}
+# After scan placement the tree and its repair added 10% in the clock stage
+# trial, and routing repair adds the rest.
+set growth_after        {floorplan 1.31 place 1.12}
 
 set site                CoreSite
 set row_height          3.78
@@ -116,7 +118,7 @@ set pin_plan {
     rst_rx_n     north   0.05 0.45
     ptp_*        north   0.34 0.48
     sts_*        north   0.34 0.48
-    exp_*        north   0.55 0.95
+    exp_*        north   0.78 0.98
     scan_*       south   0.30 0.70
     test_mode    south   0.30 0.70
 }

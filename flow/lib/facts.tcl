@@ -25,8 +25,8 @@ proc json_box {box} {
 # =============================================================================
 # Scan chains
 # =============================================================================
-# A chain is followed from its scan_in port through buffers, inverters and
-# lockup latches to a scan flop's SCD pin, and on from that flop's Q.
+# A chain is followed from its scan_in port through buffers, delay cells,
+# inverters and lockup latches to a scan flop's SCD pin, and on from that flop's Q.
 proc chain_step {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
@@ -39,7 +39,7 @@ proc chain_step {net} {
         }
     }
     # Lockup latches first, then buffers and inverters
-    foreach cells {{dllrq dlhq} {buf inv}} {
+    foreach cells {{dllrq dlhq} {buf dlygate inv}} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne [lindex {D A} [expr {"buf" in $cells}]]} continue
