@@ -37,7 +37,7 @@ early: $(FLOW_BUILD)/place.odb
 ci:
 	scripts/ci.sh
 
-signoff: handoff
+signoff: handoff signoff/ctb.sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 	$(MAKE) checks checks-cases
 

@@ -73,6 +73,13 @@ $(BACKEND_HANDOFF)/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # =============================================================================
+# Feed points of the static drop analysis
+# =============================================================================
+# Generated from the power grid and committed, since sign-off reads it
+signoff/ctb.sources.toml: $(FLOW_BUILD)/pdn.odb scripts/power_sources.tcl
+	POWER_ODB=$< POWER_TOML=$@ openroad -exit -no_init -threads 1 scripts/power_sources.tcl
+
+# =============================================================================
 # Hand-off
 # =============================================================================
 handoff: $(BACKEND_HANDOFF)/ctb.gds \

@@ -2,7 +2,7 @@
 # ctb.toml : Cadair-CTB sign-off configuration
 # ==============================================================================
 
-include = "signoff/ctb.limits.toml"
+include = ["signoff/ctb.limits.toml", "signoff/ctb.sources.toml"]
 design  = "design.json"
 patience = 4
 
