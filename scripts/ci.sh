@@ -23,8 +23,8 @@ step() {
     fi
 }
 
-# Function: lock, design, bench and mutants
-step function signoff run signoff/ctb.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+# Function: lock, design, bench, mutants and coverage
+step function signoff run signoff/ctb.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 
 # Four-state reset simulation, and each project check on its bad input
 step four_state make four-state

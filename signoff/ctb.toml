@@ -102,3 +102,22 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "full_start_ns"
 to_ns    = "full_end_ns"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["test_mode ? rst_in_n : sync_stage2"]
+reason = "test_mode is high only in scan shift, and the bench runs the functional mode with test_mode tied low"
+
+[[coverage.exclude]]
+module = "merge_sequencer"
+text   = ["default: begin"]
+reason = "phase is only ever loaded with the seven codes of phase_t, so the eighth code of its three bits cannot occur"
+
+[[coverage.exclude]]
+module = "csi_lane_aligner"
+text   = ["if (skew_count == 2'd3) begin"]
+reason = "a lane ends without its sync only if it starts four or more cycles after the other lane, but the PPI rules allow three at most and every packet has bytes on both lanes"

@@ -423,6 +423,10 @@ typedef struct {
   logic [5:0]    dt;
   logic [15:0]   value;
   bit            use_override;
+  bit            part;
+  int            length;
+  bit            count_override;
+  int            word_count;
 } line_request_t;
 
 line_request_t line_requests[$];
@@ -457,6 +461,16 @@ task automatic send_line(int line, logic [31:0] flips = 0, bit corrupt = 0, int 
   submit(request);
 endtask
 
+// The first length payload bytes of library line `line`, as a line of its
+// own. word_count, when not -1, replaces the header's word count, so the burst
+// ends before the packet does. Only format 0 streams have their frames checked.
+task automatic send_part(int line, int length, int cut = 0, int word_count = -1);
+  line_request_t request;
+  request = '{kind: REQUEST_LINE, line: line, cut: cut, allow_a: 1, part: 1, length: length,
+              count_override: word_count >= 0, word_count: word_count, default: 0};
+  submit(request);
+endtask
+
 // A library line that the scoreboard does not expect
 task automatic send_unexpected(int line);
   line_request_t request;
@@ -472,6 +486,7 @@ endfunction
 task automatic serve(line_request_t request);
   byte_queue_t payload;
   byte_queue_t packet;
+  byte_queue_t header;
   logic [1:0]  vc;
   logic [5:0]  dt;
   logic [31:0] check;
@@ -490,15 +505,24 @@ task automatic serve(line_request_t request);
   end
   else begin
     payload = u_scoreboard.raw_payload(request.line);
+    if (request.part)
+      while (payload.size() > request.length)
+        void'(payload.pop_back());
     vc      = request.use_override ? request.vc : u_scoreboard.line_vc(request.line);
     dt      = u_scoreboard.line_dt(request.line);
     packet  = u_ppi.long_packet(vc, dt, payload);
+    if (request.count_override) begin
+      header = u_ppi.header(vc, dt, 16'(request.word_count));
+      for (int b = 0; b < 4; b++)
+        packet[b] = header[b];
+    end
   end
 
   if (request.kind == REQUEST_LINE) begin
     check = u_scoreboard.line_check(request.line);
-    if (!request.use_override && (packet[3][5:0] != check[21:16] ||
-                                  {packet[packet.size() - 1], packet[packet.size() - 2]} != check[15:0]))
+    if (!request.use_override && !request.part &&
+        (packet[3][5:0] != check[21:16] ||
+         {packet[packet.size() - 1], packet[packet.size() - 2]} != check[15:0]))
       fail($sformatf("bench and model disagree on the ECC or CRC of line %0d", request.line));
 
     errors = $countones(request.flips);
@@ -511,7 +535,7 @@ task automatic serve(line_request_t request);
       void'(packet.pop_back());
 
     // What the unpacker will do with it, at its header
-    count = payload.size();
+    count = request.count_override ? request.word_count : payload.size();
     target = -1;
     for (int s = 7; s >= 0; s--)
       if (stream_matches(s, vc, dt))
@@ -534,6 +558,8 @@ task automatic serve(line_request_t request);
     if (accepted) begin
       if (!expected)
         csi_expected[2]++;
+      else if (request.part)
+        u_scoreboard.expect_part(request.line, request.length, vc_line[vc]);
       else
         u_scoreboard.expect_line(request.line, 32'd0, vc_line[vc], request.allow_a, request.allow_b);
       vc_line[vc]++;

@@ -695,6 +695,42 @@ task automatic run_hold();
     fail("no hold in a gap");
 endtask
 
+// Two frames of stream 3 wait while the lane is held for 9,000 cycles. At an
+// idle slope of 1023 the credit reaches its upper limit after about 8,200,
+// and must stay there, so the second frame follows the first after the gap.
+task automatic credit_limit_case();
+  int mark;
+  int first;
+  int second;
+
+  slopes[3] = 10'd1023;
+  write_streams(8'h08);
+  wait_config();
+  wait_mac(2000);
+  mark = u_scoreboard.received.size();
+  hold_force = 1;
+  send_line(library_line(GROUP_SHORT, 3, 6));
+  send_line(library_line(GROUP_SHORT, 3, 7));
+  wait_mac(9000);
+  hold_force = 0;
+  wait_quiet(100);
+
+  first = -1;
+  second = -1;
+  for (int i = mark; i < u_scoreboard.received.size(); i++)
+    if (u_scoreboard.received[i].stream == 3) begin
+      if (first < 0)
+        first = i;
+      else if (second < 0)
+        second = i;
+    end
+  if (first < 0 || second < 0)
+    fail("the two frames of stream 3 held at the credit limit did not come out");
+  else if (u_scoreboard.received[second].start_edge - u_scoreboard.received[first].end_edge > 2 * IPG_BYTES)
+    fail($sformatf("after a hold of 9,000 cycles stream 3's second frame started %0d cycles after the first ended",
+                   u_scoreboard.received[second].start_edge - u_scoreboard.received[first].end_edge));
+endtask
+
 // Stream 7 at half the line rate and streams 0, 1 and 2 at a tenth each,
 // with 1,518-byte frames, so stream 7's one queued frame keeps losing the
 // pick to the lower streams. Its next line must wait in the line buffer,
@@ -892,6 +928,7 @@ task automatic run_shaper();
   end
   check_line_accounting();
 
+  credit_limit_case();
   shaper_load_case();
 
   // Starved stream: stream 0 at idle slope zero keeps its region full, and
@@ -950,6 +987,48 @@ task automatic run_shaper();
                    u_scoreboard.lines_skipped[3] - skipped, value, u_scoreboard.pending_lines(3)));
 
   finish_run();
+endtask
+
+// Lines with a word count of 0 give frames of the header alone, padded to 60
+// bytes. A burst that ends inside the CRC of such a line is a CRC error, and
+// every cut line follows a good one, so a stale CRC result would show. The
+// row number of VC 1 is then checked by a line of stream 2. Word counts of
+// 16382 and 65535 are oversize, however short their burst, and the frame size
+// of the second needs 17 bits.
+task automatic empty_line_cases();
+  send_part(library_line(GROUP_SHORT, 3, 0), 0);
+  send_part(library_line(GROUP_SHORT, 4, 0), 0);
+
+  for (int tail = 0; tail < 8; tail++) begin
+    u_ppi.tail = tail;
+    send_part(library_line(GROUP_SHORT, 3, 1), 0);
+    send_part(library_line(GROUP_SHORT, 3, 2), 0, 1 + tail % 2);
+  end
+  u_ppi.tail = 0;
+  send_line(library_line(GROUP_SHORT, 2, 6));
+
+  send_part(library_line(GROUP_SHORT, 3, 5), 20, 0, 16'hFFFF);
+  send_part(library_line(GROUP_SHORT, 3, 5), 20, 0, 16382);
+  send_line(library_line(GROUP_SHORT, 3, 6));
+endtask
+
+// ppi_active stays high for up to 9 cycles after the last byte, which is
+// longer than the unpacker needs for the packet, and the next burst raises
+// active, valid and sync together or one cycle apart. Every packet must be
+// received.
+task automatic burst_tail_cases();
+  for (int tail = 2; tail < 10; tail++) begin
+    u_ppi.lead = 1;
+    u_ppi.tail = tail;
+    if (tail % 2 == 0)
+      send_short(2'd2, DT_LINE_END);
+    else
+      send_line(library_line(GROUP_SHORT, 4, tail % 8));
+    u_ppi.lead = tail % 2;
+    u_ppi.tail = 0;
+    send_line(library_line(GROUP_SHORT, 4, (tail + 3) % 8));
+  end
+  u_ppi.lead = 1;
 endtask
 
 // =============================================================================
@@ -1030,6 +1109,9 @@ task automatic run_csi();
   // Frame start restarts the row numbers of its VC
   send_short(2'd0, DT_FRAME_START);
   send_line(library_line(GROUP_SHORT, 1, 7));
+
+  empty_line_cases();
+  burst_tail_cases();
 
   wait_quiet(200);
   check_csi_counters();
@@ -1198,6 +1280,12 @@ task automatic run_config();
   expect_status(STS_REGISTERS + 6'd6, 32'h1111_0002, "PRES_OFFSET[1], later write");
   expect_status(STS_REGISTERS + 6'd3, 32'd0, "reserved register");
   wait_config();
+
+  // A frame with no command is applied and counted, and changes nothing
+  send_config();
+  config_applied++;
+  wait_config();
+  expect_status(STS_REGISTERS + 6'd6, 32'h1111_0002, "PRES_OFFSET[1] after a frame with no command");
 
   // Fields of one stream written apart
   register_field_cases();
@@ -1550,6 +1638,33 @@ task automatic run_reset_rx();
   check_line_accounting();
 endtask
 
+// Three lines of one stream while the lane is held. The first two fill its
+// region, so the third must wait until the first frame has left, and all
+// three frames must come out whole. Every stream in turn.
+task automatic region_fill_case();
+  int frames;
+  int skipped;
+
+  enabled = 8'hFF;
+  load_templates(8'hEC, 0);
+  write_streams(8'hFF);
+  wait_config();
+  wait_map();
+  for (int s = 0; s < 8; s++) begin
+    frames = u_scoreboard.frames_matched[s];
+    skipped = u_scoreboard.lines_skipped[s];
+    hold_force = 1;
+    for (int k = 0; k < 3; k++)
+      send_line(library_line(GROUP_MEDIUM, s, k));
+    wait_mac(300);
+    hold_force = 0;
+    wait_quiet(100);
+    if (u_scoreboard.frames_matched[s] - frames != 3 || u_scoreboard.lines_skipped[s] != skipped)
+      fail($sformatf("stream %0d sent %0d of 3 lines that filled its region, %0d skipped", s,
+                     u_scoreboard.frames_matched[s] - frames, u_scoreboard.lines_skipped[s] - skipped));
+  end
+endtask
+
 // =============================================================================
 // bank : one stream from one bank, and one stream back to back
 // =============================================================================
@@ -1579,6 +1694,8 @@ task automatic run_bank();
   for (int k = 3; k < 5; k++)
     send_line(library_line(GROUP_WORKLOAD, 0, k));
   wait_quiet(200);
+
+  region_fill_case();
 
   finish_run();
   check_line_accounting();

@@ -242,6 +242,31 @@ module scoreboard
     pending[entry.stream].push_back(entry);
   endfunction
 
+  // The first length bytes of a line of a format 0 stream, whose header
+  // differs from the library's only in stream_data_length
+  function automatic void expect_part(int line, int length, int line_number);
+    expected_line entry;
+    int e;
+    entry = new();
+    entry.line        = line;
+    entry.stream      = line_stream(line);
+    entry.header_a    = stamped_header(line, 0);
+    entry.payload     = raw_payload(line);
+    entry.start_time  = 32'd0;
+    entry.line_number = line_number;
+    entry.allow_a     = 1;
+    entry.allow_b     = 0;
+    if (stream_format(entry.stream) != 0)
+      fail($sformatf("part of line %0d expected from stream %0d, which is not format 0", line, entry.stream));
+    while (entry.payload.size() > length)
+      void'(entry.payload.pop_back());
+    e = ethernet_end(entry.stream);
+    entry.header_a[e + 20] = 8'(length >> 8);
+    entry.header_a[e + 21] = 8'(length);
+    entry.header_b = entry.header_a;
+    pending[entry.stream].push_back(entry);
+  endfunction
+
   function automatic void expect_express(byte_queue_t data, bit may_underrun = 0);
     expected_express entry;
     entry = new();
