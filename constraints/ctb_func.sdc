@@ -50,24 +50,27 @@ set_timing_derate -late  1.05
 # Against the pin. The PCS clocks its flops 2.4 ns after the pin at the slow
 # corner. Elsewhere its insertion matches that of the port flops, which sit at
 # the tree's mean.
-if {$corner_role eq "slow"} {
-    set pcs_edge [list -clock clk_mac 2.4]
-} elseif {$corner_role eq "fast"} {
-    set pcs_edge [list -clock clk_mac [expr {min(2.4, [mean_clock_arrival clk_mac fast])}]]
-} else {
-    # With both corners loaded one value serves both, so the flow takes the
-    # tree's mean at each corner. The fast figure at the slow corner gave
-    # 1.3 ns of false hold, and its repair would cost the setup side.
-    set pcs_edge [concat [at_mean_arrival clk_mac] 0.0]
-}
-
 set pcs_inputs  [get_ports pcs_tx_hold]
 set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 
-set_input_delay  -clock clk_mac -max 7.6       $pcs_inputs
-set_input_delay  -min {*}$pcs_edge $pcs_inputs
-set_output_delay -clock clk_mac -max 2.8       $pcs_outputs
-set_output_delay -clock clk_mac -min 0.0       $pcs_outputs
+if {$corner_role eq "slow"} {
+    set_input_delay -clock clk_mac -max 7.6 $pcs_inputs
+    set_input_delay -clock clk_mac -min 2.4 $pcs_inputs
+} elseif {$corner_role eq "fast"} {
+    set_input_delay -clock clk_mac -max 7.6 $pcs_inputs
+    set_input_delay -clock clk_mac -min [expr {min(2.4, [mean_clock_arrival clk_mac fast])}] $pcs_inputs
+} else {
+    # The flow loads both corners, and one input delay serves both. It is
+    # taken from the register at the tree's mean, which stands for the PCS's
+    # edge at each corner, and the maximum is moved back by that register's
+    # slow latency so that it stays 7.6 ns after the pin there.
+    set pcs_reference [at_mean_arrival clk_mac]
+    set_input_delay {*}$pcs_reference -max [expr {7.6 - [mean_clock_arrival clk_mac slow]}] $pcs_inputs
+    set_input_delay {*}$pcs_reference -min 0.0 $pcs_inputs
+}
+
+set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
+set_output_delay -clock clk_mac -min 0.0 $pcs_outputs
 
 # =============================================================================
 # clk_mac: express stream, gPTP time and status

@@ -100,9 +100,9 @@ proc cluster_pins {iterms count} {
 # Settings
 # =============================================================================
 # The specification's 2.4 ns holds with extracted parasitics at the slow
-# corner, which read about 0.15 ns later than this stage's placement
-# estimate on a routed trial, so the stage aims lower
-set clock_target_ns     2.25
+# corner, which read 0.17 to 0.31 ns later than this stage's placement
+# estimate in run r04, so the stage aims lower
+set clock_target_ns     2.15
 set trunk_buffer        sg13g2_buf_16
 set trunk_spacing       500.0
 set branch_buffer       sg13g2_buf_16
@@ -154,6 +154,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     lappend gates $inst
 }
+
+# A centre can fall on a macro. The gates are legalized before their drive
+# buffers go beside them, or the legalizer pushes a gate and its buffer to
+# opposite sides of the macro (350 um apart on bank 3 in run r04).
+detailed_placement
 
 # =============================================================================
 # Macro groups

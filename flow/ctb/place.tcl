@@ -18,6 +18,58 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 
+# =============================================================================
+# Macro capture registers
+# =============================================================================
+# A macro's read data has under 0.6 ns left for wire and skew, so each
+# output goes straight into its capture register beside the pin, across the
+# halo. The placer pulls them toward their loads instead (the template's
+# were 518 um away on average in run r04). A cell between pin and register
+# moves with it.
+proc capture_side {macro iterm} {
+    set box [$macro getBBox]
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set gap [dbu [expr {$::macro_halo + 2.0}]]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+        return [list $x [expr {[$box yMin] - $gap}]]
+    }
+    return [list $x [expr {[$box yMax] + $gap}]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+set captured 0
+foreach {role master pattern tier column} $macro_plan {
+    set macro [find_macro $role]
+    foreach iterm [$macro getITerms] {
+        if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set location [capture_side $macro $iterm]
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+            set next "NULL"
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set inst [$load getInst]
+                $inst setLocation {*}$location
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    incr captured
+                } elseif {[llength [$net getITerms]] == 2} {
+                    set next [output_net $inst]
+                }
+            }
+            set net $next
+        }
+    }
+}
+utl::info FLW 60 "$captured macro capture registers moved beside their pins"
+
 # Chains follow the placed flops of each region
 source flow/ctb/scan.tcl
 scan_stitch

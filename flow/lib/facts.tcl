@@ -26,28 +26,32 @@ proc json_box {box} {
 # Scan chains
 # =============================================================================
 # A chain is followed from its scan_in port through buffers, delay cells,
-# inverters and lockup latches to a scan flop's SCD pin, and on from that flop's Q.
+# inverters and lockup latches to a scan flop's SCD pin, and on from that
+# flop's Q. A Q that also feeds hold buffers on a functional path is
+# searched breadth first, so the chain is not lost down that side.
 proc chain_step {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
-            return [list flop [$iterm getInst]]
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+                return [list flop [$iterm getInst]]
+            }
         }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-            return [list port $bterm]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                return [list port $bterm]
+            }
         }
-    }
-    # Lockup latches first, then buffers and inverters
-    foreach cells {{dllrq dlhq} {buf dlygate inv}} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne [lindex {D A} [expr {"buf" in $cells}]]} continue
-            if {![regexp "^sg13g2_([join $cells |])_" [[$inst getMaster] getName]]} continue
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A D}} continue
+            if {![regexp {^sg13g2_(dllrq|dlhq|buf|dlygate\w*|inv)_} [[$inst getMaster] getName]]} continue
             foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    return [list through [$out getNet]]
-                }
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
             }
         }
     }
@@ -93,8 +97,6 @@ proc scan_chains {} {
                 set clock [clock_root [$object findITerm CLK]]
                 if {$clock ni $clocks} { lappend clocks $clock }
                 set net [[$object findITerm Q] getNet]
-            } elseif {$kind eq "through"} {
-                set net $object
             } else {
                 if {$kind eq "port"} { set out [$object getName] }
                 break
