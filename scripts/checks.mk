@@ -4,9 +4,11 @@
 
 CHECKS_BUILD   ?= build/checks
 CHECKS_FLOW    ?= build/flow/ctb
-CHECKS_ODB     ?= $(CHECKS_FLOW)/final.odb
-SCAN_NETLIST   ?= $(CHECKS_FLOW)/final.v
+CHECKS_ODB     ?= $(CHECKS_FLOW)/finish.odb
+SCAN_NETLIST   ?= $(CHECKS_FLOW)/handoff/ctb.v
 SCAN_CHAINS    ?= $(CHECKS_FLOW)/reports/scan_chains.rpt
+TRUNK_SPEF     ?= $(CHECKS_FLOW)/handoff/ctb_{corner}.spef
+POWER_SPEF     ?= $(CHECKS_FLOW)/finish.spef
 
 .PHONY: checks checks-cases four-state four-state-case scan-shift scan-shift-case \
         trunk-report trunk-report-case idle-power idle-power-case
@@ -26,11 +28,11 @@ scan-shift:
 	    --out $(CHECKS_BUILD)/scan_shift
 
 trunk-report:
-	python3 scripts/trunk_report.py --odb $(CHECKS_ODB) --out $(CHECKS_BUILD)/trunk_report \
-	    --table $(CHECKS_BUILD)/trunk_report.rst
+	python3 scripts/trunk_report.py --odb $(CHECKS_ODB) --spef '$(TRUNK_SPEF)' \
+	    --out $(CHECKS_BUILD)/trunk_report --table $(CHECKS_BUILD)/trunk_report.rst
 
 idle-power:
-	python3 scripts/idle_power.py --odb $(CHECKS_ODB) --out $(CHECKS_BUILD)/idle_power
+	python3 scripts/idle_power.py --odb $(CHECKS_ODB) --spef $(POWER_SPEF) --out $(CHECKS_BUILD)/idle_power
 
 # =============================================================================
 # Failing cases

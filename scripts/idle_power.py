@@ -7,7 +7,6 @@ import argparse
 import json
 import os
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -17,17 +16,18 @@ ANNOTATED_MIN = 0.95
 THREADS = 4
 TIMEOUT_S = 7200
 WINDOWS = ("full", "idle")
+WINDOW_SLACK_NS = 8.0
 SRAM_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
 
-# Runs the timing loop of a --timing model and writes one VCD per window. A
-# window is opened at the first time slot at or after its start and closed at
-# the first at or after its end, so each file spans its window exactly.
+# Runs the timing loop of a --timing model and writes one SAIF file per
+# window. A window is opened at the first time slot at or after its start and
+# closed at the first at or after its end, so each file spans its window.
 MAIN_CPP = r"""
 #include "verilated.h"
-#include "verilated_vcd_c.h"
+#include "verilated_saif_c.h"
 #include "VTOP.h"
 #include <cmath>
 #include <cstdlib>
@@ -61,13 +61,13 @@ int main(int argc, char** argv) {
     }
 
     const double ns_per_unit = std::pow(10.0, context->timeprecision() + 9);
-    std::unique_ptr<VerilatedVcdC> trace;
+    std::unique_ptr<VerilatedSaifC> trace;
     size_t next = 0;
     while (!context->gotFinish()) {
         top->eval();
         const double now_ns = context->time() * ns_per_unit;
         if (!trace && next < windows.size() && now_ns >= windows[next].start_ns) {
-            trace = std::make_unique<VerilatedVcdC>();
+            trace = std::make_unique<VerilatedSaifC>();
             top->trace(trace.get(), 99);
             trace->open(windows[next].file.c_str());
         }
@@ -249,10 +249,10 @@ def cell_model(cell):
             value = f"({expression(pin_attributes['three_state'])}) ? 1'bz : {value}"
         body.append(f"  assign {pin} = {value};")
 
-    # Each cell keeps its own scope in a trace, and only its outputs are
-    # traced, which is all that power analysis reads.
+    # Only the outputs are traced, which is all that power analysis reads.
+    # Verilator keeps each cell's scope in the trace after inlining it.
     names = ports["output"] + ports["input"] + ports["inout"]
-    declarations = ["  /*verilator no_inline_module*/"] + [f"  output {pin};" for pin in ports["output"]]
+    declarations = [f"  output {pin};" for pin in ports["output"]]
     declarations += ["  /*verilator tracing_off*/"]
     declarations += [f"  input {pin};" for pin in ports["input"]] + [f"  inout {pin};" for pin in ports["inout"]]
     return [f"module {name} ({', '.join(names)});", *declarations, *body, "  /*verilator tracing_on*/",
@@ -294,15 +294,31 @@ def build_bench(arguments, design, netlist):
     # Verilator 5.046 with an internal error (V3Localize) on this netlist.
     (out / "trace.vlt").write_text("`verilator_config\n"
                                    f'tracing_off -scope "{bench["top"]}"\n'
-                                   f'tracing_on -scope "{bench["top"]}.dut*"\n')
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace", "--trace-underscore",
-               "-j", str(THREADS),
+                                   f'tracing_on -scope "{bench["top"]}.dut*"\n'
+                                   'tracing_off -file "*_core_behavioral_*"\n')
+
+    # The netlist's own wires are left out of the trace, since each one is
+    # also a traced cell output.
+    lines = netlist.read_text().splitlines(keepends=True)
+    wires = [number for number, line in enumerate(lines) if re.match(r"\s*wire\s", line)]
+    if not wires or wires[-1] - wires[0] + 1 != len(wires):
+        fail(f"{netlist}: the wire declarations are not one block")
+    lines.insert(wires[-1] + 1, "/*verilator tracing_on*/\n")
+    lines.insert(wires[0], "/*verilator tracing_off*/\n")
+    traced_netlist = out / "ctb_traced.v"
+    traced_netlist.write_text("".join(lines))
+
+    # Slow-path code (trace declarations, set-up of some 60,000 cells) is
+    # compiled at -O0, because at -O1 one of its files took over 12 minutes.
+    command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
+               "-j", str(THREADS), "--output-split", "20000", "--output-split-cfuncs", "2000",
+               "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
                "--timescale", bench.get("timescale", "1ns/1ps"), "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "--top-module", bench["top"], "--Mdir", str(out / "obj"),
                "-o", "bench", str((out / "main.cpp").resolve()), str(out / "trace.vlt")]
     command += [f"-I{directory}" for directory in bench.get("inc", [])]
     command += [f"-D{define}" for define in bench.get("defines", [])]
-    command += [str(models), str(netlist)] + [str(path) for path in sram_files + bench_files]
+    command += [str(models), str(traced_netlist)] + [str(path) for path in sram_files + bench_files]
     built = run(command, out / "verilator.log")
     binary = out / "obj" / "bench"
     if built.returncode != 0 or not binary.is_file():
@@ -344,28 +360,105 @@ def run_bench(arguments, binary, windows, log):
 # =============================================================================
 # Power
 # =============================================================================
-# The timer reads a scope such as u_unit/count[3]_reg as a bus bit of a
-# hierarchical instance and annotates nothing. With its dividers and brackets
-# escaped, the scope names the flat instance.
-def escape_scopes(source, target):
-    with source.open("rb") as original, target.open("wb") as escaped:
-        for line in original:
-            indent, marker, rest = line.partition(b"$scope module ")
-            if marker:
-                name = rest.split()[0]
-                for character in (b"/", b"[", b"]"):
-                    name = name.replace(character, b"\\" + character)
-                line = indent + marker + name + b" $end\n"
-            escaped.write(line)
-            if line.startswith(b"$enddefinitions"):
-                break
-        shutil.copyfileobj(original, escaped, 1 << 24)
-    source.unlink()
+# Verilator writes one NET line per traced bit. The timer's SAIF reader takes
+# no instance name that holds a divider or a bracket, so the activity of each
+# port and cell output is passed on as transitions per ns and duty instead.
+SAIF_NET = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)")
+SAIF_UNITS_NS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 
 
-def window_power(arguments, window, vcd):
+def netlist_ports(netlist):
+    ports = set()
+    for low, high, name in re.findall(r"^\s*(?:input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;",
+                                      netlist.read_text(), re.M):
+        if not low:
+            ports.add(name)
+            continue
+        for bit in range(min(int(low), int(high)), max(int(low), int(high)) + 1):
+            ports.add(f"{name}[{bit}]")
+    if not ports:
+        fail(f"{netlist} declares no port")
+    return ports
+
+
+# Verilator counts T1 and TC from the moment that the file is opened, but
+# gives T0 and DURATION from time 0, so the window's length is DURATION less
+# the window's start. Brackets of bus bits come escaped.
+def saif_activity(saif, scope, ports, start_ns, end_ns, target):
+    design = scope.split("/")
+    window_ns = None
+    unit_ns = None
+    path = []
+    in_net = False
+    closed = False
+    rows = []
+    for number, line in enumerate(saif.read_text().splitlines(), 1):
+        text = line.strip()
+        where = f"{saif} line {number}"
+        if closed and text:
+            fail(f"{where}: text after the end of the file")
+        if not text or text.startswith("//") or text == "(SAIFILE":
+            continue
+        header = re.fullmatch(r"\((SAIFVERSION|DIRECTION|PROGRAM_NAME|DIVIDER|TIMESCALE|DURATION) (.*)\)", text)
+        net = SAIF_NET.fullmatch(text)
+        if header and header.group(1) == "TIMESCALE":
+            timescale = re.fullmatch(r"(\d+)\s*([munpf]?s)", header.group(2))
+            if not timescale:
+                fail(f"{where}: unparsed line: {text}")
+            unit_ns = int(timescale.group(1)) * SAIF_UNITS_NS[timescale.group(2)]
+        elif header and header.group(1) == "DURATION":
+            if unit_ns is None:
+                fail(f"{where}: DURATION before TIMESCALE")
+            window_ns = int(header.group(2)) * unit_ns - start_ns
+            if abs(window_ns - (end_ns - start_ns)) > WINDOW_SLACK_NS:
+                fail(f"{saif} spans {window_ns:.1f} ns, its window {end_ns - start_ns} ns")
+        elif header:
+            continue
+        elif text.startswith("(INSTANCE "):
+            path.append(text.split(" ", 1)[1])
+        elif text == "(NET":
+            in_net = True
+        elif text == ")":
+            if in_net:
+                in_net = False
+            elif path:
+                path.pop()
+            else:
+                closed = True
+        elif in_net and net:
+            name, _, high, _, _, _, transitions = net.groups()
+            name = name.replace("\\[", "[").replace("\\]", "]")
+            if path == design and name in ports:
+                kind, instance, pin = "port", name, "-"
+            elif len(path) == len(design) + 1 and path[:-1] == design:
+                kind, instance, pin = "pin", path[-1], name
+            else:
+                continue
+            if window_ns is None:
+                fail(f"{where}: no DURATION before the first net")
+            rows.append(f"{kind}\t{instance}\t{pin}\t{int(transitions) / window_ns:.6e}\t"
+                        f"{min(int(high) * unit_ns / window_ns, 1.0):.6f}\n")
+        else:
+            fail(f"{where}: unparsed line: {text}")
+    if not closed:
+        fail(f"{saif} ends before its last bracket")
+    if not any(row.startswith("pin") for row in rows):
+        fail(f"{saif} has no cell output under the scope {scope}")
+    target.write_text("".join(rows))
+    return {row.split("\t")[1]: float(row.split("\t")[3]) for row in rows if row.startswith("port")}
+
+
+def window_power(arguments, window, saif, start_ns, end_ns):
+    activity = arguments.out / f"{window}.activity.tsv"
+    ports = saif_activity(saif, arguments.scope, arguments.ports, start_ns, end_ns, activity)
+
+    # clk_mac must run at the period of the constraints, two edges a period
+    expected = 2.0 / float(arguments.period_ns)
+    if abs(ports.get("clk_mac", 0.0) - expected) > 0.01 * expected:
+        fail(f"{window}: clk_mac makes {ports.get('clk_mac', 0.0):.4f} transitions per ns in {saif}, "
+             f"{expected:.4f} expected")
     log = arguments.out / f"power_{window}.log"
-    text = openroad("power", arguments, log, IDLE_POWER_VCD=str(vcd), IDLE_POWER_SCOPE=arguments.scope)
+    text = openroad("power", arguments, log, IDLE_POWER_ACTIVITY=str(activity), IDLE_POWER_SPEF=str(arguments.spef))
     groups = {}
     for line in text.splitlines():
         match = re.fullmatch(r"IDLE_POWER group (\w+) (\S+)", line.strip())
@@ -373,6 +466,16 @@ def window_power(arguments, window, vcd):
             groups[match.group(1)] = float(match.group(2))
     if set(groups) != {"Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"}:
         fail(f"{window}: report_power groups missing ({log})")
+    parasitics = re.search(r"^IDLE_POWER parasitics (\d+) (\d+)$", text, re.M)
+    if not parasitics:
+        fail(f"{window}: no count of drivers without parasitics ({log})")
+    if parasitics.groups() != ("0", "0"):
+        fail(f"{window}: {parasitics.group(1)} drivers with loads have no parasitics and {parasitics.group(2)} "
+             f"have only some, so {arguments.spef} does not fit the database")
+    missing = re.search(r"^IDLE_POWER missing (\d+)$", text, re.M)
+    if not missing or missing.group(1) != "0":
+        fail(f"{window}: {missing.group(1) if missing else 'an unknown number of'} pins of the activity file "
+             f"are not in the database ({log})")
     annotated = re.search(r"^IDLE_POWER annotated (\d+) of (\d+)$", text, re.M)
     if not annotated:
         fail(f"{window}: no count of annotated outputs ({log})")
@@ -383,8 +486,8 @@ def window_power(arguments, window, vcd):
 def measure(arguments):
     if "PDK_ROOT" not in os.environ:
         fail("PDK_ROOT is not set")
-    for path, what in ((arguments.odb, "placed or routed database"), (arguments.design, "design description"),
-                       (arguments.liberty, "Liberty file")):
+    for path, what in ((arguments.odb, "routed database"), (arguments.spef, "nominal SPEF"),
+                       (arguments.design, "design description"), (arguments.liberty, "Liberty file")):
         if not path.is_file():
             fail(f"the {what} {path} is missing")
     design = json.loads(arguments.design.read_text())
@@ -394,12 +497,15 @@ def measure(arguments):
     # Netlist of the database, bench on it, and the windows from a first run
     netlist = arguments.out / "ctb.v"
     openroad("netlist", arguments, arguments.out / "netlist.log", IDLE_POWER_NETLIST=str(netlist))
+    arguments.ports = netlist_ports(netlist)
     binary = build_bench(arguments, design, netlist)
     figures = run_bench(arguments, binary, "", arguments.out / "workload.log")
 
     # Same run again, traced in the two windows, which the trace takes in
     # order of time
-    files = {window: arguments.out / f"{window}.raw.vcd" for window in WINDOWS}
+    files = {window: arguments.out / f"{window}.saif" for window in WINDOWS}
+    for path in files.values():
+        path.unlink(missing_ok=True)
     order = sorted(WINDOWS, key=lambda window: figures[f"{window}_start_ns"])
     if figures[f"{order[0]}_end_ns"] > figures[f"{order[1]}_start_ns"]:
         fail("the full-load and idle windows overlap")
@@ -413,9 +519,9 @@ def measure(arguments):
     for window in WINDOWS:
         if not files[window].is_file():
             fail(f"the traced run wrote no {files[window]}")
-        escape_scopes(files[window], arguments.out / f"{window}.vcd")
         rows.append([window, str(figures[f"{window}_start_ns"]), str(figures[f"{window}_end_ns"]),
-                     *window_power(arguments, window, arguments.out / f"{window}.vcd")])
+                     *window_power(arguments, window, files[window], figures[f"{window}_start_ns"],
+                                   figures[f"{window}_end_ns"])])
     measured = arguments.out / "idle_power.tsv"
     measured.write_text("".join("\t".join(row) + "\n" for row in rows))
     return rows
@@ -470,11 +576,13 @@ def judge(rows):
 
 def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power of ctb against full load.")
-    parser.add_argument("--odb", type=Path, default=Path("build/flow/ctb/final.odb"))
+    parser.add_argument("--odb", type=Path, default=Path("build/flow/ctb/finish.odb"))
+    parser.add_argument("--spef", type=Path, default=Path("build/flow/ctb/finish.spef"),
+                        help="the SPEF of the database at nominal RC")
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--workload", default="+test=workload")
     parser.add_argument("--period-ns", default="8.0")
-    parser.add_argument("--scope", help="the design's scope in the VCD, by default TOP/BENCH/dut")
+    parser.add_argument("--scope", help="the design's scope in the SAIF file, by default TOP/BENCH/dut")
     parser.add_argument("--liberty", type=Path,
                         default=Path(os.environ.get("PDK_ROOT", "/missing")) / "ihp-sg13g2" / "libs.ref" /
                         "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib")

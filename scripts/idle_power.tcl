@@ -21,8 +21,8 @@ foreach master $sram_masters {
 }
 read_db $::env(IDLE_POWER_ODB)
 
-# The workload runs on this netlist, so that every name in the VCD is found.
-# Fill, decap and antenna cells carry no logic and are left out.
+# The workload runs on this netlist, so that every instance in the activity
+# file is found. Fill, decap and antenna cells carry no logic.
 if {$::env(IDLE_POWER_STEP) eq "netlist"} {
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
@@ -37,44 +37,63 @@ if {$::env(IDLE_POWER_STEP) eq "netlist"} {
 # =============================================================================
 # Parasitics and constraints
 # =============================================================================
-source $platform_dir/setRC.tcl
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
-if {$routed} {
-    set spef [file rootname $::env(IDLE_POWER_VCD)].spef
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-} else {
-    estimate_parasitics -placement
-}
+read_spef $::env(IDLE_POWER_SPEF)
 
-# Clocks are propagated once a tree is built. Before that a clock port net
-# drives thousands of pins, whose estimated slew would give each flip-flop
-# many times its real internal power, so the clocks stay ideal.
-set ::clock_tree_built [expr {[llength [[[[ord::get_db_block] findBTerm clk_mac] getNet] getITerms]] < 64}]
-set ::env(SIGNOFF_ROLE) slow
+source scripts/parasitic_coverage.tcl
+lassign [parasitic_coverage] loaded partial
+puts "IDLE_POWER parasitics $loaded $partial"
+
+set ::clock_tree_built 1
 source constraints/ctb_func.sdc
-if {$::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-}
-puts "IDLE_POWER tree [expr {$::clock_tree_built ? "built" : "absent"}]"
+set_propagated_clock [all_clocks]
 
 # =============================================================================
-# Activity and power
+# Activity
 # =============================================================================
-read_vcd -scope $::env(IDLE_POWER_SCOPE) $::env(IDLE_POWER_VCD)
+# One line per pin: port or pin, instance or port name, pin, transitions per
+# ns and duty. Brackets in a flat instance name are part of the name.
+set file [open $::env(IDLE_POWER_ACTIVITY)]
+set missing 0
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] kind name pin density duty
+    if {$kind eq "port"} {
+        set port [get_ports -quiet $name]
+        if {[llength $port] != 1} { incr missing; continue }
+        if {[get_property $port direction] eq "input"} {
+            set_power_activity -input_ports $port -density $density -duty $duty
+        }
+        continue
+    }
+    set found [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$pin"]
+    if {[llength $found] != 1} { incr missing; continue }
+    if {[get_property $found direction] eq "output"} {
+        set_power_activity -pins $found -density $density -duty $duty
+    }
+}
+close $file
+puts "IDLE_POWER missing $missing"
+
+# =============================================================================
+# Power
+# =============================================================================
 tee -variable power {report_power -digits 6}
 
-# Cell outputs with activity from the VCD, or from the clock on the ungated
-# part of a tree
+# Cell outputs with activity from the simulation, or from the clock on the
+# ungated part of a tree
 set outputs 0
 set annotated 0
+set others {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
     incr outputs
-    if {[lindex [get_property $pin activity] 2] in {vcd clock}} { incr annotated }
+    set origin [lindex [get_property $pin activity] 2]
+    if {$origin in {user clock}} {
+        incr annotated
+    } else {
+        dict incr others "[get_property [get_cells -of_objects $pin] ref_name] $origin"
+    }
+}
+dict for {kind count} $others {
+    puts "IDLE_POWER without activity $count $kind"
 }
 puts "IDLE_POWER annotated $annotated of $outputs"
 

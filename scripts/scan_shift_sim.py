@@ -47,13 +47,14 @@ def read_chains(path):
                 or fields[2] not in ("flop", "lockup"):
             fail(f"{path}: unparsed line: {' '.join(fields)}")
         index, position = int(fields[0]), int(fields[1])
-        chain = chains.setdefault(index, {"index": index, "elements": 0, "length": 0, "clocks": set()})
+        chain = chains.setdefault(index, {"index": index, "elements": 0, "length": 0, "clocks": set(), "flops": []})
         if position != chain["elements"]:
             fail(f"{path}: chain {index} jumps from position {chain['elements'] - 1} to {position}")
         chain["elements"] += 1
         if fields[2] == "flop":
             chain["length"] += 1
             chain["clocks"].add(fields[4])
+            chain["flops"].append(fields[5])
     if not chains:
         fail(f"{path} lists no scan chain")
     empty = [str(index) for index, chain in chains.items() if not chain["length"]]
@@ -62,21 +63,28 @@ def read_chains(path):
     return [chains[index] for index in sorted(chains)]
 
 
-def scan_width(netlist, top):
-    text = netlist.read_text()
-    module = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
+def top_module(netlist, top):
+    module = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", netlist.read_text(), re.S)
     if not module:
         fail(f"{netlist} has no module {top}")
+    return module.group(1)
+
+
+def scan_width(netlist, module, top):
     widths = {}
     for port in ("scan_in", "scan_out"):
-        found = re.search(rf"\b(?:input|output)\s+(?:wire\s+)?(?:\[(\d+):0\]\s+)?{port}\s*[;,)]",
-                          module.group(1))
+        found = re.search(rf"\b(?:input|output)\s+(?:wire\s+)?(?:\[(\d+):0\]\s+)?{port}\s*[;,)]", module)
         if not found:
             fail(f"{netlist}: {top} has no port {port}")
         widths[port] = int(found.group(1)) + 1 if found.group(1) else 1
     if widths["scan_in"] != widths["scan_out"]:
         fail(f"{netlist}: scan_in and scan_out differ in width")
     return widths["scan_in"]
+
+
+# Escaped names lose their backslash, as the chain report writes them
+def scan_flops(module):
+    return {name.lstrip("\\") for name in re.findall(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\w+)\s*\(", module, re.M)}
 
 
 # =============================================================================
@@ -170,7 +178,8 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     chains = read_chains(arguments.chains)
-    width = scan_width(arguments.netlist, arguments.top)
+    module = top_module(arguments.netlist, arguments.top)
+    width = scan_width(arguments.netlist, module, arguments.top)
     unused = sorted(set(range(width)) - {chain["index"] for chain in chains})
     beyond = [str(chain["index"]) for chain in chains if chain["index"] >= width]
     if beyond:
@@ -201,10 +210,18 @@ def main():
     for index in unused:
         faults.append(f"scan_out[{index}] has no chain in the report")
 
+    # A scan flop left off every chain is never tested
+    listed = {flop for chain in chains for flop in chain["flops"]}
+    present = scan_flops(module)
+    for names, where in ((sorted(present - listed), "on no chain of the report"),
+                         (sorted(listed - present), "in the report but not a scan flop of the netlist")):
+        if names:
+            faults.append(f"{len(names)} flops {where}: {', '.join(names[:REPORT_LIMIT])}")
+
     if faults:
         for fault in faults:
             print(fault)
-        fail(f"{len(faults)} of {width} scan ports wrong")
+        fail(f"{len(faults)} faults in the chains")
     print(f"scan-shift: PASS {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, "
           f"{cycles} shift cycles")
 

@@ -49,17 +49,19 @@ def measure(arguments):
     if not arguments.odb.is_file():
         fail(f"the routed database {arguments.odb} is missing")
     arguments.out.mkdir(parents=True, exist_ok=True)
+    if "{corner}" not in arguments.spef:
+        fail(f"the SPEF path {arguments.spef} names no corner")
     rows = []
     for mode, sdc in MODES.items():
         for corner in CORNERS:
             scene = f"{mode}_{corner}"
-            parasitics = arguments.parasitics.replace("{corner}", corner)
-            if parasitics not in ("extract", "placement") and not Path(parasitics).is_file():
-                fail(f"the parasitics {parasitics} are missing")
+            spef = Path(arguments.spef.replace("{corner}", corner))
+            if not spef.is_file():
+                fail(f"the {corner} SPEF {spef} is missing")
             table = arguments.out / f"{scene}.tsv"
             table.unlink(missing_ok=True)
             environment = dict(os.environ, TRUNK_MODE=mode, TRUNK_CORNER=corner, TRUNK_SDC=sdc,
-                               TRUNK_PARASITICS=parasitics, TRUNK_OUT=str(table),
+                               TRUNK_SPEF=str(spef), TRUNK_OUT=str(table),
                                TRUNK_ODB=str(arguments.odb))
             command = ["openroad", "-exit", "-no_init", "-threads", str(THREADS), "scripts/trunk_report.tcl"]
             try:
@@ -102,6 +104,7 @@ def number(text, where):
 def judge(rows):
     regions, domains, pcs, gates = {}, {}, {}, {}
     ended = set()
+    annotated = set()
     faults = []
     for row in rows:
         kind = row[0]
@@ -125,6 +128,11 @@ def judge(rows):
         elif kind == "gate" and len(row) == 7:
             _, mode, corner, gate, instance, setup, hold = row
             gates[(mode, corner, gate)] = (instance, number(setup, where), number(hold, where))
+        elif kind == "parasitics" and len(row) == 5:
+            if row[3] != "0" or row[4] != "0":
+                faults.append(f"{row[1]} {row[2]}: {row[3]} drivers with loads have no parasitics "
+                              f"and {row[4]} have only some, so the SPEF does not fit the database")
+            annotated.add((row[1], row[2]))
         elif kind == "unclocked" and len(row) == 5:
             faults.append(f"{row[1]} {row[2]}: sink {row[3]} ({row[4]}) has no clock arrival")
         else:
@@ -136,6 +144,8 @@ def judge(rows):
             if (mode, corner) not in ended:
                 faults.append(f"{mode} {corner}: the scene did not finish")
                 continue
+            if (mode, corner) not in annotated:
+                faults.append(f"{mode} {corner}: no count of drivers without parasitics")
             for region, clock in REGIONS.items():
                 if (mode, corner, region) not in regions:
                     faults.append(f"{mode} {corner}: region {region} has no sink")
@@ -191,7 +201,8 @@ def simple_table(header, rows):
 def write_table(path, source, regions, domains, pcs, gates, faults):
     text = ["Clock trunk report", "==================", "",
             f"Measured by scripts/trunk_report.py on {source}. Latencies are the mean of the early and",
-            "late arrival at each sink, in ns. Limits apply at the slow corner.", ""]
+            "late arrival at each sink, in ns. The limits of insertion, skew and port flops apply at the",
+            "slow corner, and enable slack must not be negative in any mode or corner.", ""]
 
     text += ["1. Insertion delay and skew", "---------------------------", "",
              "The table below gives every region and domain in each mode and corner.", ""]
@@ -234,16 +245,16 @@ def write_table(path, source, regions, domains, pcs, gates, faults):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock trunk report of the routed ctb database.")
-    parser.add_argument("--odb", type=Path, default=Path("build/flow/ctb/final.odb"))
-    parser.add_argument("--parasitics", default="extract",
-                        help="extract, placement, or a SPEF path with {corner}")
+    parser.add_argument("--odb", type=Path, default=Path("build/flow/ctb/finish.odb"))
+    parser.add_argument("--spef", default="build/flow/ctb/handoff/ctb_{corner}.spef",
+                        help="the SPEF of each corner, with {corner} in its path")
     parser.add_argument("--measured", type=Path, help="judge these rows instead of measuring")
     parser.add_argument("--out", type=Path, default=Path("build/checks/trunk_report"))
     parser.add_argument("--table", type=Path, default=Path("build/checks/trunk_report.rst"))
     arguments = parser.parse_args()
 
     rows = read_rows(arguments.measured) if arguments.measured else measure(arguments)
-    source = arguments.measured or arguments.odb
+    source = arguments.measured or f"{arguments.odb} with {arguments.spef}"
     regions, domains, pcs, gates, faults = judge(rows)
     write_table(arguments.table, source, regions, domains, pcs, gates, faults)
 

@@ -7,7 +7,6 @@ source flow/ctb/setup.tcl
 set mode        $::env(TRUNK_MODE)
 set corner      $::env(TRUNK_CORNER)
 set sdc         $::env(TRUNK_SDC)
-set parasitics  $::env(TRUNK_PARASITICS)
 set out_file    $::env(TRUNK_OUT)
 
 # =============================================================================
@@ -18,25 +17,17 @@ read_lef $stdcell_lef
 foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
 }
+# One corner per session. With several corners loaded, the timer mixes their
+# arrivals on the gated clocks.
 read_liberty $stdcell_dir/lib/sg13g2_stdcell_[dict get $corners $corner stdcell].lib
 foreach master $sram_masters {
     read_liberty $sram_dir/lib/${master}_[dict get $corners $corner sram].lib
 }
 read_db $::env(TRUNK_ODB)
-source $platform_dir/setRC.tcl
 
 # The parasitics are read before the SDC, because its port budgets count
 # from the mean clock arrival of the extracted tree.
-if {$parasitics eq "extract"} {
-    set spef [file rootname $out_file].spef
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-} elseif {$parasitics eq "placement"} {
-    estimate_parasitics -placement
-} else {
-    read_spef $parasitics
-}
+read_spef $::env(TRUNK_SPEF)
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_ROLE) $corner
@@ -44,6 +35,10 @@ source $sdc
 set_propagated_clock [all_clocks]
 
 set out [open $out_file w]
+
+source scripts/parasitic_coverage.tcl
+lassign [parasitic_coverage] loaded partial
+puts $out [join [list parasitics $mode $corner $loaded $partial] \t]
 
 # =============================================================================
 # Sinks and their regions

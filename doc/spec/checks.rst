@@ -8,7 +8,7 @@ output of ctb is unknown after reset, a pattern shifts through every scan
 chain in exactly the chain's length, the clock trunk meets its insertion,
 skew, port flop and enable targets, and standard-cell power in blanking stays
 within its share of full load. Each check is a make target of
-``scripts/checks.mk`` and writes under ``build/checks/``.
+``scripts/checks.mk`` and writes under ``build/checks/`` (``CHECKS_BUILD``).
 
 The targets and their inputs are listed below.
 
@@ -16,21 +16,31 @@ The targets and their inputs are listed below.
 Target          Script                      Input                                         Make variable
 ==============  ==========================  ============================================  ===============
 four-state      scripts/four_state_sim.py   RTL of design.json                            none
-scan-shift      scripts/scan_shift_sim.py   Scan netlist and its chain report             SCAN_NETLIST,
+scan-shift      scripts/scan_shift_sim.py   Final netlist and the scan chain report       SCAN_NETLIST,
                                                                                           SCAN_CHAINS
-trunk-report    scripts/trunk_report.py     Routed database                               CHECKS_ODB
-idle-power      scripts/idle_power.py       Placed or routed database, bench of           CHECKS_ODB
-                                            design.json
+trunk-report    scripts/trunk_report.py     Routed database, SPEF of each corner          CHECKS_ODB,
+                                                                                          TRUNK_SPEF
+idle-power      scripts/idle_power.py       Routed database, nominal SPEF, bench of       CHECKS_ODB,
+                                            design.json                                   POWER_SPEF
 ==============  ==========================  ============================================  ===============
 
-The database defaults to ``build/flow/ctb/final.odb``, the scan netlist to
-``build/flow/ctb/final.v`` and the chain report to
-``build/flow/ctb/reports/scan_chains.rpt``. ``make checks`` runs all four.
+Every input defaults to the flow's output under ``build/flow/ctb/``
+(``CHECKS_FLOW``). The table below gives the defaults.
 
-A check that cannot run fails. A missing tool, input file or report section,
-a line of tool output that the script does not parse, a crash and a time-out
-each end the target with ``FAIL`` and a non-zero exit, never with a pass or a
-skip.
+===============  ==========================================
+Variable         Default
+===============  ==========================================
+CHECKS_ODB       build/flow/ctb/finish.odb
+SCAN_NETLIST     build/flow/ctb/handoff/ctb.v
+SCAN_CHAINS      build/flow/ctb/reports/scan_chains.rpt
+TRUNK_SPEF       build/flow/ctb/handoff/ctb_{corner}.spef
+POWER_SPEF       build/flow/ctb/finish.spef
+===============  ==========================================
+
+``make checks`` runs all four. A check that cannot run fails. A missing tool,
+input file or report section, a line of tool output that the script does not
+parse, a crash and a time-out each end the target with ``FAIL`` and a
+non-zero exit, never with a pass or a skip.
 
 Every check also has a bad input in ``tests/cases/`` and a target named after
 it with ``-case`` (``make checks-cases`` runs all four). That target passes
@@ -91,12 +101,13 @@ must follow a rename of that signal.
 2.1 Run
 -------
 
-The scan netlist is simulated by Icarus with the testbench
+The final netlist is simulated by Icarus with the testbench
 ``tests/scan_shift/scan_shift_tb.sv``. The chain report is the one that the
-scan stage writes, with one row per flip-flop or lockup latch in shift order.
-Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. A chain's length is its
-number of flip-flops, since a lockup latch passes its data in the low phase
-of the clock and adds no shift cycle.
+scan stage writes (``scan_stitch`` in ``flow/ctb/scan.tcl``), with one row
+per flip-flop or lockup latch in shift order. Chain N runs from
+``scan_in[N]`` to ``scan_out[N]``. A chain's length is its number of
+flip-flops, since a lockup latch passes its data in the low phase of the
+clock and adds no shift cycle.
 
 The standard cells and macros use the PDK's own Verilog models, the macros
 with ``-DFUNCTIONAL``.
@@ -114,8 +125,10 @@ chain takes a random pattern of the longest chain's length plus 64 bits.
 For every chain of length L in the report, the bit sampled before edge j must
 equal the bit applied before edge j - L, at every edge from L on, with no X
 or Z. Every ``scan_out`` bit must belong to a chain in the report, and the
-positions of each chain must run from 0 without a gap. The script also
-reports the length after which the pattern did arrive.
+positions of each chain must run from 0 without a gap. The flip-flops of the
+report must be exactly the scan flip-flops (``sg13g2_sdf*``) of the netlist,
+so that a flip-flop left off every chain also fails. The script reports the
+length after which the pattern did arrive.
 
 2.3 Bad input
 -------------
@@ -136,20 +149,26 @@ arrives after 2``.
 -------
 
 ``scripts/trunk_report.tcl`` runs in one OpenROAD session for each mode
-(``func``, ``shift``) and corner (slow, fast), on the routed database with
-the PDK's Liberty for that corner. Parasitics are extracted with the
-platform's OpenRCX rules, which give nominal RC at both corners, unless a
-SPEF for each corner is given (``--parasitics``). The mode's SDC is then read
-as sign-off reads it, with the tree marked as built, and every clock is
-propagated.
+(``func``, ``shift``) and corner (slow, fast), four in all. Each session
+reads the routed database, the PDK's Liberty of its one corner and the
+hand-off SPEF of that corner, then the mode's SDC as sign-off reads it, with
+the tree marked as built, and propagates every clock. One corner is loaded
+at a time because with several corners loaded the timer mixes the corners'
+arrivals on the gated clocks.
+
+A driver that has loads but no parasitics in the SPEF, or only part of them,
+fails the check, since it shows that the SPEF was extracted from another
+database. Unused macro outputs, open input ports and unconnected tie cells
+have no parasitics and are not counted.
 
 A sink is a register clock pin or a macro clock pin. Its latency is the mean
 of its early and late clock arrival, which takes the 5% OCV derate out again.
 A sink belongs to the region of the last regional gate
 (``u_clock_control/u_gate_*``) on its clock path, or to the always-on part of
-the clock port that its path starts from. A path through any cell other than
-a buffer, an inverter, a delay cell or a clock gate is reported as a region
-of its own and fails the check.
+the clock port that its path starts from. Sinks behind the clock gates from
+synthesis count in the region of the regional gate above them. A path through
+any cell other than a buffer, an inverter, a delay cell or a clock gate is
+reported as a region of its own and fails the check.
 
 The PCS port flops are the register behind each of ``pcs_txd[7:0]``,
 ``pcs_tx_en`` and ``pcs_tx_er``, and the register that ``pcs_tx_hold`` feeds,
@@ -190,49 +209,106 @@ the Tcl part writes, in which bank 2 starts 0.26 ns early and clk_mac skew is
 4. Idle power
 =============
 
-4.1 Run
--------
+4.1 Activity
+------------
 
-The netlist is written from the database, so that its names are those that
-power analysis reads. Verilator builds the bench of ``design.json`` on it
-(``--timing --trace``) with the PDK's functional SRAM models. Verilator
+The activity comes from the sustained workload run of the bench
+(``+test=workload +period_ns=8.0``) on the netlist of the routed database.
+The netlist is used rather than the RTL because it holds the clock tree, the
+regional gates, the clock gates from synthesis, the scan multiplexers and the
+hold buffers, whose power the RTL does not show, and because its instance
+names are those of the database, so every cell output gets its own activity.
+The netlist is written from the database without fill, decap and antenna
+cells.
+
+Verilator builds the bench of ``design.json`` on the netlist with
+``--timing --trace-saif`` and the PDK's functional SRAM models. Verilator
 ignores the specify blocks of the PDK's cell models, which leaves the delayed
 inputs of their timing checks undriven, so a flip-flop never changes. The
 standard cells are therefore modelled from the functions, flip-flops, latches
-and clock gates of the PDK's typical Liberty file. Each cell keeps its own
-scope in the trace and only its outputs are traced. The run is
-``+test=workload +period_ns=8.0``.
+and clock gates of the PDK's typical Liberty file. Only cell outputs and
+ports are traced.
 
 The bench is run twice. The first run must end with ``BENCH PASS`` and gives
 the lines ``FIGURE full_start_ns``, ``full_end_ns``, ``idle_start_ns`` and
-``idle_end_ns``. The second run writes one VCD for each window and must print
-the same figures. The timer reads a scope such as ``u_unit/count[3]_reg`` as
-a bus bit of a hierarchical instance and annotates nothing, so the dividers
-and brackets in the scope names are escaped before the VCD is read.
+``idle_end_ns``. The full-load window runs from the first to the last frame
+start of the backlogged part of the workload, and the idle window covers
+2,500 clk_mac cycles of vertical blanking, starting 250 cycles after the
+queues have drained. The second run writes one SAIF file for each window and
+must print the same figures.
 
-``scripts/idle_power.tcl`` then reads the database at the typical corner
-(``typ_1p20V_25C`` for cells and macros) with the functional SDC, extracted
-parasitics on a routed database or estimated ones on a placed database,
-and the window's VCD (``read_vcd -scope TOP/ctb_tb/dut``). Clocks are
-propagated once the database has a clock tree. Before that the clk_mac port
-net drives thousands of pins, whose estimated slew would give every
-flip-flop many times its internal power, so the clocks are left ideal and
-the figure is an estimate. Standard-cell power is the sum of the sequential,
-combinational and clock groups of ``report_power``. Macros and pads are left
-out.
+Verilator's SAIF file counts the high time and the transitions of each
+signal from the moment that the file is opened, but gives its duration from
+time 0, so the script takes the window's length as that duration less the
+window's start. The timer's SAIF reader takes no instance name that holds a
+divider or a bracket, which every flat name of this netlist does. The script
+therefore passes the activity of each cell output and input port to the
+timer with ``set_power_activity`` (transitions per ns and duty).
 
-4.2 Limits
+4.2 Power
+---------
+
+``scripts/idle_power.tcl`` reads the routed database with the PDK's typical
+Liberty (``typ_1p20V_25C`` for cells and macros) and the nominal SPEF that
+the flow extracts from the same database (``finish.spef``, from which it
+scales the slow and fast SPEF). The typical corner is used because the idle
+target protects the camera's thermal budget, which follows the average
+dissipation at nominal supply and temperature, and because sign-off takes
+its own power figure at the typical corner. The functional SDC is read with
+the tree marked as built, and every clock is propagated. Standard-cell power
+is the sum of the sequential, combinational and clock groups of
+``report_power``. Macros and pads are left out.
+
+The timer keeps no activity on the read-data outputs of the SRAM macros, nor
+on the buffers that those outputs drive directly, although the activity
+file holds it for them. On the trial database these were 586 of 47,567 cell
+outputs, and the log lists them by cell type
+(``IDLE_POWER without activity``). Their switching counts as zero. Reads
+happen only under load, so this lowers the full-load figure and errs towards
+a higher idle share.
+
+4.3 Limits
 ----------
 
 Standard-cell power in the idle window must be at most 18% of that in the
-full-load window. In each window at least 95% of the cell outputs must take
-their activity from the VCD, or from the clock on the ungated part of a tree,
-or the figure is not judged.
+full-load window. The figure is not judged, and the check fails, when any of
+the conditions below holds in either window:
 
-4.3 Bad input
+- fewer than 95% of the cell outputs have activity from the simulation, or
+  from the clock on the ungated part of a tree
+- a pin of the activity file is not found in the database
+- clk_mac differs by more than 1% from two transitions per 8.0 ns period
+- a driver with loads has no parasitics, or only part of them, in the SPEF
+
+4.4 Bad input
 -------------
 
 ``tests/cases/idle_power_over_limit.tsv`` holds measured rows in the form
 that the script writes, with blanking at 31% of full load.
 ``make idle-power-case`` judges these rows (``--measured``) and expects
 ``idle-power: FAIL idle standard-cell power is 31.0% of full load``.
+
+5. Run times
+============
+
+The checks were run on the routed trial database real5
+(``build/backend/real5``), with at most 4 threads on a shared machine that
+was running other jobs, so the times vary by up to a factor of two. That run
+wrote no chain report, so the report for the scan shift was traced from its
+stitched database in the format of ``scan_stitch``. The results are listed
+below. The four-state check reads only the RTL. Every bad-input target
+finished in under 2 s.
+
+==============  =========  ===============================================================
+Check           Time       Result on real5
+==============  =========  ===============================================================
+four-state      3 s        Pass, 400 cycles after reset, no unknown control output
+scan-shift      56-101 s   Pass, 8 chains of 988 to 1,413 flip-flops, 8,748 in all
+trunk-report    199 s      Fail, clk_mac insertion 4.046 ns and skew 1.539 ns at slow,
+                           PCS port flops at 2.711 to 2.787 ns, enable slack not negative
+idle-power      465 s      Fail, idle standard-cell power 17.14 mW, 72.4% of 23.65 mW
+==============  =========  ===============================================================
+
+Of the 465 s of the idle-power check, the Verilator build took about 305 s,
+the two bench runs 6 s and 21 s, and each of the two power sessions about
+75 s.
