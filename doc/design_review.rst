@@ -120,7 +120,22 @@ W-5     Flow r01: an enable multiplexer of 0.16 ns    Open. 0.49 ns of slack at 
         its capture register
 W-6     Placement: the status read missed by 2.59 ns  Fixed: sts_addr is registered at the port,     bench ``csi``
         against the 4.0 ns input budget               and the read takes two cycles
-W-7     Power estimate: about 70% of the flip-flops   Fixed in synthesis: register banks of 8 or     ``make idle-power`` (not
-        were on ungated clocks, out of reach of the   more on one enable get their own clock gate    run yet)
-        18% idle target
+W-7     Power estimate: about 70% of the flip-flops   Fixed in synthesis: register banks of 8 or     ``make idle-power``
+        were on ungated clocks, out of reach of the   more on one enable get their own clock gate.
+        18% idle target                               The measured share is given under W-8
+W-8     Idle power, run r04: 72.9% of full load       Open. The stream counters now load only when   ``make idle-power``
+        (17.15 of 23.53 mW). The egress gate stays    they change. The rest is an architecture
+        open while credits recover, about 8,300       change, estimated at 17% with all parts:
+        cycles after the last frame at an idle slope  credit recovery off the egress clock, gated
+        of 136, so through the bench's idle window.   status synchronizers, a gate near the root
+        The always-on part draws about 14 mW in       for always-on control logic, gated write-side
+        blanking: status synchronizers (378 flops),   logic on clk_csi and clk_rx, and a smaller
+        stream counters written every cycle, control  always-on tree. It needs the design review
+        registers, their trees and 281 balancing      before its RTL
+        pads
+W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Partly fixed for r05: gates legalized before   trunk report
+        against 2.4 plus or minus 0.25. Extracted     their drive buffers, capture registers at the
+        latency runs 0.17 to 0.31 ns over the clock   macro pins, target lowered to 2.15 ns. The
+        stage's estimate, and the latest region       latest region still sets every other region's
+        (packetizer) sets the balance for all         latency through the balancing pads
 ======  ============================================  =============================================  ==========================

@@ -81,7 +81,8 @@ module queue_stream
   // Room
   // ---------------------------------------------------------------------------
   // Both counts move by at most one word a cycle, except that an abort
-  // reloads the working count from the committed one.
+  // reloads the working count from the committed one. They load only when
+  // they can change, so synthesis gives them clock gates for blanking.
   always_comb begin
     free_stepped = free_words;
     if (read_take & ~write_take) begin
@@ -101,9 +102,14 @@ module queue_stream
       committed_free <= REGION;
       region_full    <= 1'b0;
     end else begin
-      free_words     <= free_next;
-      committed_free <= commit_take ? free_stepped : committed_free_stepped;
-      region_full    <= (free_next == '0);
+      if (read_take | write_take | write_abort) begin
+        free_words  <= free_next;
+        region_full <= (free_next == '0);
+      end
+
+      if (commit_take | read_take) begin
+        committed_free <= commit_take ? free_stepped : committed_free_stepped;
+      end
     end
   end
 
@@ -125,7 +131,7 @@ module queue_stream
     if (!mac_rst_n) begin
       frames      <= '0;
       frame_ready <= 1'b0;
-    end else begin
+    end else if (commit_written ^ read_first) begin
       frames      <= frames_next;
       frame_ready <= (frames_next != '0);
     end
