@@ -61,12 +61,13 @@ if {$corner_role eq "slow"} {
     set_input_delay -clock clk_mac -min [expr {min(2.4, [mean_clock_arrival clk_mac fast])}] $pcs_inputs
 } else {
     # The flow loads both corners, and one input delay serves both. It is
-    # taken from the register at the tree's mean, which stands for the PCS's
-    # edge at each corner, and the maximum is moved back by that register's
-    # slow latency so that it stays 7.6 ns after the pin there.
+    # taken from the register at the tree's mean and moved back by that
+    # register's slow latency, so both sides are exact at the slow corner and
+    # follow the tree at the fast one.
     set pcs_reference [at_mean_arrival clk_mac]
-    set_input_delay {*}$pcs_reference -max [expr {7.6 - [mean_clock_arrival clk_mac slow]}] $pcs_inputs
-    set_input_delay {*}$pcs_reference -min 0.0 $pcs_inputs
+    set pcs_shift     [mean_clock_arrival clk_mac slow]
+    set_input_delay {*}$pcs_reference -max [expr {7.6 - $pcs_shift}] $pcs_inputs
+    set_input_delay {*}$pcs_reference -min [expr {2.4 - $pcs_shift}] $pcs_inputs
 }
 
 set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
@@ -130,6 +131,15 @@ set_output_delay {*}$rx_outside -min 0.0 [get_ports scan_out[7]]
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$mac_outside -max 2.0 $test_inputs
 set_input_delay {*}$mac_outside -min 0.0 $test_inputs
+
+# The flow leaves the test pins free so that shift paths get hold repair.
+# Their setup into clk_csi and clk_rx would then be timed against clk_mac,
+# which never happens: they are static in this mode and the shift
+# constraints time them against every clock.
+if {[info exists ::flow_test_pins_free]} {
+    # flow only: static test pins, timed in the shift constraints
+    set_false_path -setup -from $test_inputs -to [get_clocks {clk_csi clk_rx}]
+}
 
 # =============================================================================
 # Resets

@@ -2,7 +2,7 @@
 # backend.mk : ctb clock tree, routing, finish and hand-off
 # =============================================================================
 
-BACKEND_LIBRARY  := $(FLOW_LIBRARY) flow/lib/clock_tree.tcl
+BACKEND_LIBRARY  := $(FLOW_LIBRARY) flow/lib/clock_tree.tcl flow/ctb/extract.tcl
 BACKEND_HANDOFF  := $(FLOW_BUILD)/handoff
 BACKEND_CORNERS  := slow fast
 BACKEND_MODES    := func shift
@@ -19,7 +19,7 @@ BACKEND_GDS      := $(BACKEND_CELLS)/gds/sg13g2_stdcell.gds \
 # The kit's SRAM layouts hold these cells empty
 BACKEND_EMPTY    := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts route finish handoff
+.PHONY: cts route eco finish handoff
 
 # =============================================================================
 # OpenROAD stages
@@ -37,7 +37,8 @@ endef
 
 $(eval $(call backend_stage,cts,place,clock))
 $(eval $(call backend_stage,route,cts,route))
-$(eval $(call backend_stage,finish,route,finish))
+$(eval $(call backend_stage,eco,route,eco))
+$(eval $(call backend_stage,finish,eco,finish))
 
 # =============================================================================
 # GDS

@@ -233,9 +233,11 @@ The bench is run twice. The first run must end with ``BENCH PASS`` and gives
 the lines ``FIGURE full_start_ns``, ``full_end_ns``, ``idle_start_ns`` and
 ``idle_end_ns``. The full-load window runs from the first to the last frame
 start of the backlogged part of the workload, and the idle window covers
-2,500 clk_mac cycles of vertical blanking, starting 250 cycles after the
-queues have drained. The second run writes one SAIF file for each window and
-must print the same figures.
+2,500 clk_mac cycles of vertical blanking. The bench opens it 250 cycles
+after it has seen 300 cycles without activity on the lane, the express
+source or the PPI, so the window starts about 550 cycles after the last
+frame has left the lane. The second run writes one SAIF file for each window
+and must print the same figures.
 
 Verilator's SAIF file counts the high time and the transitions of each
 signal from the moment that the file is opened, but gives its duration from

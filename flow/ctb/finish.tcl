@@ -8,14 +8,6 @@ source flow/lib/clock_tree.tcl
 
 set handoff_dir  $build_dir/handoff
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules    $platform_dir/IHP_rcx_patterns.rules
-
-# The kit's extraction rules are nominal. The slow and fast corners take
-# their capacitance 12% over and under, as sign-off does.
-set spef_scale   {slow 1.12 fast 0.88}
-
-# Via resistance per cut in ohms, as the platform gives it to the timer
-set cut_ohms     {Via1 2.0 Via2 2.0 Via3 2.0 Via4 2.0 TopVia1 0.4 TopVia2 0.22}
 
 file mkdir $handoff_dir
 
@@ -59,7 +51,7 @@ if {[info exists ::env(FLOW_VIEW_CORNER)]} {
 # Fill
 # =============================================================================
 read_kit
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 source $platform_dir/setRC.tcl
 
 # Plain fill only. The kit's decap cells break Metal1 spacing beside routed
@@ -82,18 +74,7 @@ write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 # =============================================================================
 # Parasitics
 # =============================================================================
-dict for {layer ohms} $cut_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/finish.spef
-
-set file [open $build_dir/finish.spef]
-set nominal [read $file]
-close $file
-dict for {corner scale} $spef_scale {
-    set file [open $handoff_dir/${design}_$corner.spef w]
-    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
-    close $file
+extract_corners $build_dir/finish
+foreach corner [dict keys $spef_scale] {
+    file rename -force $build_dir/finish_$corner.spef $handoff_dir/${design}_$corner.spef
 }

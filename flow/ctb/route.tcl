@@ -30,16 +30,7 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 # ran for over 40 minutes on a trial database. The rule is taken off while
 # the global router works (antenna repair too) and put back for the
 # detailed router, which applies it.
-set ruled {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { lappend ruled $net [$net getNonDefaultRule] }
-}
-
-proc set_trunk_rules {on} {
-    foreach {net rule} $::ruled {
-        $net setNonDefaultRule [expr {$on ? $rule : "NULL"}]
-    }
-}
+find_trunk_rules
 
 # Overflow stops the stage here, before any detailed routing
 set_trunk_rules 0
@@ -86,12 +77,7 @@ detailed_route {*}$route_args
 # first passes, so the rounds are few. On detailed routes the repair takes
 # one iteration a round.
 for {set round 0} {$round < 2 && [check_antennas -report_file $report_dir/route_antenna.rpt]} {incr round} {
-    set_trunk_rules 0
-    repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
-    check_placement -verbose -report_file_name $report_dir/route_violations.rpt
-    connect_supplies
-    set_trunk_rules 1
-    detailed_route {*}$route_args
+    repair_antenna_round route $route_args
 }
 
 # =============================================================================

@@ -162,6 +162,21 @@ set cap_margin          20
 set route_hold_margin   0.05
 
 # =============================================================================
+# Extraction and ECO
+# =============================================================================
+set rcx_rules           $platform_dir/IHP_rcx_patterns.rules
+
+# The kit's extraction rules are nominal. The slow and fast corners take
+# their capacitance 12% over and under, as sign-off does.
+set spef_scale          {slow 1.12 fast 0.88}
+
+# Via resistance per cut in ohms, as the platform gives it to the timer
+set cut_ohms            {Via1 2.0 Via2 2.0 Via3 2.0 Via4 2.0 TopVia1 0.4 TopVia2 0.22}
+
+set eco_setup_margin    0.02
+set eco_hold_margin     0.03
+
+# =============================================================================
 # Scan
 # =============================================================================
 set scan_chain_clocks   {clk_mac clk_mac clk_mac clk_mac clk_mac clk_mac clk_csi clk_rx}

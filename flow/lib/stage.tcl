@@ -198,3 +198,55 @@ proc report_stage_timing {stage} {
     puts $file [format "%-24s %.3f" hold_wns_ns [sta::time_sta_ui $hold]]
     close $file
 }
+
+# =============================================================================
+# Extraction
+# =============================================================================
+# Extracts the routed layout at the kit's nominal rules into NAME.spef and
+# writes a copy for each corner with its capacitance scale, NAME_CORNER.spef
+proc extract_corners {name} {
+    dict for {layer ohms} $::cut_ohms {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $name.spef
+
+    set file [open $name.spef]
+    set nominal [read $file]
+    close $file
+    dict for {corner scale} $::spef_scale {
+        set file [open ${name}_$corner.spef w]
+        puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $nominal]
+        close $file
+    }
+}
+
+# =============================================================================
+# Trunk rules
+# =============================================================================
+# The nets that carry a non-default rule, so that it can be taken off while
+# the global router works and put back for the detailed router
+proc find_trunk_rules {} {
+    set ::trunk_rules {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { lappend ::trunk_rules $net [$net getNonDefaultRule] }
+    }
+}
+
+proc set_trunk_rules {on} {
+    foreach {net rule} $::trunk_rules {
+        $net setNonDefaultRule [expr {$on ? $rule : "NULL"}]
+    }
+}
+
+# One round of antenna repair on detailed routes: diodes with the trunk's
+# rule off, then the changed nets routed again with it on
+proc repair_antenna_round {stage route_args} {
+    set_trunk_rules 0
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement -verbose -report_file_name $::report_dir/${stage}_violations.rpt
+    connect_supplies
+    set_trunk_rules 1
+    detailed_route {*}$route_args
+}
