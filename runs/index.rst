@@ -4,7 +4,10 @@ Cadair-CTB runs
 
 Each run of the flow that decided something is listed below, with its stage
 reached and its main figures. Timing is at the slow corner with 5% derates
-and 3% uncertainty. A dash means that the stage does not give the figure.
+and 3% uncertainty, from sign-off on extracted parasitics for a finished
+run and from the flow's estimate at the last stage reached otherwise; hold
+is the worst of all corners. DRC counts the detailed router's markers. A
+dash means that the stage does not give the figure.
 
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 Run     Commit   Stage     WNS ns   TNS ns    Hold ns   Overflow  DRC     Cell µm²     Record
@@ -12,4 +15,6 @@ Run     Commit   Stage     WNS ns   TNS ns    Hold ns   Overflow  DRC     Cell �
 r01     43a4db6  place     -0.153   -0.153    -0.726    -         -       724,085      r01_place.rst
 r02     c62fd2e  place     -0.144   -0.144    -0.772    -         -       716,356      r02_place.rst
 r03     c5171ed  cts       failed   -         -         -         -       -            r03_cts.rst
+r04     fc9ad39  finish    -0.289   -2.261    -0.150    0         0       950,388      r04_route.rst
+r05     1443823  route     -0.060   -0.667    0.066     0         114     948,632      r05_route.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
