@@ -737,17 +737,18 @@ initial begin
   mac_ctrl = '0;
   config_applied = 0;
   config_dropped = 0;
-    background = 0;
+  background = 0;
   frames_discarded = 0;
   foreach (vc_line[i])
     vc_line[i] = 0;
   foreach (csi_expected[i])
     csi_expected[i] = 0;
-  
+
   case (test)
     "workload":  limit_us = 1500;
     "shaper":    limit_us = 1500;
-  "sweep":     limit_us = 4000;
+    "bank":      limit_us = 1500;
+    "sweep":     limit_us = 4000;
     default:     limit_us = 1000;
   endcase
   fork

@@ -1665,6 +1665,69 @@ task automatic region_fill_case();
   end
 endtask
 
+// Three of the largest lines of one stream, back to back with the lane free.
+// Each line after the first is ready while the frame ahead is on the lane and
+// the region has no room for the whole frame, so it starts because that frame
+// is draining, and its writes then wait for the merge's reads. Every stream
+// in turn.
+task automatic draining_start_case();
+  int mark;
+  int frames;
+  int skipped;
+  int frame_words;
+  int room;
+  int most_room;
+  longint sent;
+  longint ready [3];
+  int order [$];
+
+  u_ppi.blanking = 16;
+  most_room = 0;
+  for (int s = 0; s < 8; s++) begin
+    mark = u_scoreboard.received.size();
+    frames = u_scoreboard.frames_matched[s];
+    skipped = u_scoreboard.lines_skipped[s];
+    for (int k = 0; k < 3; k++) begin
+      send_line(library_line(GROUP_WORKLOAD, s, k));
+      ready[k] = edge_count;
+    end
+    wait_quiet(100);
+
+    order.delete();
+    for (int i = mark; i < u_scoreboard.received.size(); i++)
+      if (u_scoreboard.received[i].stream == s)
+        order.push_back(i);
+    if (order.size() != 3 || u_scoreboard.frames_matched[s] - frames != 3 ||
+        u_scoreboard.lines_skipped[s] != skipped) begin
+      fail($sformatf("stream %0d sent %0d of 3 lines that started on a draining region, %0d skipped", s,
+                     u_scoreboard.frames_matched[s] - frames, u_scoreboard.lines_skipped[s] - skipped));
+      continue;
+    end
+
+    // Room when the line was ready, at most the region less the frame ahead,
+    // plus what that frame had sent and the prefetch's lead of eight words
+    frame_words = 1 + (u_scoreboard.header_length(s) +
+                       u_scoreboard.line_bytes(library_line(GROUP_WORKLOAD, s, 0)) + 7) / 8;
+    for (int k = 1; k < 3; k++) begin
+      sent = ready[k] - u_scoreboard.received[order[k - 1]].start_edge;
+      if (sent < 0)
+        sent = 0;
+      room = 256 - frame_words + int'(sent / 8) + 8;
+      if (room > most_room)
+        most_room = room;
+      if (room >= frame_words)
+        fail($sformatf("stream %0d line %0d was ready with room for %0d words, its frame needs %0d, so the case did not arise",
+                       s, k, room, frame_words));
+      else if (u_scoreboard.received[order[k]].start_edge - u_scoreboard.received[order[k - 1]].start_edge >
+               FRAME_SPACE)
+        fail($sformatf("stream %0d frame %0d did not follow the frame ahead on the lane, so it was not written while that frame was read",
+                       s, k));
+    end
+  end
+  $display("bank: 16 lines started on a draining region with room for at most %0d of their %0d words", most_room,
+           frame_words);
+endtask
+
 // =============================================================================
 // bank : one stream from one bank, and one stream back to back
 // =============================================================================
@@ -1696,6 +1759,7 @@ task automatic run_bank();
   wait_quiet(200);
 
   region_fill_case();
+  draining_start_case();
 
   finish_run();
   check_line_accounting();
