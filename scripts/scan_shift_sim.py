@@ -12,6 +12,7 @@ import sys
 from pathlib import Path
 
 TESTBENCH = Path("tests/scan_shift/scan_shift_tb.sv")
+FLOP_MODELS = Path("tests/scan_shift/scan_flops.v")
 TIMEOUT_S = 3600
 COMPARED_BITS = 64
 REPORT_LIMIT = 5
@@ -115,10 +116,20 @@ def simulate(arguments, width, cycles, pattern):
     missing = [str(path) for path in models if not path.is_file()]
     if missing:
         fail("missing models: " + ", ".join(missing))
+
+    # The run-time copy of the cell models leaves out the scan flops that
+    # FLOP_MODELS replaces, since Icarus loads a library file whole
+    replaced = re.findall(r"^module\s+(\w+)", FLOP_MODELS.read_text(), re.M)
+    kept = re.sub(r"^module\s+(" + "|".join(replaced) + r")\b.*?^endmodule\b", "",
+                  models[1].read_text(), flags=re.M | re.S)
+    if len(re.findall(r"^module\s+", kept, re.M)) != len(re.findall(r"^module\s+", models[1].read_text(), re.M)) - len(replaced):
+        fail("the cell models do not hold each replaced scan flop once")
+    models[1] = out / "cells.v"
+    models[1].write_text(kept)
     image = out / "scan_shift.vvp"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DSCAN_TOP={arguments.top}",
                f"-DSCAN_WIDTH={width}", "-s", "scan_shift_tb", "-o", str(image),
-               str(TESTBENCH), str(arguments.netlist)]
+               str(TESTBENCH), str(FLOP_MODELS), str(arguments.netlist)]
     for model in models:
         command += ["-l", str(model)]
     compiled = run(command, out / "compile.log")

@@ -110,7 +110,12 @@ flip-flops, since a lockup latch passes its data in the low phase of the
 clock and adds no shift cycle.
 
 The standard cells and macros use the PDK's own Verilog models, the macros
-with ``-DFUNCTIONAL``.
+with ``-DFUNCTIONAL``, except the scan flip-flops. Their PDK models give Q
+no delay, so in a zero-delay run a flip-flop on a deeper clock branch took
+its neighbour's new bit in the same edge (18 of 1,413 stages of chain 6 on
+run r04). ``tests/scan_shift/scan_flops.v`` models them from their Liberty
+function with 0.1 ns from clock to Q, and the script leaves them out of a
+run-time copy of the PDK's cell models.
 
 In the run scan_en and test_mode are 1, the resets are high, every other
 input is 0, and one 25 MHz clock drives clk_mac, clk_csi and clk_rx. No chain
