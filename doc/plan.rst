@@ -200,7 +200,7 @@ STREAMS    Streams per bank       Region words (bytes)
 
 The floorplan, power grid and pin plan are given in the floorplan chapter.
 
-9. Size
+8. Size
 =======
 
 The first synthesis of the full RTL gave the cell counts below (flow
@@ -235,6 +235,36 @@ the size is flip-flop storage that the specification asks for: the command
 FIFO (1,184 flip-flops), the event counters and their Gray synchronizers
 (about 1,250), and the per-bank write buffers and capture registers.
 
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 7fee403. After the freeze a change of the RTL
+needs a reason from a report, a review or a failing test, given in its
+commit. The frozen RTL was placed in run r06, and the figures below set the
+outline.
+
+==========================================  ======================
+Item                                        Value
+==========================================  ======================
+Standard-cell area, placed                  860,975 um2
+Standard-cell area with scan, tree, repair  954,262 um2
+Macro area                                  1,001,688 um2
+Core at 53% utilization                     3.690 mm2
+Core at 3:2, on the site and row grid       2,352.96 x 1,568.70 um
+Die, with the core margins                  2,373.12 x 1,591.38 um
+==========================================  ======================
+
+The core is the cell area after the clock stage plus the macro area,
+divided by 0.53, with its width rounded to whole sites of 0.48 um and its
+height to whole rows of 3.78 um. The margins are those of the floorplan
+chapter (10.08 um east and west, 11.34 um north and south). The flow still
+sizes the core from each synthesis (2,319.36 x 1,546.02 um in run r06),
+which is 1.4% smaller in each direction.
+
+The idle-power architecture change of W-8 in the review table is expected
+after the freeze, with the idle-power report as its reason and the design
+review before its RTL.
+
 10. Chapters
 ============
 
@@ -253,4 +283,7 @@ FIFO (1,184 flip-flops), the event counters and their Gray synchronizers
    spec/status
    spec/clocks_resets
    spec/floorplan
+   spec/clock_trunk
+   spec/checks
+   integration
    design_review

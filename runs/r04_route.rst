@@ -19,9 +19,12 @@ Routing closed without a marker::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0001] Found 0 pin violations.
 
-Sign-off passed lock, design, size, structure, equiv, crossings, grid,
-antenna, placement, parasitics, corners, constrained, exceptions, sdc,
-coverage, routing and power. It failed these::
+The sign-off run took 73.6 minutes, 4,410 seconds of it in DRC. It passed
+lock, design, bench, coverage, mutants, gatesim, size, structure, equiv,
+rtl, crossings, placement, macros, grid, routing, antenna, power, ir, drc,
+lvs, corners, parasitics, constrained, exceptions, sdc and goals. The
+record check failed only because runs/signoff.csv had no row yet. It
+failed these::
 
     FAIL  slack   setup/func/slow: -0.28896 ns, u_frame_queue/g_bank[3].u_bank/u_ram/u_macro/A_DOUT[45]
                   to u_frame_queue/bank_read_data[237]_reg/D; 15 of 18253 endpoints miss
@@ -84,9 +87,11 @@ parasitics before detailed routing. The clock slew at the typical corner
 (leaves of 5 sinks spread over 264 um under the status port) is not
 addressed by that commit.
 
-4. Not run or not judged here
-=============================
+4. Idle power
+=============
 
-DRC, LVS, IR drop, the gate-level bench and mutants are reported with run
-r05. The idle power of this database was measured separately and is
-recorded with the idle-power work.
+The project's idle-power check on this database gave 72.9% of full load
+(17.15 of 23.53 mW of standard-cell power, typical corner) against the 18%
+limit. The egress gate stays open while the credits recover, and the
+always-on part draws about 14 mW in blanking. The breakdown and the changes
+it calls for are listed as W-8 in the review table.

@@ -422,10 +422,30 @@ not inserted yet.
 Synthesis took about 70 s, the floorplan and power grid 25 s together and
 placement 5 minutes, on 4 threads.
 
-7.2 Not run yet
----------------
+7.2 First routed run
+--------------------
 
-The clock trunk, scan insertion, routing, antenna repair, extraction and the
-sign-off checks of timing, power and IR drop have not been run on this
-floorplan. The utilization growth factors and the drop figures above are
-estimates until they are.
+Run r04 took the scan-inserted netlist through the tree, routing, fill and
+GDS on this floorplan, and the whole sign-off run was made on it. Its
+figures are given below. Timing and drop are sign-off's, with extracted
+parasitics.
+
+=========================================  ======================  ==============================
+Item                                       Planned                 Run r04
+=========================================  ======================  ==============================
+Cell area after routing                    0.87 mm2                0.950 mm2
+Utilization after routing                  53 +/- 3%               54.4%
+Global route overflow                      none                    none
+Router and antenna markers                 none                    none
+DRC and LVS                                clean                   clean
+Static drop, worst rail                    at most 3%              0.12% (1.49 mV)
+clk_mac sinks at the slow corner           2.4 +/- 0.25 ns         2.544 to 3.283 ns
+Setup WNS at the slow corner                                       -0.289 ns (bank 3 read)
+=========================================  ======================  ==============================
+
+The growth after placement was 1.10, against the 1.12 that the floorplan
+check now assumes. The drop is taken with the chip's TopMetal2 straps
+feeding the block's TopMetal1 straps every 200 um, at sign-off's power on
+the sustained workload (24.0 mW), and is far below the limit, as the
+derivation in section 4.2 expects. The clock and timing misses are
+described in the run record of r04 and in the review table (W-9).

@@ -9,48 +9,61 @@ control processor by IEEE 802.3br frame preemption, and drives the
 1000BASE-T1 PCS one byte per 125 MHz clock. It is one flat block, `ctb`, in
 IHP SG13G2, with eight SRAM macros and a gated clk_mac trunk.
 
-![ctb after placement: macros in blue, cell density in grey, clock gates in red](runs/r02_place.png)
+![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r04_route.png)
 
-*Placement r02 at commit c62fd2e, 2,340 x 1,569 um.*
+*Routed run r04 at commit fc9ad39, 2,340 x 1,569 um.*
 
-**Status: not signed off.** The full-size design is placed and its bench,
-mutants and early constraint checks pass; it has not yet reached a clock
-tree or a routed layout. The table below says what has been measured and
-what is open.
+**Status: not signed off.** The full-size design has been routed, streamed
+and run through the whole sign-off command in both modes (run r04): DRC,
+LVS, IR drop, equivalence, crossings and the gate-level bench pass, and the
+verdict is SIGNOFF FAIL on setup and hold around queue bank 3, slew, and
+clock slew at the typical corner. The clock tree is 0.3 to 0.6 ns later than
+its target, and idle power is 72.9% of full load against 18%. The RTL is
+frozen at commit 7fee403 (plan, section 9).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, on the commit
-given there. Runs are recorded under `runs/`. A dash means not measured yet.
+given there. Runs are recorded under `runs/`, and every open item stands in
+`signoff/pending` with its figure and cause.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | bench `workload`, d7d82bd |
-| Express latency on an idle link | at most 6 cycles | 3 | bench `express`, d7d82bd |
-| Bench runs | all pass | 12 of 12 | bench, d7d82bd |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | signoff `mutants`, d7d82bd |
-| Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | `make sweep`, 27681fd |
-| Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | `make model`, 5ac5117 |
-| Synthesized cells (planned 31,000) | at most 62,000 | 32,336 | r02, c62fd2e |
-| Utilization after placement | 53% after tree and repair | 47.9% placed, 52.5% expected | r02, c62fd2e |
-| Setup WNS at placement, slow corner | about -0.4 ns or better | -0.144 ns (ideal clocks) | r02, c62fd2e |
-| Constraints before routing (`signoff --early`) | pass | SIGNOFF PARTIAL, 0 failed | r02, c62fd2e |
-| Four-state reset simulation | no unknown control output | pass, 400 cycles | `make four-state`, 31a3862 |
-| Clock insertion and skew per domain | 2.7 ns, 0.6 ns | clk_mac 2.79 ns (missed), skew 0.31 ns; clk_csi 1.93, 0.19; clk_rx 1.43, 0.23 (placement estimates) | r03 trial, 4daa0e7 |
-| PCS port flip-flops after the pin | 2.2 to 2.6 ns | 2.68 to 2.72 ns (missed, placement estimate) | r03 trial, 4daa0e7 |
-| Gate enable slack, both modes and corners | at least 0 | setup 4.7 to 7.2 ns, hold 0.58 to 1.04 ns (func, slow, placement estimate) | r03 trial, 4daa0e7 |
-| Setup and hold, func and shift, slow and fast | at least 0 | - | not routed yet |
-| Idle standard-cell power in blanking | at most 18% of full load | - | not measured yet |
-| Static IR drop per rail | at most 3% | - | not routed yet |
-| DRC and LVS | clean | - | not routed yet |
-| Scan shift through every chain | every chain | - | chains not inserted yet |
+| Target | Limit | Measured | State | Run, commit |
+|---|---|---|---|---|
+| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload`, 1b4b64a |
+| Express latency on an idle link | at most 6 cycles | 3 | met | bench `express`, 1b4b64a |
+| Bench runs, RTL and both netlists | all pass | 12 of 12; gatesim 24 of 24 items | met | bench 1b4b64a; signoff r04, fc9ad39 |
+| Coverage | 90% of lines and branches | 100% lines, 99.9% branches | met | signoff `coverage`, 80549c0 |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | met | signoff `mutants`, 1b4b64a |
+| Equivalence, RTL match, structure, crossings | pass | pass | met | signoff r04, fc9ad39 |
+| Setup, slow corner, func | at least 0 | -0.289 ns (bank 3 read, 15 endpoints) | open | signoff r04, fc9ad39 |
+| Hold, all corners, func and shift | at least 0 | -0.150 ns (pcs_tx_hold, slow); -0.075 ns (bank 3, fast) | open | signoff r04, fc9ad39 |
+| Slew and capacitance | Liberty and SDC limits | 259 pins over the 1 ns slew limit (slow) | open | signoff r04, fc9ad39 |
+| Clock slew at the typical corner | at most 150 ps | 274.8 ps, 45 pins | open | signoff r04, fc9ad39 |
+| Placement, routing, antenna, grid | clean | clean, 0 router markers | met | signoff r04, fc9ad39 |
+| DRC and LVS | clean | clean | met | signoff r04, fc9ad39 |
+| Static IR drop per rail | at most 3% | 0.12% (1.49 mV) | met | signoff r04, fc9ad39 |
+| Synthesized cells (planned 31,000) | at most 62,000 | 30,223 logic cells | met | signoff r04, fc9ad39 |
+| Utilization after routing | 53% | 54.4% | met | r04, fc9ad39 |
+| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.283 ns; clk_csi 2.132; clk_rx 1.741 | open | trunk report r04, fc9ad39 |
+| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 0.738 ns; clk_csi 0.282; clk_rx 0.413 | open | trunk report r04, fc9ad39 |
+| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.660 to 2.709 ns | open | trunk report r04, fc9ad39 |
+| Gate enable slack, both modes and corners | at least 0 | setup 4.73 ns, hold 0.61 ns at worst | met | trunk report r04, fc9ad39 |
+| Idle standard-cell power in blanking | at most 18% of full load | 72.9% (17.15 of 23.53 mW) | open | `make idle-power` r04, fc9ad39 |
+| Scan shift through every chain | every chain | 8 chains, 8,748 flops, exact lengths | met | `make scan-shift` r04, b1f3001 |
+| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state`, b1f3001 |
+| Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
+| Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
-What is open: the scan hooks in the flow, the clock trunk on the current
-netlist (its trial after r03 misses the 2.7 ns insertion limit and the PCS
-window by about 0.1 ns), routing, the full sign-off run in both modes and the hand-off
-views. `make signoff` has not been run yet. `signoff/pending` lists every
-known miss of the project's own checks with its reason, and the weaknesses
-found since the design reviews are listed in `doc/design_review.rst`.
+What is open: the bank 3 read and hold misses and the slew violations of r04
+were traced to a regional gate and its drive buffer that the legalizer set
+350 um apart, capture registers far from their macro pins, and no repair on
+routed lengths. Fixes for all three are in the flow, with an ECO stage on the
+routed database, but the runs that carry them (r05, r06) had not finished
+routing cleanly when this was written. Run r04 is on the RTL before the
+freeze, which differs only in the load enables of the stream counters. The
+clock latency and idle power need the design changes listed as W-8 and W-9
+in `doc/design_review.rst`. `make signoff` has not yet been run from a clean
+checkout in one piece; its stages were run one after another for r04.
 
 ## Documents
 
@@ -71,11 +84,11 @@ off. The Murphi models need Debian's `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench and mutants, the flow through placement, the early constraint check and the floorplan check |
+| `make ci` | The test command: bench, mutants and coverage, the four-state check, the checks' bad inputs, the flow through placement, the early constraint check and the floorplan check |
 | `make bench` | The top-level testbench under `signoff` |
 | `make place` | Synthesis, floorplan, power grid and placement |
 | `make model` | The Murphi models of the preemption merge (outside CI) |
 | `make sweep` | The queue simulation at 4 to 8 streams (outside CI) |
-| `make cts`, `make route`, `make finish`, `make handoff` | Clock tree, routing, fill and GDS, and the hand-off views |
+| `make cts`, `make route`, `make eco`, `make finish`, `make handoff` | Clock tree, routing, timing repair on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make checks`, `make checks-cases` | The project's own checks, and each on its bad input |
 | `make signoff` | Every stage to GDS, the full sign-off run and the project's checks (hours) |
