@@ -41,23 +41,6 @@ file mkdir $report_dir
 report_stage_timing route_global
 
 # =============================================================================
-# Repair on global routes
-# =============================================================================
-# Slew and hold are repaired with the routed lengths, which run longer than
-# the placement estimate (259 pins over the slew limit after routing in run
-# r04). Setup reads pessimistic here and is left to the ECO stage.
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -hold -hold_margin $route_hold_margin
-detailed_placement
-check_placement -verbose -report_file_name $report_dir/route_violations.rpt
-connect_supplies
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-
-estimate_parasitics -global_routing
-report_stage_timing route_repair
-
-# =============================================================================
 # Antennas
 # =============================================================================
 set antenna_cell sg13g2_antennanp
