@@ -28,10 +28,10 @@ report_stage_timing eco_before
 # Repair
 # =============================================================================
 # Cells that were placed keep their place, so only new and resized cells
-# move. The trunk's rule is off while the global router works, as in the
-# routing stage.
+# move. The trunk keeps its rule here: taken off and put back, it made the
+# router route part of an untouched trunk net again and leave it open (run
+# r07).
 find_trunk_rules
-set_trunk_rules 0
 global_route -start_incremental
 
 set before {}
@@ -74,7 +74,6 @@ dict for {name net} $touched {
 }
 utl::info FLW 50 "[dict size $touched] nets to route again"
 global_route -end_incremental
-set_trunk_rules 1
 
 # =============================================================================
 # Detailed route of the changed nets
