@@ -64,16 +64,18 @@ the trunk's non-default rule off for its incremental global route and put
 it back for detailed routing, and the router then routed part of that
 untouched net again and left it open. The late clock figures come partly
 from that open and partly from the regional gates: bank 3's drive buffer
-still landed 300 um from its gate, because the north channel's rows were
-full where the gate stood, so the fix of commit 1443823 did not take.
+still ended 300 um from its gate, so the fix of commit 1443823 did not
+take. The buffer is placed beside the gate and legalized there, but it was
+left free, and the legalizing around the local trees that the tree builder
+adds later moved it into the spine.
 
 3. Fixes that followed
 ======================
 
 Commit d5757c4 keeps the trunk's rule on through the eco stage. Run r08
-repeats the eco stage and finish on the routed database of r07. Moving each
-gate beside its legalized drive buffer, rather than the buffer beside the
-gate, is written but not yet run.
+repeats the eco stage and finish on the routed database of r07. The clock
+stage now holds each drive buffer in place once it is legalized beside its
+gate; that change was tried on the clock stage only.
 
 4. Not judged
 =============

@@ -336,12 +336,19 @@ foreach net [concat $trunk_nets $branch_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# The script's clock cells are legalized once and then stay where they are
+# The script's clock cells are legalized once and then stay where they are.
+# The gates' drive buffers are held too: left free, the later legalizing
+# around the local trees moved bank 3's 300 um from its gate (run r07).
 detailed_placement
 foreach net [concat $trunk_nets $branch_nets] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[is_clock_buffer $inst] || [is_clock_gate $inst]} { $inst setPlacementStatus FIRM }
+    }
+}
+foreach gate $gates {
+    foreach iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
+        [$iterm getInst] setPlacementStatus FIRM
     }
 }
 

@@ -28,10 +28,11 @@ report_stage_timing eco_before
 # Repair
 # =============================================================================
 # Cells that were placed keep their place, so only new and resized cells
-# move. The trunk keeps its rule here: taken off and put back, it made the
-# router route part of an untouched trunk net again and leave it open (run
-# r07).
+# move. The trunk's rule comes off for good: with it, the detailed router
+# reworked part of an untouched trunk net and left it open (runs r07, r08).
+# The trunk's wires stay as routed, at double width.
 find_trunk_rules
+set_trunk_rules 0
 global_route -start_incremental
 
 set before {}

@@ -241,12 +241,13 @@ proc set_trunk_rules {on} {
 }
 
 # One round of antenna repair on detailed routes: diodes with the trunk's
-# rule off, then the changed nets routed again with it on
+# rule off, then the changed nets routed again with it as it was
 proc repair_antenna_round {stage route_args} {
+    set ruled [expr {[llength $::trunk_rules] && [[lindex $::trunk_rules 0] getNonDefaultRule] ne "NULL"}]
     set_trunk_rules 0
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     check_placement -verbose -report_file_name $::report_dir/${stage}_violations.rpt
     connect_supplies
-    set_trunk_rules 1
+    set_trunk_rules $ruled
     detailed_route {*}$route_args
 }
