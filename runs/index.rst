@@ -19,4 +19,5 @@ r04     fc9ad39  finish    -0.289   -2.261    -0.150    0         0       950,38
 r05     1443823  route     -0.060   -0.667    0.066     0         114     948,632      r05_route.rst
 r06     48cfb6c  route     0.281    0.000     0.072     0         519     954,262      r06_route.rst
 r07     709d8ef  finish    -0.054   -0.089    0.044     0         0       958,747      r07_route.rst
+r08     d5757c4  finish    -        -         -         0         0       958,747      r08_eco.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
