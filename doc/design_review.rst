@@ -133,9 +133,12 @@ W-8     Idle power, run r04: 72.9% of full load       Open. The stream counters 
         stream counters written every cycle, control  always-on tree. It needs the design review
         registers, their trees and 281 balancing      before its RTL
         pads
-W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Partly fixed for r05: gates legalized before   trunk report
-        against 2.4 plus or minus 0.25. Extracted     their drive buffers, capture registers at the
-        latency runs 0.17 to 0.31 ns over the clock   macro pins, target lowered to 2.15 ns. The
-        stage's estimate, and the latest region       latest region still sets every other region's
-        (packetizer) sets the balance for all         latency through the balancing pads
+W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open (r09: 2.56 to 3.67 ns). Capture           trunk report
+        against 2.4 plus or minus 0.25. Extracted     registers sit at the macro pins, and the
+        latency runs 0.17 to 0.31 ns over the clock   drive buffers are now held beside their
+        stage's estimate, and the latest region       gates (2.18 to 2.55 ns on the clock stage's
+        (packetizer) sets the balance for all. The    estimate, not yet routed). The eco stage
+        regional gates' drive buffers ended up to     must keep the trunk's routing, and the
+        300 um from their gates                       latest region still sets the others through
+                                                      the balancing pads
 ======  ============================================  =============================================  ==========================
