@@ -20,4 +20,9 @@ r05     1443823  route     -0.060   -0.667    0.066     0         114     948,63
 r06     48cfb6c  route     0.281    0.000     0.072     0         519     954,262      r06_route.rst
 r07     709d8ef  finish    -0.054   -0.089    0.044     0         0       958,747      r07_route.rst
 r08     d5757c4  finish    -        -         -         0         0       958,747      r08_eco.rst
+r09     6b45b53  finish    -0.055   -0.091    0.040     0         0       958,731      r09_eco.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
+
+``runs/signoff.csv`` holds the main figures of the last recorded sign-off
+run. It is written by ``signoff run --record`` and read by its record
+check; run r09 wrote it.

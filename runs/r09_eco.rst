@@ -23,17 +23,29 @@ antenna round::
 The trunk net that r07 and r08 left open is whole in the finish stage's
 extraction, and sign-off's parasitics check passed. Sign-off's results:
 
-    PASS  parasitics, placement, grid, antenna, structure, equiv, crossings, bench, coverage
     FAIL  slack       setup/func/slow: -0.054789 ns, u_packetizer/ev_stream[0]_reg/Q to
                       u_packetizer/u_control/state[0]_reg/D; 2 of 18276 endpoints miss
-                      (hold met in both modes at all three corners)
     OPEN  electrical  slew/func/slow: 61 pins over; worst _43703_/A2 2.093 ns (at most 1)
+    OPEN  clocks      slew/func/typ: 320.17 ps (at most 150); 45 of 8755 pins over
+    PASS  ir          VDD at the 240 points of power.sources; VSS at the 248 points
+    SIGNOFF FAIL ctb (not signed off): 25 passed; failed: slack, record; open: clocks,
+                      electrical; not run: frozen, drc, rebuilt, levels, faults
+
+The 25 checks that passed include bench, coverage, mutants (29 of 30 and
+18 of 20), gatesim, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, antenna, parasitics, power (22.5 mW), ir (0.35%, 4.24 mV),
+lvs, constrained, exceptions, sdc and goals. Hold is met in both modes at
+all three corners, worst 0.040 ns at the fast corner. The record check
+failed only on a pending row for it that was stale when the run started;
+the run wrote runs/signoff.csv. The run took 21 minutes.
 
 The project's checks on r09: scan shift passed (8 chains, 8,748 flops,
 1,477 shift cycles); the trunk report missed 15 limits, all of them clk_mac
 insertion and skew and the PCS port flops at the slow corner, and found
 enable slack of at least 4.57 ns (setup) and 0.74 ns (hold) at every gate
-in both modes and corners.
+in both modes and corners; idle power was 70.5% of full load (15.57 of
+22.08 mW of standard-cell power), against 72.9% on r04 before the stream
+counters got their load enables.
 
 ==============================  =====================  =====================
 Figure                          r04                    r09

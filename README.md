@@ -32,27 +32,27 @@ with its figure and cause.
 | Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload` on r09's RTL |
 | Express latency on an idle link | at most 6 cycles | 3 | met | bench `express` on r09's RTL |
 | Bench runs, RTL | all pass | 12 of 12 (17 of 17 items) | met | signoff r09 |
-| Bench on both netlists (gatesim) | all pass | not judged yet | open | signoff r09 |
+| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r09 |
 | Coverage | 90% of lines and branches | 100% lines, 99.9% branches | met | signoff r09 |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | not judged yet | open | signoff r09 |
+| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | met | signoff r09 |
 | Equivalence, structure, crossings | pass | pass | met | signoff r09 |
-| RTL match of the final netlist | pass | not judged yet | open | signoff r09 |
+| RTL match of the final netlist | pass | pass | met | signoff r09 |
 | Setup, func, slow corner | at least 0 | -0.055 ns, 2 of 18,276 endpoints | open | signoff r09 |
 | Hold, func and shift, all corners | at least 0 | met, worst 0.040 ns (fast) | met | signoff r09 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 61 pins over the slew limit at slow | open | signoff r09 |
-| Clock slew | at most 150 ps at typical | not judged yet | open | signoff r09 |
+| Clock slew | at most 150 ps at typical | 320.2 ps, 45 of 8,755 pins | open | signoff r09 |
 | Placement, grid, antenna, parasitics | clean | clean | met | signoff r09 |
-| Routing | no marker, open or short | not judged yet | open | signoff r09 |
-| LVS | clean | not judged yet | open | signoff r09 |
+| Routing | no marker, open or short | clean | met | signoff r09 |
+| LVS | clean | clean | met | signoff r09 |
 | DRC | clean | not judged yet | open | signoff r09 (own run) |
-| Static IR drop per rail | at most 3% | not judged yet | open | signoff r09 |
+| Static IR drop per rail | at most 3% | 0.35% (4.24 mV) at 22.5 mW | met | signoff r09 |
 | Synthesized cells (planned 31,000) | at most 62,000 | 30,254 logic cells | met | signoff r09 |
 | Utilization after routing | 53% | 54.7% | met | r09 |
 | Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.665 ns; clk_csi 2.084; clk_rx 1.826 | open | trunk report r09 |
 | Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 1.103 ns; clk_csi 0.348; clk_rx 0.432 | open | trunk report r09 |
 | PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.890 to 2.987 ns | open | trunk report r09 |
 | Gate enable slack, both modes and corners | at least 0 | setup 4.57 ns, hold 0.74 ns at worst | met | trunk report r09 |
-| Idle standard-cell power in blanking | at most 18% of full load | 72.9% (17.15 of 23.53 mW) on r04 | open | `make idle-power` r04, fc9ad39 |
+| Idle standard-cell power in blanking | at most 18% of full load | 70.5% (15.57 of 22.08 mW) | open | `make idle-power` r09 |
 | Scan shift through every chain | every chain | 8 chains, 8,748 flops, exact lengths | met | `make scan-shift` r09 |
 | Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state`, b1f3001 |
 | Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
