@@ -290,62 +290,50 @@ at the slow corner, which the flow times with the fast corner's PCS edge
 (section 5.3). The enables of the regional gates have 4.8 to 7.3 ns of setup
 slack and 0.59 to 0.98 ns of hold slack.
 
-5.2 Routed trial
-----------------
+5.2 Routed runs
+---------------
 
-The route, finish and hand-off steps ran on an earlier trial on the same
-floorplan. Its scan chains still took every synthesis gate for a branch (216
-lockup latches), its clock stage left each regional gate's drive buffer at
-the centre of the gate's loads rather than beside the gate, and it had no
-repair after hold repair. Global routing had no overflow (4.42 m of estimated wire). The
-detailed router ended with no violation after its antenna rounds, with
-3.49 m of wire (0.72 m on Metal5, 0.07 m on TopMetal1, none on TopMetal2),
-335,815 vias and 171 antenna diodes. Route took 68 minutes on 4 threads,
-finish 53 s, GDS 14 s and each view session 40 to 50 s.
+Runs r04 and r09 were routed, extracted and reported by the trunk report in
+both modes at both corners. Their figures at the slow corner in func mode
+are given below.
 
-The tree report of the finished database, with extracted parasitics in func
-mode at the slow corner, is summarized below.
+=================================  ===================  ===================
+Region (mean, max in ns)           r04                  r09
+=================================  ===================  ===================
+clk_mac always-on                  2.792, 3.195         3.000, 3.665
+clk_mac banks 0 to 2 (latest)      2.738, 2.767         2.842, 2.896
+clk_mac bank 3                     3.155, 3.283         3.333, 3.421
+clk_mac egress                     2.759, 2.887         2.943, 3.023
+clk_mac packetizer                 2.959, 3.131         3.101, 3.269
+clk_mac skew, all sinks            0.738                1.103
+PCS port flip-flops                2.660 to 2.709       2.890 to 2.987
+clk_csi, clk_rx max                2.132, 1.741         2.084, 1.826
+Enable slack, worst setup, hold    4.73, 0.61           4.57, 0.74
+=================================  ===================  ===================
 
-=================================  ======  =========  =========  =========  ======
-Region                             Sinks   Min (ns)   Mean (ns)  Max (ns)   Skew
-=================================  ======  =========  =========  =========  ======
-clk_mac always-on                  3,643   2.555      2.761      3.189      0.634
-clk_mac bank 0 to 2 (widest)       143     2.586      2.712      2.734      0.148
-clk_mac bank 3                     143     3.617      3.933      4.046      0.429
-clk_mac egress                     878     2.694      2.729      2.792      0.098
-clk_mac packetizer                 999     2.987      3.144      3.601      0.614
-clk_mac, all sinks                 6,092   2.507      2.840      4.046      1.539
-PCS port flip-flops                11      2.711      2.778      2.787      0.076
-clk_csi, all sinks                 1,457   1.871      2.022      2.454      0.583
-clk_rx, all sinks                  1,425   1.333      1.612      1.881      0.548
-=================================  ======  =========  =========  =========  ======
-
-Timed in func mode on the extracted layout, one corner per session, that
-trial misses setup at the slow corner by 1.23 ns (status read data) and hold
-by 0.89 ns (bank 3 write data) and 0.34 ns at the fast corner, and nets left
-without repair after hold repair exceed the 1.0 ns slew limit.
-
-The extracted latencies are 0.3 ns later than the placement estimate on
-average, twice the allowance of section 3.2, and bank 3 is 1.4 ns late. Its
-gate drove 0.22 pF of wire to a drive buffer 350 um away, which took
-1.09 ns with a slew of 1.4 ns. The stage now places every drive buffer on its
-gate. The trial of section 5.1 has that change, but its routing had not
-finished when this chapter was written, so the targets of section 3.1 are
-not shown met with extracted parasitics.
+In both runs bank 3's and the packetizer's drive buffers ended 300 and
+about 160 um from their gates. The buffer is placed beside its gate, but
+the legalizing that follows the local trees moved it while it was still
+free. In r09 the eco stage also rerouted part of the trunk without its
+rule, which put the gates 0.2 ns later than in r07. The stage now holds
+each drive buffer once it is legalized beside its gate. On the clock stage
+of r06's placement that gave clk_mac 2.175 to 2.548 ns (estimate, mean
+2.397) against 2.275 to 2.665 ns, with every buffer beside its gate; it has
+not been routed yet.
 
 5.3 Open items
 --------------
 
 The items below are open.
 
-- The estimate's allowance (0.15 ns) is too small for the local trees of
-  run r02, whose upper levels run on Metal5 and TopMetal1 and are routed
-  longer than estimated. The balance should be checked, and if needed
-  repeated, with global-route parasitics before detailed routing.
-- The flow times pcs_tx_hold against the fast corner's PCS edge at both
-  corners, so the slow corner shows a hold miss of about 1.3 ns that the
-  per-corner sign-off does not see.
-- The express pins between x = 1,287 and 1,779 um lie above bank 3, and
-  their nets overflow TopMetal1 at the north edge (122 to 138). The trial
-  moved the group to 0.78 to 0.98 of the north edge, which routed without
-  overflow.
+- The targets of section 3.1 are not met with extracted parasitics
+  (section 5.2), and extracted latency runs 0.2 to 0.3 ns over the
+  estimate outside the two regions with distant drive buffers.
+- The latest region before balancing (the packetizer, 2.42 to 2.49 ns on
+  the estimate) sets every other region's latency through the balancing
+  pads, so the stage's target of 2.15 ns is not reached.
+- The eco stage must keep the trunk's routing as routed. With the rule on
+  or off for its incremental route, the detailed router reworked part of
+  clknet_trunk_clk_mac_2 (runs r07 to r09).
+- Clock pins of 45 sinks exceed 150 ps of slew at the typical corner, on
+  leaves of five sinks spread over up to 264 um.
