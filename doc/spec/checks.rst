@@ -298,24 +298,23 @@ that the script writes, with blanking at 31% of full load.
 5. Run times
 ============
 
-The checks were run on the routed trial database real5
-(``build/backend/real5``), with at most 4 threads on a shared machine that
-was running other jobs, so the times vary by up to a factor of two. That run
-wrote no chain report, so the report for the scan shift was traced from its
-stitched database in the format of ``scan_stitch``. The results are listed
-below. The four-state check reads only the RTL. Every bad-input target
-finished in under 2 s.
+The checks were last run on the routed database of run r09
+(``CHECKS_FLOW=build/flow/r09``), on a machine that was running a sign-off
+run beside them, so the times can vary by a factor of two. The four-state
+time is from the same commit on an otherwise idle machine. The results are
+listed below. The four-state check reads only the RTL. Every bad-input
+target finished in under 2 s.
 
 ==============  =========  ===============================================================
-Check           Time       Result on real5
+Check           Time       Result on r09
 ==============  =========  ===============================================================
 four-state      3 s        Pass, 400 cycles after reset, no unknown control output
-scan-shift      56-101 s   Pass, 8 chains of 988 to 1,413 flip-flops, 8,748 in all
-trunk-report    199 s      Fail, clk_mac insertion 4.046 ns and skew 1.539 ns at slow,
-                           PCS port flops at 2.711 to 2.787 ns, enable slack not negative
-idle-power      465 s      Fail, idle standard-cell power 17.14 mW, 72.4% of 23.65 mW
+scan-shift      77 s       Pass, 8 chains of 988 to 1,413 flip-flops, 8,748 in all
+trunk-report    264 s      Fail, clk_mac insertion 3.665 ns and skew 1.103 ns at slow,
+                           PCS port flops at 2.890 to 2.987 ns, enable slack not negative
+idle-power      549 s      Fail, idle standard-cell power 15.57 mW, 70.5% of 22.08 mW
 ==============  =========  ===============================================================
 
-Of the 465 s of the idle-power check, the Verilator build took about 305 s,
-the two bench runs 6 s and 21 s, and each of the two power sessions about
-75 s.
+Of the 549 s of the idle-power check, the Verilator build took about 345 s,
+the two bench runs about 30 s together, and the two power sessions 75 s and
+88 s.
