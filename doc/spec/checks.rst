@@ -301,7 +301,7 @@ that the script writes, with blanking at 31% of full load.
 The checks were last run on the routed database of run r09
 (``CHECKS_FLOW=build/flow/r09``), on a machine that was running a sign-off
 run beside them, so the times can vary by a factor of two. The four-state
-time is from the same commit on an otherwise idle machine. The results are
+time is from its run at commit b1f3001, beside a flow run. The results are
 listed below. The four-state check reads only the RTL. Every bad-input
 target finished in under 2 s.
 
