@@ -37,7 +37,8 @@ grid, routing, antenna, parasitics, power (22.5 mW), ir (0.35%, 4.24 mV),
 lvs, constrained, exceptions, sdc and goals. Hold is met in both modes at
 all three corners, worst 0.040 ns at the fast corner. The record check
 failed only on a pending row for it that was stale when the run started;
-the run wrote runs/signoff.csv. The run took 21 minutes.
+the run wrote runs/signoff.csv. The run took 21 minutes. DRC, run on its
+own beside it, passed (3 of 3 items, 4,573 s; density was not checked).
 
 The project's checks on r09: scan shift passed (8 chains, 8,748 flops,
 1,477 shift cycles); the trunk report missed 15 limits, all of them clk_mac

@@ -44,7 +44,7 @@ with its figure and cause.
 | Placement, grid, antenna, parasitics | clean | clean | met | signoff r09 |
 | Routing | no marker, open or short | clean | met | signoff r09 |
 | LVS | clean | clean | met | signoff r09 |
-| DRC | clean | not judged yet | open | signoff r09 (own run) |
+| DRC | clean | clean (76 minutes) | met | signoff r09 (own run) |
 | Static IR drop per rail | at most 3% | 0.35% (4.24 mV) at 22.5 mW | met | signoff r09 |
 | Synthesized cells (planned 31,000) | at most 62,000 | 30,254 logic cells | met | signoff r09 |
 | Utilization after routing | 53% | 54.7% | met | r09 |
