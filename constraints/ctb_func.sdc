@@ -48,30 +48,38 @@ set_timing_derate -late  1.05
 # clk_mac: PCS byte lane
 # =============================================================================
 # Against the pin. The PCS clocks its flops 2.4 ns after the pin at the slow
-# corner. Elsewhere its insertion matches that of the port flops, which sit at
-# the tree's mean.
+# corner and at the port flops' mean arrival at the fast corner, and both
+# hold sides are taken from that edge. An output must not change before it,
+# so its minimum delay is the edge's time, never later than the pin.
 set pcs_inputs  [get_ports pcs_tx_hold]
 set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 
+# Before the tree the port flops are clocked at the pin, and so is the PCS
+set pcs_slow_edge [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 2.4 : 0.0}]
+
 if {$corner_role eq "slow"} {
-    set_input_delay -clock clk_mac -max 7.6 $pcs_inputs
-    set_input_delay -clock clk_mac -min 2.4 $pcs_inputs
+    set_input_delay  -clock clk_mac -max 7.6 $pcs_inputs
+    set_input_delay  -clock clk_mac -min 2.4 $pcs_inputs
+    set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
+    set_output_delay -clock clk_mac -min [expr {-$pcs_slow_edge}] $pcs_outputs
 } elseif {$corner_role eq "fast"} {
-    set_input_delay -clock clk_mac -max 7.6 $pcs_inputs
-    set_input_delay -clock clk_mac -min [expr {min(2.4, [mean_clock_arrival clk_mac fast])}] $pcs_inputs
+    set pcs_edge [expr {max(0.0, min(2.4, [mean_clock_arrival clk_mac fast]))}]
+    set_input_delay  -clock clk_mac -max 7.6 $pcs_inputs
+    set_input_delay  -clock clk_mac -min $pcs_edge $pcs_inputs
+    set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
+    set_output_delay -clock clk_mac -min [expr {-$pcs_edge}] $pcs_outputs
 } else {
-    # The flow loads both corners, and one input delay serves both. It is
-    # taken from the register at the tree's mean and moved back by that
-    # register's slow latency, so both sides are exact at the slow corner and
-    # follow the tree at the fast one.
+    # The flow loads both corners, and one set of delays serves both. They
+    # are taken from the register at the tree's mean and moved back by that
+    # register's slow latency, so every side is exact at the slow corner and
+    # follows the tree at the fast one.
     set pcs_reference [at_mean_arrival clk_mac]
     set pcs_shift     [mean_clock_arrival clk_mac slow]
-    set_input_delay {*}$pcs_reference -max [expr {7.6 - $pcs_shift}] $pcs_inputs
-    set_input_delay {*}$pcs_reference -min [expr {2.4 - $pcs_shift}] $pcs_inputs
+    set_input_delay  {*}$pcs_reference -max [expr {7.6 - $pcs_shift}] $pcs_inputs
+    set_input_delay  {*}$pcs_reference -min [expr {2.4 - $pcs_shift}] $pcs_inputs
+    set_output_delay {*}$pcs_reference -max [expr {2.8 + $pcs_shift}] $pcs_outputs
+    set_output_delay {*}$pcs_reference -min [expr {$pcs_shift - $pcs_slow_edge}] $pcs_outputs
 }
-
-set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
-set_output_delay -clock clk_mac -min 0.0 $pcs_outputs
 
 # =============================================================================
 # clk_mac: express stream, gPTP time and status
@@ -144,26 +152,31 @@ if {[info exists ::flow_test_pins_free]} {
 # =============================================================================
 # Resets
 # =============================================================================
-# Every reset is asserted asynchronously and released through a synchronizer,
-# and each reaches registers of all three domains. The assertion is bounded by
-# the shortest period (clk_rx), and its hold check is cut.
+# In this mode each reset port reaches only the first stage of two-flop
+# synchronizers that have no reset themselves, so every domain's reset is
+# asserted and released on its own clock. The port is asynchronous to all
+# three clocks, so its path is bounded by the shortest period (clk_rx) and
+# its hold check is cut.
 set reset_inputs [get_ports {rst_mac_n rst_csi_n rst_rx_n}]
 set_max_delay 7.999 -ignore_clock_latency -from $reset_inputs
-# asynchronous assertion has no hold relation to any clock
+# reset port into synchronizer first stages, no hold relation
 set_false_path -hold -from $reset_inputs
 
 # =============================================================================
 # Clock domain crossings
 # =============================================================================
 # The three clocks are asynchronous. Every crossing goes through a
-# synchronizer, a Gray-coded pointer or data held stable behind one, so each
-# path is bounded by the destination period and its hold check is cut.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks {clk_csi clk_rx}] -to [get_clocks clk_mac]
+# synchronizer, a Gray-coded pointer or data held stable behind one. Each
+# path is bounded by the smaller of its two periods, so that a code has
+# settled before the source can launch the next one, and its hold check is
+# cut.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_csi] -to [get_clocks clk_mac]
+set_max_delay 7.999 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_mac]
 # asynchronous crossing into clk_mac, no hold relation
 set_false_path -hold -from [get_clocks {clk_csi clk_rx}] -to [get_clocks clk_mac]
 
 # map copy, line buffer read pointer and reset flush into clk_csi
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_csi]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_csi]
 # asynchronous crossing into clk_csi, no hold relation
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_csi]
 

@@ -67,7 +67,7 @@ reason = "the first byte of a word is always valid, so the byte count of a last 
 scheme = "reset"
 from   = ["rst_mac_n", "rst_csi_n", "rst_rx_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in every domain that it reaches"
+reason = "in this mode each reset port reaches only two-stage synchronizers without a reset of their own, which assert and release the reset of every domain that it reaches on that domain's clock"
 
 [[crossing]]
 scheme = "synchroniser"

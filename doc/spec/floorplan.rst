@@ -120,9 +120,13 @@ The spine carries the data path in the order of the specification's units:
 unpacker and line buffer ports in the west, packetizer and bank channels in
 the centre, shaper, merge and byte lane in the east. The template's pins face
 the gap between it and line buffer 0, which is 218.6 um tall at any core
-height and opens east onto the packetizer gap. The north-east corner above the express queue and
-the south-east and south-west corners hold no macro and take the express
-ingress logic and the remaining always-on logic.
+height and opens east onto the packetizer gap. The north-east corner above the express queue holds
+no macro and takes the express ingress logic, beside its pins. The
+south-west corner under line buffer 1 and the south-east corner hold no
+macro either, and are left to filler (about a tenth of the core in run
+r09). No unit's nets run near them: the always-on logic serves the spine,
+the queue column and the east end, and would lengthen its nets to the
+spine if it were fenced there. The placer is left free to use them.
 
 2.3 Halos and channels
 ----------------------
@@ -271,7 +275,7 @@ Ports                                              Clock     Against   Input max
                                                                        (ns)            min (ns)
 =================================================  ========  ========  ==============  ==============
 pcs_tx_hold                                        clk_mac   pin       7.6, see below  -
-pcs_txd[7:0], pcs_tx_en, pcs_tx_er                 clk_mac   pin       -               2.8, 0.0
+pcs_txd[7:0], pcs_tx_en, pcs_tx_er                 clk_mac   pin       -               2.8, see below
 exp_*, ptp_time[63:0], sts_*                       clk_mac   mean      4.0, 0.0        4.0, 0.0
 ppi_*                                              clk_csi   mean      4.5, 0.0        -
 cfg_*                                              clk_rx    mean      4.4, 0.0        -
@@ -280,11 +284,16 @@ scan_in[6], scan_out[6]                            clk_csi   mean      2.5, 0.0 
 scan_in[7], scan_out[7]                            clk_rx    mean      2.0, 0.0        2.0, 0.0
 =================================================  ========  ========  ==============  ==============
 
-The minimum input delay of pcs_tx_hold is the PCS's clock edge, 2.4 ns at
-the slow corner. At the other corners the PCS's insertion matches that of
-the port flip-flops, which sit at the tree's mean, so the SDC takes the mean
-arrival of clk_mac there (0 before the tree). The flow loads the slow and
-fast corners together and takes the fast value, which is the earlier one.
+Both hold sides of the byte lane are timed against the PCS's clock edge,
+2.4 ns after the pin at the slow corner. At the fast corner the PCS's
+insertion matches that of the port flip-flops, which sit at the tree's mean,
+so the SDC takes the mean arrival of clk_mac there (0 before the tree) and
+never a time after 2.4 ns. The minimum input delay of pcs_tx_hold is that
+edge, and the minimum output delay is the edge's time negated, so an output
+must not change before the PCS has clocked it. The flow loads the slow and
+fast corners together and takes every byte lane delay from the port
+flip-flop at the tree's mean, shifted by its slow latency, which is exact at
+the slow corner and follows the tree at the fast one.
 The byte lane has no timing exception.
 
 5.4 Exceptions
@@ -296,18 +305,19 @@ SDC.
 =====================  ==============================================  ==================================================
 Exception              Paths                                           Reason
 =====================  ==============================================  ==================================================
-set_max_delay 7.999,   from rst_mac_n, rst_csi_n and rst_rx_n          A reset is asserted asynchronously and released
-set_false_path -hold                                                   through a synchronizer. Each reaches all three
-                                                                       domains, so the bound is the shortest period.
-set_max_delay 8.0,     from clk_csi and clk_rx to clk_mac              The clocks are asynchronous. Every crossing goes
-set_false_path -hold                                                   through a synchronizer, a Gray-coded pointer or
-                                                                       data held stable behind one, so the path is
-                                                                       bounded by the destination period and its hold
-                                                                       check has no meaning.
-set_max_delay 10.0,    from clk_mac to clk_csi                         as above
-set_false_path -hold
-set_max_delay 7.999,   from clk_mac to clk_rx                          as above
-set_false_path -hold
+set_max_delay 7.999,   from rst_mac_n, rst_csi_n and rst_rx_n          In this mode a reset port reaches only the first
+set_false_path -hold                                                   stages of synchronizers without a reset, which
+                                                                       assert and release each domain's reset on its
+                                                                       clock. The port is asynchronous to all three
+                                                                       clocks, so the bound is the shortest period.
+set_max_delay 8.0,     from clk_csi to clk_mac, from clk_mac to         The clocks are asynchronous. Every crossing goes
+set_false_path -hold   clk_csi                                         through a synchronizer, a Gray-coded pointer or
+                                                                       data held stable behind one. The bound is the
+                                                                       smaller of the two periods, so a code has
+                                                                       settled before the next one can be launched,
+                                                                       and the hold check has no meaning.
+set_max_delay 7.999,   from clk_rx to clk_mac, from clk_mac to          as above
+set_false_path -hold   clk_rx
 set_case_analysis      test_mode and scan_en                           The mode's definition.
 =====================  ==============================================  ==================================================
 

@@ -21,7 +21,7 @@ Port                  Dir   Function
 ====================  ====  =========================================================
 clk_mac               in    Not used, every flip-flop is on clk_pkt
 clk_pkt               in    Gated clk_mac, from u_gate_packetizer
-mac_rst_n             in    clk_mac domain reset, asynchronous assertion
+mac_rst_n             in    clk_mac domain reset, synchronized to clk_mac
 test_mode             in    Disables the template macro
 desc_valid            in    A descriptor and its timestamp are at the head
 desc, desc_time       in    Head descriptor (line_desc_t) and ptp_time[31:0] at its
