@@ -7,7 +7,10 @@ import argparse
 import fnmatch
 import json
 import sys
+import tomllib
+from pathlib import Path
 
+LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "ctb.limits.toml"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -47,6 +50,28 @@ def utilization(facts, settings):
     detail = (f"{100 * placed:.1f}% placed, {100 * final:.1f}% expected after a further x{growth} of cells "
               f"(target {100 * target:.0f} +/- {100 * margin:.0f}%)")
     return abs(final - target) <= margin + 1e-9, detail
+
+
+def outline(facts, settings):
+    if "core_width_um" not in settings:
+        return False, "no frozen outline is stated in the flow's settings"
+    die, core = facts["die"], facts["core"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    faults = []
+    if abs((core[2] - core[0]) - settings["core_width_um"]) > 0.005 or \
+       abs((core[3] - core[1]) - settings["core_height_um"]) > 0.005:
+        faults.append(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um is not the frozen "
+                      f"{settings['core_width_um']:.2f} x {settings['core_height_um']:.2f} um")
+    if abs(width - 1.5 * height) > settings["site_width_um"] and \
+       abs(height - width / 1.5) > settings["row_height_um"]:
+        faults.append(f"die {width:.2f} x {height:.2f} um is not 3:2 within a site or a row")
+    with open(LIMITS, "rb") as file:
+        goals = [goal for goal in tomllib.load(file).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        faults.append("the limits state no die_area_um2 goal")
+    elif width * height > goals[0]["max"]:
+        faults.append(f"die area {width * height:,.0f} um2 exceeds {goals[0]['max']:,} um2")
+    return not faults, "; ".join(faults) or f"die {width:.2f} x {height:.2f} um, {width * height:,.0f} um2, ratio {width / height:.4f}"
 
 
 def keep_outs(facts, settings):
@@ -143,6 +168,7 @@ def main():
     settings = facts["settings"]
 
     results = [
+        ("outline", *outline(facts, settings)),
         ("utilization", *utilization(facts, settings)),
         ("keep_outs", *keep_outs(facts, settings)),
         ("macros", *macros(facts, settings)),

@@ -20,10 +20,11 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]
 # =============================================================================
 # Outline
 # =============================================================================
-# The core holds the logic as it will be after scan, tree and repair, plus
-# the macros, at the target utilization and aspect ratio. The queue column
-# (four banks, two channels and the spine) and the widest tier (template,
-# packetizer gap, bank, east gap and express queue) set floors on its size.
+# The core is the outline frozen with the RTL. The queue column (four banks,
+# two channels and the spine) and the widest tier (template, packetizer gap,
+# bank, east gap and express queue) must still fit in it, and the logic
+# expected after scan, tree and repair is reported against the target
+# utilization.
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     return [list [microns [$master getWidth]] [microns [$master getHeight]]]
@@ -32,20 +33,16 @@ lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] bank_width bank_height
 lassign [master_size RM_IHPSG13_1P_64x64_c2_bm_bist]  template_width
 lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] express_width
 
-set logic_area [expr {[cell_area] * [dict get $growth_after floorplan]}]
-set core_area  [expr {($logic_area + [macro_area]) / $target_utilization}]
-set height     [expr {sqrt($core_area / $aspect_ratio)}]
-
 set column_height [expr {4 * $bank_height + 2 * $channel_height + $spine_min_height}]
 set tier_width    [expr {$template_width + $packetizer_gap + $bank_width + $east_gap + $express_width}]
-set floor         [expr {max($column_height, $tier_width / $aspect_ratio)}]
-if {$height < $floor} {
-    utl::warn FLW 2 [format "the logic needs a core %.0f um tall, the macro plan %.0f um" $height $floor]
-    set height $floor
+if {$core_height < $column_height || $core_width < $tier_width} {
+    flow_error [format "the macro plan needs a core of %.0f x %.0f um" $tier_width $column_height]
 }
 
-set core_height [expr {ceil($height / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+set logic_area [expr {[cell_area] * [dict get $growth_after floorplan]}]
+utl::info FLW 2 [format "expected utilization %.1f%% of the frozen core" \
+    [expr {100.0 * ($logic_area + [macro_area]) / ($core_width * $core_height)}]]
+
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 

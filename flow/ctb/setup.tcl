@@ -61,7 +61,10 @@ set synth_keep_modules  {synchronizer reset_sync}
 # =============================================================================
 set target_utilization  0.53
 set utilization_margin  0.03
-set aspect_ratio        1.5
+# Outline frozen with the RTL: 413 rows and 4,907 sites, which puts the die
+# at 2,375.52 x 1,583.82 um, 3:2 to within one site
+set core_width          2355.36
+set core_height         1561.14
 
 # Cell area still to come after each stage, as a factor on the cell area at
 # its end. From the synthesized area without buffers, scan flops add about

@@ -197,6 +197,10 @@ proc write_facts {stage path} {
 
     set settings [json_object [list \
         target_utilization  $::target_utilization \
+        core_width_um       $::core_width \
+        core_height_um      $::core_height \
+        site_width_um       $::site_width \
+        row_height_um       $::row_height \
         utilization_margin  $::utilization_margin \
         growth_after        [json_object $::growth_after] \
         macro_halo_um       $::macro_halo \
