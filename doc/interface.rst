@@ -307,9 +307,10 @@ or more. When the merge is free, the lowest-numbered eligible stream is
 picked. A stream whose IDLE_SLOPE is zero is never eligible once its credit
 falls below zero.
 
-The shaper runs on the egress clock, which stops when every credit is zero and
-no frame is queued or in progress. In the cycle in which a frame becomes
-queued after such a stop, the credits do not change, so the first pick comes
+The credits follow the table in every cycle. The pick is made on the egress
+clock, which stops when no frame is queued or in progress and the lane is
+idle, also while credits are below zero. In the cycle in which a frame
+becomes queued after such a stop no pick is made, so the first pick comes
 one cycle later than the table alone gives.
 
 5.4 Express frames and preemption

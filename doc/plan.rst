@@ -20,27 +20,32 @@ floorplan, and the chapters listed in section 8 give each unit in detail.
 
 Pixel data flows west to east through the units below, in this order.
 
-=================  ===========  ==============  ===============================================
-Unit               Clock        Clock region    Function
-=================  ===========  ==============  ===============================================
-csi_unpacker       clk_csi      unpacker        Lane alignment, header ECC, CRC-16, stream
-                                                map, pixel packing into 32-bit words
-line_buffer        both         unpacker,       1,024 words in two 512x32 two-port macros,
-                                packetizer      descriptor and timestamp FIFOs
-packetizer         clk_mac      packetizer      Header from the template, stamps, payload
-                                                realignment, writes the queue
-frame_queue        clk_mac      bank 0 to 3     Four 512x64 banks, per-stream regions,
-                                                committed frames
-stream_shaper      clk_mac      egress          Credit per stream, lowest eligible pick
-express_ingress    clk_mac      always-on       AXI4-Stream into the 256x32 express queue
-preemption_merge   clk_mac      egress          IEEE 802.3br MAC merge and PCS byte lane
-config_receiver    clk_rx       none            Configuration frame parse and FCS check
-command_fifo       both         none            16 commands, committed pointer handshake
-config_registers   clk_mac      always-on       Register file, template writes, CSI map
-status_port        all          always-on       Event counters and the read port
-clock_control      all          always-on       Regional gate enables and gates
-reset_control      all          always-on       Reset synchronizers
-=================  ===========  ==============  ===============================================
+=================  ===========  ================  =============================================
+Unit               Clock        Clock region      Function
+=================  ===========  ================  =============================================
+csi_unpacker       clk_csi      unpacker          Lane alignment, header ECC, CRC-16, stream
+                                                  map, pixel packing into 32-bit words
+line_buffer        both         line write,       1,024 words in two 512x32 two-port macros,
+                                packetizer,       descriptor and timestamp FIFOs
+                                always-on
+packetizer         clk_mac      packetizer        Header from the template, stamps, payload
+                                                  realignment, writes the queue
+frame_queue        clk_mac      queue,            Four 512x64 banks, per-stream regions,
+                                bank 0 to 3       committed frames
+stream_shaper      clk_mac      credit, egress    Credit per stream, lowest eligible pick
+express_ingress    clk_mac      always-on         AXI4-Stream into the 256x32 express queue
+preemption_merge   clk_mac      egress            IEEE 802.3br MAC merge and PCS byte lane
+config_receiver    clk_rx       receiver          Configuration frame parse and FCS check
+command_fifo       both         receiver,         16 commands, committed pointer handshake
+                                control
+config_registers   clk_mac      control,          Register file, template writes, CSI map
+                                always-on
+status_port        all          status, control,  Event counters and the read port
+                                unpacker,
+                                receiver
+clock_control      all          always-on         Regional gate enables and gates
+reset_control      all          always-on         Reset synchronizers
+=================  ===========  ================  =============================================
 
 The design parameter ``STREAMS`` sets the number of streams. Any value from
 4 to 8 builds, with the same line rate. The block is built with
@@ -115,7 +120,8 @@ clk_mac enters at the middle of the east edge and runs along the spine to a
 trunk centre near the queue column. From there balanced branches feed the
 regional gates and the always-on taps, so that the west and east ends see the
 same latency. Each gate is an integrated clock gate at its region's entry,
-with its enable registered one cycle ahead.
+with its enable registered one cycle ahead. The gates are listed below, and
+their wake terms are given in the unit chapters.
 
 =========================================  ==========================  ======================================
 Gate                                       Region                      Enable
@@ -124,15 +130,74 @@ u_clock_control/u_gate_packetizer          packetizer, template        descripto
                                                                        template write pending
 u_clock_control/u_gate_bank_0 to _3        bank macro and registers    address load to data capture, write
                                                                        buffer not empty
-u_clock_control/u_gate_egress              shaper and merge            frame queued, credit not zero, express
-                                                                       pending, frame or IPG in progress
-u_clock_control/u_gate_unpacker            unpacker datapath           lane active, packet in progress
+u_clock_control/u_gate_egress              pick register and merge     frame queued, express pending, frame
+                                                                       or IPG in progress
+u_clock_control/u_gate_credit              shaper credits              egress enable, commit word buffered,
+                                                                       command arriving, every 16th edge
+                                                                       while a credit recovers
+u_clock_control/u_gate_queue               queue pointers, counts,     packetizer, egress or any bank
+                                           write buffers               wake
+u_clock_control/u_gate_control             register file, command      command arriving or waiting,
+                                           FIFO read side, clk_mac     packetizer or egress wake
+                                           event counters
+u_clock_control/u_gate_status              status synchronizers,       CSI or receiver activity and a tail,
+                                           read register               new read address, any change of a
+                                                                       readable value
+u_clock_control/u_gate_unpacker            unpacker datapath, CSI      lane active, packet in progress
+                                           event counters
+u_clock_control/u_gate_line_write          line buffer write side      unpacker wake, write pending, read
+                                                                       side activity and a tail
+u_clock_control/u_gate_receiver            configuration receiver,     cfg_rx_dv, frame in progress,
+                                           command FIFO write side     commit handshake open
 =========================================  ==========================  ======================================
 
-The always-on part of clk_mac holds the express ingress, the configuration
-registers, the status port, the line buffer's synchronizers and timestamp
-FIFO, the gate enables, the reset synchronizers and the pcs_tx_hold port
-register.
+The always-on part of each clock keeps only what must see every edge or
+decides a wake. On clk_mac that is the express ingress and its macro, the
+line buffer's synchronizers, time FIFO and descriptor head, the map copy
+handshake, the command request synchronizer, the status read address and
+STATUS synchronizer, the gate enables, the credit gap count, the activity
+synchronizers and tails, the reset synchronizers and the pcs_tx_hold port
+register. On clk_csi it is the PPI input and delay registers, the CSI-side
+map copy, the read activity synchronizer and the gate enables, and on clk_rx
+the cfg_rxd, cfg_rx_dv and cfg_rx_er input registers and the gate enable. The
+flip-flops left on each ungated clock, 858 of 3,550 on clk_mac, 194 of 824
+on clk_csi and 15 of 1,406 on clk_rx, are counted in the clocks and resets
+chapter, section 2.1, together with the hazards that the new gates raise.
+The always-on tree and its balancing pads must be rebuilt for these sinks,
+about 170 clock loads in the three domains on the run r04 netlist
+(flip-flops and gate clock pins), so that no buffer or pad is kept for sinks
+that have moved behind a gate.
+
+The idle share after the change is estimated below from the power analysis
+of run r04 (17.15 mW idle, 23.53 mW full load). Each row removes the
+always-on clock power of the loads that the gate stops in blanking, with the
+tree as built (a buffer stops only when all its loads stop). The full-load
+column keeps the share of each gate's clock that still runs under load,
+taken from the measured duty of the gate that it follows (egress 100%,
+unpacker 60%), and the express return registers stop under load as in
+blanking. The credit row reuses the analysis' figure for a credit clock
+at 1/16 of the rate. These are estimates, not results of a run of the
+changed design.
+
+===========================================  ===============  ===============  ========
+Change                                       Idle, mW         Full load, mW    Share
+===========================================  ===============  ===============  ========
+Run r04                                      17.15            23.53            72.9%
+Credit gate, recovery every 16th edge        -2.95            0                60.3%
+Status gate                                  -3.62            -1.23            47.4%
+Queue gate                                   -2.93            +0.03            34.3%
+Control gate                                 -1.02            +0.03            29.7%
+Express read return on enables               -0.50            -0.50            28.0%
+Line write and receiver gates                -1.83            -0.50            20.1%
+Always-on tree rebuilt for its loads         -1.53            -1.53            14.0%
+===========================================  ===============  ===============  ========
+
+The same rows with the local tree counted in proportion to its running
+loads give about 13%. With the analysis' own assumption that the new gates
+stop under load as well, the share is about 17%. The rebuilt tree is needed
+in every case, since without it the share stays near 20%. Clocking the PPI
+data and delay registers only on lane valid would save about 0.35 mW more
+and is held in reserve.
 
 The tree targets at the slow corner with extracted parasitics are: every
 clk_mac sink at 2.4 ns plus or minus 0.25 ns (insertion at most 2.65 ns
@@ -156,9 +221,11 @@ Byte lane out              port flop at 2.6 ns + 0.4 clock to output + 0.3 wire 
                            = 3.3 ns, against 5.2 - 0.24 = 4.96 ns
 Byte lane in               2.1 ns for buffer and wire after 7.6 ns
 Gate enable                gate clock pin at about 1.4 ns, enable source at 2.4 ns: about
-                           6.6 ns for the enable path
-Shaper                     8 credit updates (24-bit add, saturate, sign) and an 8-way pick,
-                           about 3 ns
+                           6.6 ns for the enable path. The status gate's sts_addr term
+                           leaves about 3.5 ns after the 4.0 ns input delay
+Shaper                     8 credit updates (product of IDLE_SLOPE and a 5-bit gap count
+                           as carry-save rows, 24-bit add, saturate, sign) and an 8-way
+                           pick, about 4 ns
 =========================  =================================================================
 
 The PCS clocks its own flip-flops 2.4 ns after the clk_mac pin and keeps
@@ -261,9 +328,9 @@ chapter (10.08 um east and west, 11.34 um north and south). The flow still
 sizes the core from each synthesis (2,319.36 x 1,546.02 um in run r06),
 which is 1.4% smaller in each direction.
 
-The idle-power architecture change of W-8 in the review table is expected
-after the freeze, with the idle-power report as its reason and the design
-review before its RTL.
+The idle-power architecture change of W-8 in the review table is specified
+in section 4 and the unit chapters. Its RTL follows after the design review,
+with the idle-power report as its reason.
 
 10. Chapters
 ============

@@ -4,8 +4,9 @@ Clocks and resets
 
 reset_control turns the three reset ports into six internal resets, each of
 which is asserted and released at an edge of the clock it serves.
-clock_control holds the seven regional clock gates of clk_mac and clk_csi and
-the enable flip-flop of each. Both units are always on.
+clock_control holds the thirteen regional clock gates of the three clocks,
+the enable flip-flop of each and the credit gap count. Both units are always
+on.
 
 1. Resets
 =========
@@ -27,9 +28,10 @@ Reset           Clock    Source, low when              Resets
 mac_rst_n       clk_mac  rst_mac_n low                 All clk_mac logic except the express ingress's
                                                        in-frame bit
 csi_rst_n       clk_csi  rst_csi_n low                 Unpacker and its gate enable, line buffer write
-                                                       state that stays in clk_csi, CSI-side map copy
+                                                       state that stays in clk_csi and its gate
+                                                       enable, CSI-side map copy
 rx_rst_n        clk_rx   rst_rx_n or rst_mac_n low     Configuration receiver, command FIFO pending
-                                                       count
+                                                       count, receiver gate enable
 csi_mac_rst_n   clk_csi  rst_mac_n low                 Line buffer write pointers, line tag count,
                                                        CSI-side map copy, CSI event counters
 rx_mac_rst_n    clk_rx   rst_mac_n low                 Command FIFO committed pointer, read pointer
@@ -72,9 +74,16 @@ CSI event counters                       csi_mac_rst_n   mac_rst_n       Gray co
 CONFIG_DROPPED counter                   rx_mac_rst_n    mac_rst_n       Gray code
 CSI-side map copy                        mac_rst_n       csi_rst_n or    held value, handshake
                                                          csi_mac_rst_n
+Unpacker activity (unpacker enable)      csi_rst_n       mac_rst_n       level
+Receiver activity (receiver enable)      rx_rst_n        mac_rst_n       level
+Line buffer read activity                mac_rst_n       csi_rst_n or    level
+                                                         csi_mac_rst_n
 =======================================  ==============  ==============  ============================
 
-The CSI-side map copy is the one crossing that rst_csi_n resets. Its
+The CSI-side map copy is the one data crossing that rst_csi_n resets. The
+three activity levels only open clock gates (section 2.4), and a reset of
+either side can only hold them high, which costs clock edges and nothing
+else. Its
 handshake recovers from a reset of either side, and the copy must be cleared
 when the unpacker is reset (configuration chapter, section 4).
 
@@ -110,17 +119,65 @@ Each gate is a ``clock_gate`` wrapper (sg13g2_slgcp_1) placed at its region's
 entry. Its test enable is scan_en, so every gate is open during scan shift.
 The gates and the units that drive their wake signals are listed below.
 
-==================  ========  =============  ============================================  ============
-Instance            Clock     Gated clock    Region                                        Wake
-==================  ========  =============  ============================================  ============
-u_gate_packetizer   clk_mac   clk_pkt        Packetizer, template macro, line buffer       pkt_wake
-                                             read port and read pointer
-u_gate_bank_0 to 3  clk_mac   clk_bank[b]    Bank b macro with its address, data and       bank_wake[b]
-                                             capture registers
-u_gate_egress       clk_mac   clk_egress     Shaper and merge, PCS port flip-flops         egress_wake
-u_gate_unpacker     clk_csi   clk_unpack     Unpacker datapath behind the PPI input and    unpack_wake
-                                             delay registers
-==================  ========  =============  ============================================  ============
+==================  ========  ==============  ============================================  ==================
+Instance            Clock     Gated clock     Region                                        Wake
+==================  ========  ==============  ============================================  ==================
+u_gate_packetizer   clk_mac   clk_pkt         Packetizer, template macro, line buffer       pkt_wake
+                                              read port and read pointer
+u_gate_bank_0 to 3  clk_mac   clk_bank[b]     Bank b macro with its address, data and       bank_wake[b]
+                                              capture registers
+u_gate_egress       clk_mac   clk_egress      Pick register and merge, PCS port             egress_wake
+                                              flip-flops
+u_gate_credit       clk_mac   clk_credit      Shaper credit registers                       credit_wake
+u_gate_queue        clk_mac   clk_queue       Frame queue pointers, counts, write           queue_wake
+                                              buffers, read command and return pipeline
+u_gate_control      clk_mac   clk_control     Register file, template lock, command FIFO    control_wake
+                                              read side, clk_mac event counters
+u_gate_status       clk_mac   clk_status      Gray synchronizers of the CSI counters and    status_wake
+                                              CONFIG_DROPPED, status read register
+u_gate_unpacker     clk_csi   clk_unpack      Unpacker datapath behind the PPI input and    unpack_wake
+                                              delay registers, CSI event Gray counters
+u_gate_line_write   clk_csi   clk_line_write  Line buffer write side, macro write ports,    line_write_wake
+                                              read pointer synchronizers
+u_gate_receiver     clk_rx    clk_receive     Configuration receiver behind its input       receiver_wake
+                                              registers, command FIFO write side,
+                                              CONFIG_DROPPED Gray counter
+==================  ========  ==============  ============================================  ==================
+
+The wake terms of each gate are given in the chapter of the unit that it
+clocks: the shaper chapter for the credit gate, the frame queue chapter for
+the queue gate, the configuration chapter for the control and receiver
+gates, the status port chapter for the status gate, the unpacker chapter for
+the unpacker gate and the line buffer chapter for the line write gate. Every
+term is computed from always-on state, from a port, or from the region's own
+state, which holds its value while the region is gated.
+
+The flip-flops that stay on the ungated clocks are counted below from the
+RTL (yosys elaboration with proc, flatten, memory and opt_dff, STREAMS = 8),
+before the change and as specified here. A flip-flop with a load enable is
+clock-gated by synthesis and stops while it holds, so only the last column
+loads in every cycle of blanking.
+
+========  ==================  ==================  =================================
+Clock     Before: all (of     After: all (of      After, without a load enable
+          them no enable)     them no enable)
+========  ==================  ==================  =================================
+clk_mac   3,550 (623)         858 (72)            72: reset synchronizers, gate
+                                                  enables, pcs_tx_hold, express
+                                                  write side, synchronizers into
+                                                  clk_mac, status read address
+clk_csi   824 (110)           194 (54)            54: reset synchronizers, gate
+                                                  enables, PPI input and delay
+                                                  registers, map copy handshake,
+                                                  read activity synchronizer
+clk_rx    1,406 (32)          15 (15)             15: reset synchronizers, gate
+                                                  enable, cfg_rxd, cfg_rx_dv and
+                                                  cfg_rx_er input registers
+========  ==================  ==================  =================================
+
+The flip-flops with a load enable that stay on clk_mac are mainly the line
+buffer's time FIFO and head register, the express write buffer and
+descriptors, and the map snapshot. Each loads only on its own event.
 
 2.2 Enable timing
 -----------------
@@ -142,11 +199,21 @@ enable flip-flop       0           1           1           0
 Gated clock edge       blocked     passes      passes      blocked
 =====================  ==========  ==========  ==========  ==========
 
-Wake is combinational and must be computed from always-on state or from the
-region's own state, which holds its value while the region is gated. Any
-event that needs the region at edge k must raise wake in the cycle that ends
-at edge k - 1. The enable flip-flops reset to 1, so every region is clocked
-during a reset and on the first edge after it.
+Wake is combinational and must be computed from always-on state, from a
+port or from the region's own state, which holds its value while the region
+is gated. Any event that needs the region at edge k must raise wake in the
+cycle that ends at edge k - 1. The enable flip-flops reset to 1, so every
+region is clocked during a reset and on the first edge after it. The reset
+of each enable flip-flop is given below.
+
+=====================  =============================================
+Enable flip-flop       Reset to 1 by
+=====================  =============================================
+clk_mac gates          mac_rst_n
+u_gate_unpacker        csi_rst_n
+u_gate_line_write      csi_rst_n or csi_mac_rst_n
+u_gate_receiver        rx_rst_n or rx_mac_rst_n
+=====================  =============================================
 
 2.3 Enable path budget
 ----------------------
@@ -157,3 +224,117 @@ flip-flop to the gate after uncertainty and the latch's setup. The enable
 flip-flop is placed next to its gate. The wake logic has a full cycle into
 the enable flip-flop less the skew between the region's sinks and the
 always-on tap.
+
+2.4 Activity levels between domains
+-----------------------------------
+
+Three gates open on activity in another domain. The source is a level that
+is high at every edge at which the source changes a value that the gated
+region reads, and for at least two cycles after. It crosses through a
+two-flop synchronizer on the ungated clock of the reading domain, and a
+2-bit tail counter there keeps the wake high for three more edges after the
+synchronized level falls. The synchronizers, the tail counters and the
+3-cycle stretch of read_active are in clock_control. The levels are listed
+below.
+
+================================  =========================  ==============  ==========================
+Level                             Source, high while         Reading gate    Values it covers
+================================  =========================  ==============  ==========================
+csi_active                        unpacker_enable            u_gate_status   CSI event Gray counters
+rx_active                         receiver enable            u_gate_status   CONFIG_DROPPED Gray
+                                                                             counter
+read_active                       packetizer_enable, a       line write      Read pair pointer,
+                                  descriptor head load       gate            descriptor read pointer
+                                  pending or just done, and
+                                  3 clk_mac cycles after
+================================  =========================  ==============  ==========================
+
+A counted event in clk_csi or clk_rx always falls at an edge that its own
+gated region passes, since the event pulse is a register of that region and
+is cleared at its next edge. The source enable is therefore high in the
+cycle that ends at the event edge and in the cycle after it. read_active is
+stretched on clk_mac because a one-cycle clk_mac level can fall between two
+clk_csi edges.
+
+Let the value change at a source edge and let r1, r2, r3 be the next edges
+of the reading clock. The level was high in the cycle before the change and
+is still high at r1 and r2, so the wake is high in the cycles that end at r2
+and r3, and the gate passes r3 and r4 at least. The first synchronizer stage
+of the data takes the new value at r1, or at r2 if r1 resolves to the old
+one, and the second stage at r3 at the latest. If the gate was closed at r1
+or r2, the value has settled by the first edge that the gate passes, and the
+two stages take it at the first two. The tail adds three edges of margin.
+Each level rises ahead of the first change that it covers, at least seven
+clk_csi cycles before the first CSI event of a packet, at least 15 clk_rx
+cycles before a configuration frame can be counted, and with the descriptor
+head load, before the packetizer reads its first pair.
+
+2.5 Hazards
+-----------
+
+The cases below were worked through the gates of section 2.1.
+
+===========================================  ==============================================
+Case                                         Handling
+===========================================  ==============================================
+Express word with the egress gate closed     x_pending is always-on state. Handshake at
+                                             edge 0, enable at 1, first egress edge 2,
+                                             first preamble byte after edge 3, as before
+                                             (merge chapter, section 4.3)
+pcs_tx_hold in the cycle after a wake-up     The hold register is on the ungated clk_mac,
+                                             so at the first egress edge it holds the
+                                             value of the edge before
+Status read in blanking                      A new sts_addr wakes the status gate, so the
+                                             read register loads at the second edge as
+                                             always. The synchronized counts have settled
+                                             (section 2.4)
+Configuration frame while clk_rx is gated    cfg_rx_dv from the port wakes the receiver
+                                             gate at the edge at which the input
+                                             register takes the first byte, so the parser
+                                             is clocked for it (configuration chapter)
+PPI burst while clk_csi is gated             As before, through the always-on input and
+                                             delay stage (unpacker chapter, section 7).
+                                             The line write gate opens with the unpacker
+One domain's reset with a gate closed        Every unit flip-flop clears on its
+                                             asynchronous pin, which needs no clock. The
+                                             enable flip-flops reset to 1, so each region
+                                             of that domain is clocked while the reset is
+                                             held and at the first edge after it
+rst_csi_n alone, clk_mac gates closed        No clk_mac value changes. csi_active rises
+                                             and opens the status gate for a few edges
+rst_mac_n                                    Clears every region in all three domains and
+                                             opens every gate
+Scan shift                                   scan_en opens all thirteen gates.
+                                             test_mode bypasses the reset synchronizers,
+                                             so the enable flip-flops and tail counters
+                                             shift like other scan flip-flops
+Credit after gaps of 1, 2, many edges and    Shaper chapter, section 2.2
+beyond the gap count
+===========================================  ==============================================
+
+2.6 Reset of one domain with a gate closed
+------------------------------------------
+
+The effect on each new gate of one reset port held low while the gate is
+closed is given below. In every case the region's flip-flops that the reset
+clears do so on their asynchronous pins without a clock edge.
+
+==================  ==============================  ==============================  ==============================
+Gate                rst_mac_n                       rst_csi_n alone                 rst_rx_n alone
+==================  ==============================  ==============================  ==============================
+u_gate_credit       Enable set, credits and gap     No effect                       An open command transfer
+                    count cleared                                                   still completes and wakes it
+u_gate_queue        Enable set, queue cleared       No effect                       No effect
+u_gate_control      Enable set, registers and       The map copy restarts from the  As for u_gate_credit
+                    counters cleared                ungated handshake and reads
+                                                    held registers
+u_gate_status       Enable set, synchronizers and   csi_active rises with the       rx_active rises with the
+                    read register cleared           unpacker enable and opens the   receiver enable and opens the
+                                                    gate for a few edges, counts    gate for a few edges, counts
+                                                    unchanged                       unchanged
+u_gate_line_write   Enable set by csi_mac_rst_n,    Enable set, an open line is     No effect
+                    write side cleared              closed at the next edge
+u_gate_receiver     Enable set by rx_rst_n and      No effect                       Enable set, parser and pending
+                    rx_mac_rst_n, receiver and                                      count cleared, committed
+                    FIFO write side cleared                                         pointer kept
+==================  ==============================  ==============================  ==============================

@@ -16,8 +16,9 @@ the interface specification, Configuration frames.
 1.1 Parsing
 -----------
 
-cfg_rxd, cfg_rx_dv and cfg_rx_er are registered at the ports, and the parser
-works on the registered bytes. A frame starts where cfg_rx_dv rises. The
+cfg_rxd, cfg_rx_dv and cfg_rx_er are registered at the ports on the ungated
+clk_rx, and the parser works on the registered bytes on clk_receive
+(section 5.2). A frame starts where cfg_rx_dv rises. The
 first byte 0xD5 ends the preamble, and the frame ends where cfg_rx_dv falls.
 The input registers have no reset, so at the release of rx_rst_n (two to
 three clk_rx edges after rst_rx_n or rst_mac_n rises) the parser knows
@@ -82,16 +83,20 @@ The FIFO holds 16 commands in flip-flops, written on clk_rx and read on
 clk_mac. Pointers are 5 bits, an entry index and a wrap bit. Its state is
 listed below.
 
-=======================  =======  ==============  ======================================
-State                    Clock    Reset           Purpose
-=======================  =======  ==============  ======================================
-pending count            clk_rx   rx_rst_n        Entries of the frame in progress
-committed pointer        clk_rx   rx_mac_rst_n    End of the last accepted frame
-hold register, request   clk_rx   rx_mac_rst_n    Committed pointer as sent to clk_mac
-acknowledge, copy        clk_mac  mac_rst_n       Committed pointer as seen on clk_mac
-read pointer             clk_mac  mac_rst_n       Next entry to apply, binary and Gray
-full flag                clk_rx   rx_mac_rst_n    Registered full test
-=======================  =======  ==============  ======================================
+=======================  ============  ==============  ======================================
+State                    Clock         Reset           Purpose
+=======================  ============  ==============  ======================================
+entries                  clk_receive   none            16 commands
+pending count            clk_receive   rx_rst_n        Entries of the frame in progress
+committed pointer        clk_receive   rx_mac_rst_n    End of the last accepted frame
+hold register, request   clk_receive   rx_mac_rst_n    Committed pointer as sent to clk_mac
+request synchronizer     clk_mac       mac_rst_n       Request as seen on clk_mac
+acknowledge, copy        clk_control   mac_rst_n       Committed pointer as seen on clk_mac
+read pointer             clk_control   mac_rst_n       Next entry to apply, binary and Gray
+read pointer             clk_receive   rx_mac_rst_n    Read pointer as seen on clk_rx
+synchronizer
+full flag                clk_receive   rx_mac_rst_n    Registered full test
+=======================  ============  ==============  ======================================
 
 The write pointer is the committed pointer plus the pending count. A push
 writes the entry at the write pointer and increments the pending count.
@@ -113,9 +118,11 @@ clk_mac as a held value by a two-phase request and acknowledge.
 1. When no transfer is open (request equal to the synchronized acknowledge)
    and the hold register differs from the committed pointer, the hold
    register takes the committed pointer and the request toggles.
-2. clk_mac sees the request change through a two-flop synchronizer. It loads
-   the hold register into its copy and sets the acknowledge equal to the
-   request.
+2. clk_mac sees the request change through a two-flop synchronizer on the
+   ungated clk_mac. The mismatch of request and acknowledge wakes the
+   control gate, and at the first clk_control edge with the mismatch the
+   copy loads the hold register and the acknowledge is set equal to the
+   request. That edge is one clk_mac cycle after the mismatch is seen.
 3. clk_rx sees the acknowledge through a two-flop synchronizer, which closes
    the transfer.
 
@@ -193,17 +200,18 @@ Step                                                Time
 ==================================================  ==============================
 Last FCS byte and cfg_rx_dv low registered          2 clk_rx cycles
 cmd_commit, committed pointer, request              3 clk_rx cycles
-Request synchronized, clk_mac copy loaded           Up to 3 clk_mac cycles, 4
+Request synchronized                                Up to 3 clk_mac cycles, 4
                                                     with a metastable first stage
+Control gate opened, clk_mac copy loaded            1 clk_mac cycle
 First command written                               1 clk_mac cycle
 ==================================================  ==============================
 
 The third row includes up to one clk_mac cycle between the request and the
-first clk_mac edge that samples it. The total is at most 5 clk_rx and 5
-clk_mac cycles, about 10 clk_mac cycles. Each further register write takes one
+first clk_mac edge that samples it. The total is at most 5 clk_rx and 6
+clk_mac cycles, about 11 clk_mac cycles. Each further register write takes one
 cycle. A template write takes two cycles when the packetizer takes it at the
 first edge of the request, and the first write of each stream one more for its
-lock. A frame of eight template writes is then applied within about 27 clk_mac
+lock. A frame of eight template writes is then applied within about 28 clk_mac
 cycles, inside the interface's 40 cycles when the packetizer is not reading a
 header.
 
@@ -256,3 +264,72 @@ rst_mac_n                      Both sides reset. After release the clk_mac
 After rst_csi_n the map is valid again within 6 clk_csi cycles of the
 clk_csi side's release, which is at most 9 clk_csi cycles (90 ns, about 12
 clk_mac cycles) after the port rises.
+
+5. Clock gates
+==============
+
+5.1 Control gate
+----------------
+
+u_gate_control passes clk_mac to the register file, the template group
+locks, ev_frame_applied, the command FIFO's acknowledge, copy and read
+pointer, and the clk_mac event counters of the status port. Their values
+hold while the gate is closed, and every unit that reads them (shaper,
+packetizer, map handshake, status read) reads held values. The request
+synchronizer and the map handshake's clk_mac side, snapshot included, stay
+on the ungated clk_mac, since a map copy can start after rst_csi_n alone
+with the gate closed. The wake terms are given below.
+
+=============================================  ==========================================
+Term of control_wake                           Covers
+=============================================  ==========================================
+Synchronized request differs from the          Loading the copy (section 2.2)
+acknowledge
+rd_valid (copy differs from the read pointer)  Applying and popping commands, template
+                                               writes with tpl_wr_ack
+ev_frame_applied                               Clearing the pulse at the edge that
+                                               counts CONFIG_APPLIED
+pkt_wake and egress_wake                       The edges at which LINES_DROPPED and the
+                                               merge's counters count their pulses
+=============================================  ==========================================
+
+The first command is written at the second clk_control edge after the
+request is seen, so the shaper's credit gate, which wakes on the same terms
+(shaper chapter, section 4), is open at every edge that can change
+IDLE_SLOPE. The enable flip-flop is set by mac_rst_n.
+
+5.2 Receiver gate
+-----------------
+
+u_gate_receiver passes clk_rx to the parser, the CONFIG_DROPPED Gray
+counter and the command FIFO's write side. The input registers of cfg_rxd,
+cfg_rx_dv and cfg_rx_er, the reset synchronizers and the enable flip-flop
+stay on the ungated clk_rx. The wake terms are given below.
+
+=============================================  ==========================================
+Term of receiver_wake                          Covers
+=============================================  ==========================================
+cfg_rx_dv at the port                          The first registered byte. The enable
+                                               flip-flop and the input register sample
+                                               the port at the same edge, so the parser
+                                               is clocked at the next edge, when that
+                                               byte is in the input register
+Registered cfg_rx_dv                           The rest of the frame and its end
+Parser not idle, or cmd_commit, cmd_rewind,    The decision, the output pulses and the
+ev_frame_dropped or a push pending             count of a dropped frame
+Hold register differs from the committed       A committed pointer transfer not yet
+pointer, or request differs from the           closed (section 2.2)
+synchronized acknowledge
+=============================================  ==========================================
+
+The read pointer's synchronizer into clk_rx runs only with the gate open.
+It catches up within three clk_rx edges of the first byte of a frame, and
+the first push of a frame comes at least 16 cycles after its first byte, so
+the full flag is current at every push. cfg_rx_dv has the input delay of
+the GMII receive interface, and its path to the enable flip-flop is one OR
+gate longer than the input register's.
+
+The enable flip-flop is set by rx_rst_n or rx_mac_rst_n, so the receiver is
+clocked through its reset. A frame whose cfg_rx_dv rose before the release
+is then ignored as before (section 1.1), and one whose cfg_rx_dv rises in
+the first cycle after it is received.

@@ -110,7 +110,23 @@ x_pending is high while the read pointer is at the start of a frame and used
 is not zero. A word can be read from the cycle after it enters the macro
 registers, and the write buffer delays that entry only in cycles with a read.
 
-3.2 Rules for the merge
+3.2 Read return registers
+-------------------------
+
+The macro's capture register and the three-stage keep and last flags load
+only while a read is in flight. For a read taken at edge k, stage 0 of the
+flags loads at edge k, stage 1 at k + 1, and stage 2 and the capture
+register at k + 2. Stages 1 and 2 load on a two-stage always-on record of
+x_rd_req, stage 0 on x_rd_req itself. Synthesis gates each group on its
+enable, so in blanking these 47 flip-flops stop and only their gates' clock
+pins run. The capture register's gate sits on the macro's leaf driver, and
+nothing but wire lies between the macro output and the capture register.
+The outputs hold their last values between reads, which the merge ignores.
+The rest of the unit, the macro included, stays on the ungated clk_mac, so
+that a word offered while the egress clock is stopped is taken, stored and
+seen on x_pending as before.
+
+3.3 Rules for the merge
 -----------------------
 
 The merge must raise x_rd_req only while x_avail is not zero and not in the

@@ -7,9 +7,11 @@ sends them. It has four 512x64 single-port banks and divides them into one
 circular region per stream. A frame becomes visible to the shaper only when
 its last word is in its bank, and the merge reads it back one 64-bit word per
 request with a fixed latency of three cycles. The per-stream pointers and
-counts, the read command register and the four write buffers run on the
-always-on clk_mac. Each bank's macro with its address, data and capture
-registers runs on its own gated clock, clk_bank[b].
+counts, the read command register, the return pipeline and the four write
+buffers run on clk_queue, which u_gate_queue passes whenever the packetizer,
+the merge or a bank needs the queue (section 5.3). Each bank's macro with
+its address, data and capture registers runs on its own gated clock,
+clk_bank[b].
 
 1. Ports
 ========
@@ -19,7 +21,7 @@ The ports are listed below. All of them are timed by clk_mac.
 ==================  ====  ==============  ===============================================
 Port                Dir   Width           Function
 ==================  ====  ==============  ===============================================
-clk_mac             in    1               Always-on clock
+clk_queue           in    1               Gated clock of the queue's control
 clk_bank            in    4               Gated clock of each bank
 mac_rst_n           in    1               clk_mac domain reset
 test_mode           in    1               Turns the macros off
@@ -38,6 +40,7 @@ rd_valid            out   1               rd_data holds a word
 rd_data             out   64              Word read
 frame_ready         out   1 per stream    A committed frame is waiting to be started
 bank_wake           out   4               Wake request to each bank's clock gate
+commit_buffered     out   1               A word with wr_commit is in a write buffer
 ==================  ====  ==============  ===============================================
 
 2. Regions
@@ -150,7 +153,7 @@ last word.
 5.1 Read priority and the write buffer
 --------------------------------------
 
-Each bank has a two-word write buffer on the always-on clock, which holds for
+Each bank has a two-word write buffer on clk_queue, which holds for
 each word its bank address, its data, its wr_commit flag and which of the
 bank's two streams it belongs to. At every edge the bank's address register
 takes the read command if it names this bank, and otherwise the buffer's
@@ -177,10 +180,10 @@ k + 2.
 5.2 Gate enable
 ---------------
 
-clock_control registers bank_wake[b] on the always-on clock and lets the
+clock_control registers bank_wake[b] on the ungated clk_mac and lets the
 next edge of clk_bank[b] through, so bank_wake[b] high in the cycle that ends
 at edge e - 1 opens edge e. bank_wake[b] is the OR of the terms below, each
-of which is always-on state or a request from a running unit.
+of which is queue state or a request from a running unit.
 
 ==========================================  ===================================
 Term of bank_wake[b]                        Edge it opens (request at edge k)
@@ -193,12 +196,12 @@ Write buffer of bank b not empty            every edge until the word's macro
 Access in the address register of bank b    k + 3, capture register
 ==========================================  ===================================
 
-The always-on copy of the access flag follows the gated enable register
-exactly, because every edge that loads an access also passes the gate. A read
+The copy of the access flag on clk_queue follows the gated enable register
+exactly, because every edge that loads an access also passes both gates. A read
 taken at edge k therefore moves through the bank as given below.
 
 ======  ======================================  =================================
-Edge    Always-on logic                         Bank b, gated
+Edge    clk_queue logic                         Bank b, gated
 ======  ======================================  =================================
 k       Read command register loaded, read      -
         pointer advanced
@@ -219,11 +222,37 @@ edge. The macro holds its output between reads, so a reload after a write or
 an idle edge keeps the same word. The budget of this path is given in the
 specification, Budgets.
 
+5.3 Queue gate
+--------------
+
+The queue's own state changes only at edges that take a word or an abort
+from the packetizer, take a read from the merge, or move a word or a read
+through a bank. u_gate_queue therefore opens on the OR of the wakes of
+those regions, registered one cycle ahead like them.
+
+============================  ================================================
+Term of queue_wake            Covers
+============================  ================================================
+pkt_wake                      wr_valid, wr_commit, wr_abort and the
+                              packetizer's reads of free_words and draining
+egress_wake                   rd_req, rd_first and the return to rd_valid
+Any bank_wake[b]              Write buffer words waiting for their bank, reads
+                              and accesses in flight
+============================  ================================================
+
+Each term reaches the queue's enable flip-flop in the same cycle as the
+region's own enable flip-flop, so clk_queue passes every edge that
+clk_pkt, clk_egress or any clk_bank[b] passes. Between those edges nothing
+in the queue changes, and free_words, draining, frame_ready and
+commit_buffered hold their values for the units that read them while the
+queue is gated. frame_ready and commit_buffered feed the egress and credit
+wakes (shaper chapter, section 4).
+
 6. Reset
 ========
 
 mac_rst_n clears every pointer and count, the write buffers, the read command
-register and the return pipeline, and the enable registers of the banks, so
-the queue is empty. The contents of the macros are kept but can no longer be
+register and the return pipeline, and the enable registers of the banks and
+of the queue gate, so the queue is empty and clocked through the reset. The contents of the macros are kept but can no longer be
 reached. The data, address and capture registers have no reset, because an
 enable or valid flag qualifies each of them.

@@ -11,10 +11,13 @@ descriptor, which is written after the line's last word into an 8-entry
 descriptor FIFO of flip-flops. A second FIFO holds the gPTP time taken at
 each line start, and each descriptor leaves with its time.
 
-The write side is on the ungated clk_csi. The read pointer, the macro read
-port and the capture registers are on clk_pkt in the packetizer region. The
-descriptor FIFO read side, the time FIFO and all synchronizers into clk_mac
-are on the always-on clk_mac.
+The write side, the macro write ports and the two read pointer
+synchronizers into clk_csi are on clk_line_write, which u_gate_line_write
+passes while the unpacker writes, while the read side moves, and for a few
+edges after (section 12). The read pointer, the macro read port and the
+capture registers are on clk_pkt in the packetizer region. The descriptor
+FIFO read side, the time FIFO and all synchronizers into clk_mac are on the
+ungated clk_mac.
 
 1. Ports
 ========
@@ -24,7 +27,7 @@ The ports are listed below.
 ================  ====  ======  =====================================================
 Port              Dir   Width   Function
 ================  ====  ======  =====================================================
-clk_csi           in    1       Write clock, ungated
+clk_line_write    in    1       Write clock, clk_csi through u_gate_line_write
 csi_rst_n         in    1       clk_csi reset from rst_csi_n
 csi_mac_rst_n     in    1       clk_csi reset from rst_mac_n
 test_mode         in    1       Disables both macros
@@ -35,7 +38,7 @@ wr_valid          in    1       Word valid
 wr_word           in    32      Word
 wr_end            in    1       Line end
 wr_desc           in    32      Line descriptor (line_desc_t)
-clk_mac           in    1       Always-on core clock
+clk_mac           in    1       Ungated core clock
 clk_pkt           in    1       Packetizer region clock
 mac_rst_n         in    1       clk_mac reset
 ptp_time          in    64      gPTP time
@@ -55,20 +58,21 @@ last_start_time   out   64      ptp_time at the last line start
 
 The unit is built from the modules below.
 
-========================  ==========  ======================================================
-Module                    Clock       Function
-========================  ==========  ======================================================
-line_buffer_write         clk_csi     Room check, macro write registers, committed pointer,
-                                      descriptor entries and write pointer, line-start
-                                      toggle, almost-full level
-line_buffer_read          clk_pkt     Read pointer, macro read address, capture registers
-line_buffer_descriptors   clk_mac     Descriptor read pointer, head register with its time
-line_buffer_timestamps    clk_mac     Line-start edge, last_start_time, time FIFO
-sram_2p_512x32            both        u_sram_0 (even words) and u_sram_1 (odd words)
-synchronizer              both        u_sync_read_pair, u_sync_desc_read into clk_csi,
-                                      u_sync_desc_write, u_sync_line_start,
-                                      u_sync_almost_full into clk_mac
-========================  ==========  ======================================================
+========================  ==============  ======================================================
+Module                    Clock           Function
+========================  ==============  ======================================================
+line_buffer_write         clk_line_write  Room check, macro write registers, committed pointer,
+                                          descriptor entries and write pointer, line-start
+                                          toggle, almost-full level
+line_buffer_read          clk_pkt         Read pointer, macro read address, capture registers
+line_buffer_descriptors   clk_mac         Descriptor read pointer, head register with its time
+line_buffer_timestamps    clk_mac         Line-start edge, last_start_time, time FIFO
+sram_2p_512x32            both            u_sram_0 (even words) and u_sram_1 (odd words), write
+                                          port on clk_line_write, read port on clk_pkt
+synchronizer              both            u_sync_read_pair, u_sync_desc_read into
+                                          clk_line_write, u_sync_desc_write, u_sync_line_start,
+                                          u_sync_almost_full into clk_mac
+========================  ==============  ======================================================
 
 3. Write port
 =============
@@ -185,7 +189,8 @@ Line-start toggle         clk_csi   clk_mac   1       Toggle, u_sync_line_start 
 Almost-full level         clk_csi   clk_mac   1       Level, u_sync_almost_full   csi_mac_rst_n  mac_rst_n
 ========================  ========  ========  ======  ==========================  =============  =============
 
-The committed pair pointer does not cross. The read side learns each line's
+On the clk_csi side every register of these crossings is on clk_line_write
+(section 12). The committed pair pointer does not cross. The read side learns each line's
 length from its descriptor.
 
 8. Errors and resets
@@ -268,3 +273,64 @@ clocks, no wires, the SRAM liberty model) met setup on all clocks and left
 0.84 ns on the macro read path of clk_pkt. It is an estimate only. No placed
 timing, clock-domain crossing check or top-level testbench has been run on
 this unit.
+
+12. Write gate
+==============
+
+The write side changes only at edges at which the unpacker drives the write
+port, at which a word taken earlier reaches the macros or a line closes, or
+at which a read pointer crossing from clk_mac can have moved. u_gate_line_write
+opens on the terms below, registered one cycle ahead. Its enable flip-flop
+is set by csi_rst_n or csi_mac_rst_n, so the write side is clocked through
+either reset and can close an open line at the next edge (section 8).
+
+=============================================  ==============================================
+Term of line_write_wake                        Covers
+=============================================  ==============================================
+unpack_wake                                    wr_start with wr_room, wr_valid, wr_end, which
+                                               the unpacker drives only at edges that its own
+                                               gate passes
+A macro write, a close or the settle cycle     The macro write one edge after a word is
+pending                                        taken, the commit, and the registered free
+                                               count after it
+read_active synchronized into clk_csi, or      The read pair pointer and the descriptor read
+line_write_tail not zero                       pointer (clocks and resets chapter, section
+                                               2.4)
+=============================================  ==============================================
+
+read_active is high on clk_mac while packetizer_enable is high, while a
+descriptor head load is pending or was done in the last cycle, and for three
+clk_mac cycles after. The read pair pointer moves only at clk_pkt edges and
+the descriptor read pointer only at head loads, so every move is covered.
+line_write_tail is an always-on 2-bit count on clk_csi, set to 3 while the
+synchronized level is high.
+
+The write side is closed only when the unpacker and the packetizer are both
+idle. The packetizer is idle only with no descriptor waiting, so every
+committed line has then been read, the buffer is empty, and almost_full is
+low. A gate closed in blanking therefore never holds almost_full high or
+hides free room. When a packet arrives, the gate opens with the unpacker,
+at least seven clk_csi edges before wr_start, and the read pointer
+synchronizers have caught up by then, so the room check sees the same free
+pairs as with an ungated write side.
+
+13. Waiting lines
+=================
+
+A line waits at the head of the line buffer while its stream's queue region
+lacks room, and the lines behind it wait too (interface specification, Line
+buffer). No time limit is put on that wait. In blanking nothing competes for
+the lane, so the frame ahead of the waiting line is sent as soon as its
+stream's credit has recovered, which takes at most 1,861,632 / IDLE_SLOPE
+cycles after that stream's previous frame (shaper chapter, section 2.1), and
+the waiting line then gets its room. For a stream whose IDLE_SLOPE carries
+its own line traffic, that is at most about one line time of the stream. A
+time limit shorter than this would drop lines that the stream's reservation
+delivers, and a longer one would not shorten any wait that the shaper
+allows. The only unbounded case is an enabled stream with IDLE_SLOPE zero
+and a negative credit, which is a configuration error, and there the 768-word
+and seven-line level still releases the lines behind when traffic resumes.
+
+While a line waits, pkt_wake holds the packetizer and, through read_active,
+the write side clocked. The idle-power figure is taken with the queues
+drained, when no line waits.

@@ -306,8 +306,16 @@ that boundary, so back-to-back 1,518-byte frames start every 1,538 cycles.
 egress_wake is high while x_pending or shaper_busy is high, while any
 register of the merge differs from its idle value (sequencer, symbol
 register, picked or preempted frame, reads in flight, x_abort, event
-pulses), and while pcs_tx_en is high. The clock gate therefore stops the
-egress clock only with the lane idle and nothing to send.
+pulses), and while pcs_tx_en is high. shaper_busy is high only while a frame
+is ready, and credits that are still recovering do not hold the clock
+(shaper chapter, section 4). The clock gate therefore stops the egress
+clock with the lane idle and nothing to send, whatever the credits.
+
+The merge's event pulses are counted on clk_control, whose gate passes
+every edge that the egress gate passes (configuration chapter, section 5.1).
+The pcs_tx_hold register stays on the ungated clk_mac and samples the port at
+every edge, so the hold rule of section 4.2 holds at the first egress edge
+after a stop.
 
 5. Events
 =========

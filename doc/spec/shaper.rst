@@ -2,25 +2,34 @@
 Stream shaper
 =============================================================================
 
-stream_shaper keeps one credit per stream, updates all of them in every
-cycle of the egress clock, and offers the lowest-numbered eligible stream to
-the preemption merge. The credit rules and the pick order are those of the
-interface specification, Pick and shaping. The shaper runs on clk_egress,
-which it shares with the merge, and is reset by mac_rst_n.
+stream_shaper keeps one credit per stream and offers the lowest-numbered
+eligible stream to the preemption merge. The credit rules and the pick order
+are those of the interface specification, Pick and shaping. The credit
+registers run on clk_credit, and the pick register on clk_egress, which the
+shaper shares with the merge. Both are reset by mac_rst_n. The egress clock
+stops whenever nothing is queued or in progress, also while credits are
+below zero, and the credit gate then passes only the edges that a credit
+needs (section 4). At every edge that reaches them, the credit registers
+catch up with the edges that did not, so every credit equals the credit
+table whenever it is read.
 
 1. Ports
 ========
 
 The ports are listed below. idle_slope comes from the IDLE_SLOPE registers,
-frame_ready from the frame queue and the others from the merge.
+frame_ready from the frame queue, credit_gap from the clock control and the
+others from the merge.
 
 =============  ====  ==============  ==========================================
 Port           Dir   Width           Function
 =============  ====  ==============  ==========================================
+clk_credit     in    1               Gated credit clock
 clk_egress     in    1               Gated egress clock
 mac_rst_n      in    1               clk_mac domain reset
 frame_ready    in    1 per stream    A committed frame is waiting
 idle_slope     in    10 per stream   IDLE_SLOPE in 1/1024 of the line rate
+credit_gap     in    4               clk_mac edges closed to clk_credit since
+                                     its last edge, held at 15
 tx_valid       in    1               A byte of a stream frame goes out
 tx_stream      in    3               Stream of that byte
 active_valid   in    1               A stream frame is started and not finished
@@ -28,7 +37,10 @@ active_stream  in    3               Stream of that frame
 pick_ready     in    1               The merge can take a pick
 pick_valid     out   1               pick_stream is offered
 pick_stream    out   3               Lowest-numbered eligible stream
-busy           out   1               Keeps the egress clock running
+busy           out   1               A frame is ready, keeps the egress clock
+                                     running
+recovering     out   1               A credit is below zero with a non-zero
+                                     IDLE_SLOPE
 =============  ====  ==============  ==========================================
 
 2. Credit
@@ -49,25 +61,103 @@ The merge raises tx_valid for every byte that the credit table counts as the
 stream's, preamble and FCS or mCRC included. A preempted frame stays active,
 so its stream counts as queued while express frames go out.
 
-The credit is a 24-bit two's complement register, reset to zero. The change
-in a cycle is {sending, IDLE_SLOPE} read as a signed 11-bit number, which is
-IDLE_SLOPE when idle and IDLE_SLOPE - 1024 when sending. The sum is formed by
-carry select. The low 10 bits are added, and the upper 14 bits of the credit
-then only step by -1, 0 or +1. Only those steps can overflow, from the
-largest or the smallest upper value, and the credit then saturates at
-8,388,607 or -8,388,608. A negative credit with nothing queued recovers by
-IDLE_SLOPE and stops at zero, and cannot overflow.
+The credit is a 24-bit two's complement register on clk_credit, reset to
+zero. Let m = credit_gap + 1 be the number of clk_mac edges since the credit
+register was last clocked, the current edge included (m = 1 while the credit
+clock runs). The m - 1 earlier edges are always idle for every stream,
+because the credit gate passes every edge at which a frame is ready, in
+progress or sent (section 4). The register takes the value below, where
+s is IDLE_SLOPE and sum is the saturated sum of the credit and the change.
+
+========================================  ==========  =====================
+Case at the edge                          Change      Next credit
+========================================  ==========  =====================
+A byte of the stream's frame is sent      s - 1024    sum
+Queued or in progress, m = 1              s           sum
+Queued, m of 2 to 16                      s x m       lesser of sum and s
+Otherwise                                 s x m       lesser of sum and 0
+========================================  ==========  =====================
+
+The last row covers both idle cases of the credit table. A negative credit
+recovers by s per edge and stops at zero, and a positive credit is set to
+zero at the first idle edge, so that after m idle edges it reads the lesser
+of credit + s x m and zero. In the third row the first m - 1 edges were idle
+and the current one is queued, which gives the lesser of credit + s x (m -
+1) and zero, plus s, that is the lesser of sum and s. Sending can occur only
+with m = 1, since the merge is then running.
+
+The sum is formed by carry select. The change is at most 1,023 x 16 =
+16,368 when not sending, so the low 14 bits are added and the upper 10 bits
+of the credit then only step by -1, 0 or +1. The product s x m is the sum of
+s and s x credit_gap, five shifted copies of s selected by the bits of
+credit_gap, which come straight from registers. They join the credit's low
+bits as carry-save rows ahead of the 14-bit add. Only the upper steps can
+overflow, from the largest or the smallest upper value, and the credit then
+saturates at 8,388,607 or -8,388,608.
+
+2.1 Credit bound
+----------------
+
+A stream is picked only with a credit of zero or more, and the credit falls
+only while the stream sends. A stream frame carries at most 1,518 frame
+bytes, the FCS and 8 bytes of preamble and delimiter. At the smallest
+fragment size it can be preempted at most 24 times (60 bytes of mData per
+fragment and 60 bytes left at each point), and each preemption adds an mCRC
+and a continuation header of 8 bytes. One frame therefore counts at most
+8 + 1,518 + 4 + 24 x 12 = 1,818 bytes, and the credit stays above -1,024 x
+1,818 = -1,861,632, whatever IDLE_SLOPE is or does meanwhile. This is above
+-2^21, so the lower saturation is never reached, and a credit needs at most
+1,861,632 idle edges to recover at s = 1 (14.9 ms).
+
+A gap count that covered the whole recovery would need 21 bits, and the
+update a 10 x 21 bit multiply-add per stream. Generic synthesis of that
+multiply-add to the slow-corner library gave 895 cells, against 209 for the
+10 x 5 bit form used here with its 24-bit add, so the count is held to 4
+bits and the credit gate passes a recovery edge after every 15 closed edges
+instead (section 4).
+
+2.2 Gaps
+--------
+
+The table below follows one stream with s = 136 and a credit of -100,000
+before the credit clock stops, nothing queued. Edge n is the n-th clk_mac
+edge after the last edge that reached the credit register.
+
+===========================================  =======  ========================
+Case                                         m        Credit after the edge
+===========================================  =======  ========================
+Credit clock passes edge 1 (no gap)          1        -99,864
+Gap of 1, edge 2 passes                      2        -99,728
+Gap of 2, edge 3 passes                      3        -99,592
+Gap of 15, recovery edge 16                  16       -97,824
+Gap after k recovery edges, edge 16k + r     r        -100,000 + 136 (16k + r)
+passes on a wake (r of 1 to 15)
+Sum reaches zero at a recovery edge          16       0, and recovering falls
+Frame ready at an edge after that            1 to 16  136 (zero, then one
+                                                      queued edge)
+===========================================  =======  ========================
+
+The credit never has to recover across more than 16 edges at once, so the
+gap count never wraps while it matters, and the results above hold for
+every gap length up to the bound of section 2.1.
+
+With s = 0 a negative credit never recovers. recovering stays low for that
+stream, credit_gap is held at 15, and the credit keeps its value, since s x m
+is then zero. A positive credit left at a stop reads zero at the next edge,
+whatever m is, because credit_gap never wraps.
 
 3. Pick
 =======
 
 Stream s is eligible when frame_ready[s] is high in the current cycle and its
 credit after the next edge is zero or more. Since frame_ready implies that
-the stream is queued, the sign of the saturated sum decides. At every edge
+the stream is queued, and the lesser of sum and s has the sign of sum, the
+sign of the saturated sum decides in every row of section 2. At every edge
 the pick register takes the lowest-numbered eligible stream, and pick_valid
 is high when any stream is eligible. The credit update and the pick thus
 complete in one cycle, within the shaper budget of the specification,
-Budgets.
+Budgets. The pick register is clocked by clk_egress, so a
+pick is taken only at edges that reach the merge.
 
 A pick is taken at an edge at which pick_valid and pick_ready are both high.
 pick_valid is low in the cycle after a take, so that a merge which keeps
@@ -76,19 +166,45 @@ frame_ready up to the edge of the merge's rd_first for it, called f here. The
 pick after edge f + 1 is the first that no longer counts that frame, so the
 merge must not take another pick before edge f + 2.
 
-4. Clock gate
-=============
+4. Clock gates
+==============
 
-busy is high while any frame_ready is high or any credit is not zero, and
-the merge includes it in egress_wake. busy is computed from the credit
-registers and from frame_ready, which is always-on state, so a frame that
-becomes ready always restarts the clock.
+busy is high while any frame_ready is high, and the merge includes it in
+egress_wake. It does not depend on the credits. The credit gate
+(u_gate_credit) passes the edges listed below, each through the enable
+flip-flop one cycle ahead as for every gate.
 
-The egress clock stops only when every credit is zero and no frame is ready.
-In that state every credit stays zero by the credit table, so nothing is
-lost while the clock is stopped. When a frame becomes ready after edge j,
-the gate opens edge j + 2 and edge j + 1 is missed. The stream's credit then
-lags the credit table by one IDLE_SLOPE, and the first pick after the pause
-comes one cycle later than with a running clock, so that a frame which
-becomes ready in that cycle competes with it. A testbench that models the
-credit cycle by cycle must allow for this.
+==============================================  ==========================================
+Term of credit_wake                             Reason
+==============================================  ==========================================
+egress_wake                                     Every edge of clk_egress reaches the
+                                                credits, so m = 1 while the merge runs
+A word with wr_commit in a queue write buffer   frame_ready rises at the earliest at the
+(commit_buffered from the frame queue)          edge after this, so every edge with a
+                                                frame ready reaches the credits
+Command transfer open or command at the head    IDLE_SLOPE changes only at edges that
+(configuration chapter, section 5.1)            reach the credits, so s x m always uses
+                                                the slope of the skipped edges
+recovering and credit_gap = 14                  The edge after next is the sixteenth
+                                                since the last credit edge and recovers
+                                                by s x 16
+==============================================  ==========================================
+
+credit_gap is an always-on 4-bit register in clock_control, reset to zero by
+mac_rst_n. At every clk_mac edge it is cleared when the credit enable
+flip-flop passes that edge, and otherwise counts up and holds at 15. While a
+credit recovers the credit registers are therefore clocked once in 16
+cycles, and once every credit is zero or its slope is zero they are not
+clocked at all until the next frame or configuration command.
+
+When a frame becomes ready after edge j with the egress clock stopped, the
+commit word had been in the write buffer from edge j - 1 or earlier, so
+edge j + 1 reaches the credits and applies the queued row. The egress gate
+opens at edge j + 2, as before, and the first pick is made at that edge. The
+credits follow the credit table, and the first pick after a stop comes one
+cycle later than with a running clock (interface specification, Pick and
+shaping). A testbench that models the credit cycle by cycle must allow for
+the later pick only.
+
+The pcs_tx_hold register is always on, so the lane holds correctly at the
+first edge after the egress clock restarts.

@@ -3,10 +3,14 @@ Status port
 =============================================================================
 
 status_port holds the event counters and the registered read port. Counters
-of clk_mac events count on clk_mac. Counters of events in clk_csi and clk_rx
-count in their own domain in Gray code, and cross to clk_mac through
-two-flop synchronizers. The address map and the read timing seen at the port
-are given in the interface specification, Status port.
+of clk_mac events count on clk_control. Counters of events in clk_csi and
+clk_rx count in Gray code on the gated clock of the region that raises the
+event (clk_unpack and clk_receive), and cross to clk_mac through two-flop
+synchronizers on clk_status. The read register is on clk_status, and only
+the read address register and the map_valid synchronizer are on the ungated
+clk_mac. The address map and the read timing seen at the port are given in
+the interface specification, Status port, and are not changed by the
+gates.
 
 1. Counters
 ===========
@@ -15,19 +19,26 @@ Every counter is 32 bits wide and wraps. Each event input must be high for
 one cycle of its clock per event. The counters, their events and their
 resets are listed below.
 
-=============  ==================  =======  ==============================  =============
-Address        Name                Clock    Event input                     Reset
-=============  ==================  =======  ==============================  =============
-0x00 + s       FRAMES_SENT         clk_mac  frame_sent, frame_sent_stream   mac_rst_n
-0x08 + s       LINES_DROPPED       clk_mac  line_dropped,                   mac_rst_n
-                                            line_dropped_stream
-0x10 to 0x15   CSI event counters  clk_csi  csi_events[0] to [5]            csi_mac_rst_n
-0x16           CONFIG_APPLIED      clk_mac  cfg_frame_applied               mac_rst_n
-0x17           CONFIG_DROPPED      clk_rx   cfg_frame_dropped               rx_mac_rst_n
-0x18           EXPRESS_SENT        clk_mac  express_sent                    mac_rst_n
-0x19           EXPRESS_UNDERRUNS   clk_mac  underrun                        mac_rst_n
-0x1A           PREEMPTIONS         clk_mac  preemption                      mac_rst_n
-=============  ==================  =======  ==============================  =============
+=============  ==================  ============  ==============================  =============
+Address        Name                Clock         Event input                     Reset
+=============  ==================  ============  ==============================  =============
+0x00 + s       FRAMES_SENT         clk_control   frame_sent, frame_sent_stream   mac_rst_n
+0x08 + s       LINES_DROPPED       clk_control   line_dropped,                   mac_rst_n
+                                                 line_dropped_stream
+0x10 to 0x15   CSI event counters  clk_unpack    csi_events[0] to [5]            csi_mac_rst_n
+0x16           CONFIG_APPLIED      clk_control   cfg_frame_applied               mac_rst_n
+0x17           CONFIG_DROPPED      clk_receive   cfg_frame_dropped               rx_mac_rst_n
+0x18           EXPRESS_SENT        clk_control   express_sent                    mac_rst_n
+0x19           EXPRESS_UNDERRUNS   clk_control   underrun                        mac_rst_n
+0x1A           PREEMPTIONS         clk_control   preemption                      mac_rst_n
+=============  ==================  ============  ==============================  =============
+
+Every event input is a register of a gated region, set at one edge of that
+region and cleared at its next edge, so the region's gate passes the edge at
+which the pulse is counted. The control gate passes every edge that the
+packetizer or egress gate passes (configuration chapter, section 5), and the
+Gray counters sit on the clock of the region that raises their events, so
+each pulse is counted exactly once.
 
 Counters of streams at and above STREAMS are not built and read as zero.
 rst_csi_n and rst_rx_n alone leave every counter unchanged, and rst_mac_n
@@ -47,7 +58,8 @@ An event counted at a clk_csi or clk_rx edge reaches the first synchronizer
 stage at the next clk_mac edge, or one edge later if that stage goes
 metastable. The second stage follows at the next edge, and the read register
 one edge after that. A read therefore returns the new count when its edge is
-the fourth clk_mac edge after the event, or later.
+the fourth clk_mac edge after the event, or later. The status gate is open
+at all of these edges (section 4).
 
 3. Read path
 ============
@@ -77,3 +89,46 @@ Status address  reg_rd_addr         Data
 Bit 0 of reg_rd_addr is forced high below 0x20, so that no full address
 compare sits on the readback path. reg_rd_data joins the counter multiplexer
 at its last select.
+
+4. Status gate
+==============
+
+u_gate_status clocks the 448 flip-flops of the seven Gray synchronizers and
+the 32-bit read register. The read register must load at every edge at
+which the value that it would take differs from the one it holds, and the
+synchronizers at every edge at which a Gray count crossing into them can
+have changed. The wake terms below cover both. Each is registered one cycle
+ahead by the enable flip-flop, which mac_rst_n sets.
+
+=============================================  ==============================================
+Term of status_wake                            Covers
+=============================================  ==============================================
+csi_active, rx_active, or status_tail not      Gray counts from clk_csi and clk_rx
+zero                                           (clocks and resets chapter, section 2.4)
+sts_addr differs from the read address         The read register loads at the edge after
+register                                       the new address is registered
+control_enable                                 Counters and registers change at that edge,
+                                               the read register loads at the next
+Line-start event (start toggle seen on         LINE_TIME_LOW and LINE_TIME_HIGH load at that
+clk_mac and not yet taken)                     edge
+The map_valid synchronizer's two stages        STATUS changes at that edge
+differ
+=============================================  ==============================================
+
+status_tail is an always-on 2-bit count, set to 3 at every edge at which
+csi_active or rx_active is high and counted down to zero otherwise. The
+second synchronizer stages change at the third edge after a crossing Gray
+count changes, at the latest, and the tail keeps the gate open for three
+edges beyond that, so the read register always takes the settled count
+before the gate closes.
+
+sts_addr comes from the port with an input delay of 4.0 ns, and its compare
+with the read address register (6 bits) feeds the enable flip-flop, which
+is placed at the gate. That leaves about 3.5 ns at the slow corner for a
+6-bit compare, the OR of the wake and the wire.
+
+In blanking the gate is closed. A read in blanking wakes it through the
+address compare, the read register loads at the second edge as before, and
+the counts it returns are those that the synchronizers settled on. A read
+whose address does not change returns the same value, which has not
+changed.

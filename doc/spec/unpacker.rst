@@ -8,8 +8,8 @@ long packet to a stream and writes the payload of every accepted line into
 the line buffer as 32-bit words, followed by one descriptor. It checks the
 payload CRC-16 and repacks RAW10 and RAW12 samples for RFC 4175 streams. The
 PPI input registers and one delay stage run on the ungated clk_csi. All other
-logic runs on clk_unpack, which the unpacker gate passes only while a burst or
-a line is in progress.
+logic, and the status port's CSI event counters, run on clk_unpack, which the
+unpacker gate passes only while a burst or a line is in progress.
 
 The packet format, the order of the checks and the packing rules are those of
 the interface specification, section 6 (CSI-2 input). The write port into the
@@ -274,6 +274,16 @@ flip-flop takes it at edge t + 1, and edge t + 2 is the first that reaches the
 aligner, which then finds the first byte in the delay stage. The wake terms
 of the gated region come from its own state, which holds while the clock is
 stopped.
+
+clk_unpack also clocks the six CSI event Gray counters of the status port.
+Each event pulse is set at one clk_unpack edge and, being pending, keeps
+unpack_wake high until the next, at which the counter counts it. The
+unpacker's enable flip-flop is therefore high in the cycle that ends at the
+counting edge and in the one after it. It crosses to clk_mac as csi_active
+and opens the status gate (clocks and resets chapter, section 2.4). The
+line buffer's write gate takes unpack_wake as one of its terms, so the
+write side is clocked at every edge at which the unpacker drives wr_start,
+wr_valid or wr_end.
 
 8. Sizes
 ========
