@@ -8,14 +8,16 @@ CHECKS_ODB     ?= $(CHECKS_FLOW)/finish.odb
 SCAN_NETLIST   ?= $(CHECKS_FLOW)/handoff/ctb.v
 SCAN_CHAINS    ?= $(CHECKS_FLOW)/reports/scan_chains.rpt
 TRUNK_SPEF     ?= $(CHECKS_FLOW)/handoff/ctb_{corner}.spef
+TRUNK_ROUTED   ?= $(CHECKS_FLOW)/route.odb
+TRUNK_THREADS  ?= 4
 POWER_SPEF     ?= $(CHECKS_FLOW)/finish.spef
 
 .PHONY: checks checks-cases four-state four-state-case scan-shift scan-shift-case \
-        trunk-report trunk-report-case idle-power idle-power-case
+        trunk-report trunk-report-case trunk-routing-case idle-power idle-power-case
 
 checks: four-state scan-shift trunk-report idle-power
 
-checks-cases: four-state-case scan-shift-case trunk-report-case idle-power-case
+checks-cases: four-state-case scan-shift-case trunk-report-case trunk-routing-case idle-power-case
 
 # =============================================================================
 # Checks
@@ -28,8 +30,8 @@ scan-shift:
 	    --out $(CHECKS_BUILD)/scan_shift
 
 trunk-report:
-	python3 scripts/trunk_report.py --odb $(CHECKS_ODB) --spef '$(TRUNK_SPEF)' \
-	    --out $(CHECKS_BUILD)/trunk_report --table $(CHECKS_BUILD)/trunk_report.rst
+	python3 scripts/trunk_report.py --odb $(CHECKS_ODB) --route-odb $(TRUNK_ROUTED) --spef '$(TRUNK_SPEF)' \
+	    --threads $(TRUNK_THREADS) --out $(CHECKS_BUILD)/trunk_report --table $(CHECKS_BUILD)/trunk_report.rst
 
 idle-power:
 	python3 scripts/idle_power.py --odb $(CHECKS_ODB) --spef $(POWER_SPEF) --out $(CHECKS_BUILD)/idle_power
@@ -64,9 +66,15 @@ scan-shift-case:
 
 trunk-report-case:
 	$(call checks_case,trunk_report_case,\
-	    python3 scripts/trunk_report.py --measured tests/cases/trunk_report_skew.tsv \
+	    python3 scripts/trunk_report.py --measured tests/cases/trunk_report_skew.tsv --parts trees \
 	        --table $(CHECKS_BUILD)/trunk_report_case.rst,\
 	    ^func slow: clk_mac skew 0.630 ns. limit 0.6$$)
+
+trunk-routing-case:
+	$(call checks_case,trunk_routing_case,\
+	    python3 scripts/trunk_report.py --measured tests/cases/trunk_routing_rerouted.tsv --parts routing \
+	        --table $(CHECKS_BUILD)/trunk_routing_case.rst,\
+	    ^routing: clknet_trunk_clk_mac_2 differs from the routed database: rule clock_trunk to none. Metal4 26.41 to 38.07 um. Metal5 367.14 to 318.52 um$$)
 
 idle-power-case:
 	$(call checks_case,idle_power_case,\

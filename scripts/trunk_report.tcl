@@ -25,6 +25,47 @@ foreach master $sram_masters {
 }
 read_db $::env(TRUNK_ODB)
 
+# =============================================================================
+# Trunk and branch routing
+# =============================================================================
+# A routing session reads only the database. Its nets are all those on the
+# trunk and branch buffers, the port nets included.
+if {$::env(TRUNK_PART) eq "routing"} {
+    set label $::env(TRUNK_LABEL)
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_trunk_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend nets [$net getName] }
+        }
+    }
+    set nets [lsort -unique $nets]
+
+    set lengths $out_file.csv
+    file delete $lengths
+    report_wire_length -net $nets -detailed_route -verbose -file $lengths
+    set file [open $lengths]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+
+    set out [open $out_file w]
+    foreach net $nets {
+        set rule [[[ord::get_db_block] findNet $net] getNonDefaultRule]
+        puts $out [join [list wire $label $net rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}]] \t]
+    }
+    set header [lassign [lindex $lines 0] - - - pins vias]
+    foreach line [lrange $lines 1 end] {
+        set figures [lassign $line tool net total]
+        foreach name [concat pins vias $header] value $figures {
+            puts $out [join [list wire $label $net [regsub {_wl$} $name {}] $value] \t]
+        }
+    }
+    puts $out [join [list end routing $label [llength $nets] [expr {[llength $lines] - 1}]] \t]
+    close $out
+    exit
+}
+
 # The parasitics are read before the SDC, because its port budgets count
 # from the mean clock arrival of the extracted tree.
 read_spef $::env(TRUNK_SPEF)
@@ -196,6 +237,152 @@ foreach inst [[ord::get_db_block] getInsts] {
                          [format %.4f [get_property $pin slack_max]] \
                          [format %.4f [get_property $pin slack_min]]] \t]
 }
+
+# =============================================================================
+# Latency by tree level
+# =============================================================================
+# Each sink's path is cut at the trunk centre, its branch, the input and root
+# of its tree (a regional gate and its drive buffer, a tap or a macro group),
+# the local tree's leaf driver and a synthesis gate. A level that a path does
+# not pass is left out of that sink's steps.
+proc clock_chain {iterm} {
+    set chain [list $iterm]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [list [[lindex [$net getBTerms] 0] getName] $chain]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} { return "" }
+        set chain [linsert $chain 0 $input $driver]
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc iterm_path {iterm} {
+    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+set arrivals {}
+proc arrival_at {iterm} {
+    global arrivals
+    set name [iterm_path $iterm]
+    if {![dict exists $arrivals $name]} {
+        set pin [pin_of [string map {\\ {}} [[$iterm getInst] getName]] [[$iterm getMTerm] getName]]
+        dict set arrivals $name [expr {[llength $pin] ? [latency $pin] : ""}]
+    }
+    return [dict get $arrivals $name]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set level_names {centre branch input root leaf gate sink}
+set levels {}
+set pad_tree {}
+set tree_clock {}
+foreach pin $sinks {
+    set sink [sta::sta_to_db_pin $pin]
+    set traced [clock_chain $sink]
+    if {$traced eq ""} {
+        puts $out [join [list untraced $mode $corner [get_full_name $pin]] \t]
+        continue
+    }
+    lassign $traced port chain
+
+    # Points of the path by level, from the port down
+    set tree ""
+    set top ""
+    set points {}
+    set on_path {}
+    set previous ""
+    foreach iterm $chain {
+        set inst [$iterm getInst]
+        set name [string map {\\ {}} [$inst getName]]
+        set output [$iterm isOutputSignal]
+        set gate [gate_region $name]
+        set synthesis [expr {$gate eq "" && [[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+        if {$iterm eq $sink} {
+            if {![dict exists $points gate] && $previous ne ""} { dict set points leaf $previous }
+            dict set points sink $iterm
+        } elseif {$tree eq "" && ($gate ne "" || [regexp {^clock_(tap|macro)_} $name])} {
+            set tree [expr {$gate ne "" ? $gate : [regsub {^clock_} $name {}]}]
+            set top [expr {$gate ne "" ? "clock_drive_*" : $name}]
+            dict set points input $iterm
+        } elseif {!$output} {
+            if {$synthesis && ![dict exists $points gate]} { dict set points leaf $previous }
+        } elseif {[regexp {^clock_trunk_\w+_branch_\d+$} $name]} {
+            dict set points branch $iterm
+        } elseif {[string match clock_trunk_* $name]} {
+            dict set points centre $iterm
+        } elseif {[string match clock_pad_* $name]} {
+            lappend on_path $name [expr {$tree eq "" ? "ahead" : "inside"}]
+        } elseif {$top ne "" && ![dict exists $points root] && [string match $top $name]} {
+            dict set points root $iterm
+        } elseif {$synthesis && ![dict exists $points gate]} {
+            dict set points gate $iterm
+        }
+        if {$output} { set previous $iterm }
+    }
+
+    # A port's own tree (clk_rx) has no input, and all its pads are inside it
+    if {$tree eq ""} {
+        set tree $port
+        set on_path [string map {ahead inside} $on_path]
+    }
+    dict set tree_clock $tree [clock_of $pin]
+    foreach {pad where} $on_path {
+        dict set pad_tree $pad [list $tree $where]
+    }
+
+    set last 0.0
+    foreach level $level_names {
+        if {![dict exists $points $level]} continue
+        set iterm [dict get $points $level]
+        set time [arrival_at $iterm]
+        if {$time eq ""} {
+            puts $out [join [list untimed $mode $corner [iterm_path $iterm] $tree] \t]
+            break
+        }
+        dict lappend levels [list $tree $level] [list [iterm_path $iterm] $time [expr {$time - $last}]]
+        set last $time
+    }
+}
+
+dict for {key points} $levels {
+    lassign $key tree level
+    set times [lmap point $points { lindex $point 1 }]
+    set steps [lmap point $points { lindex $point 2 }]
+    set count [llength [lsort -unique [lmap point $points { lindex $point 0 }]]]
+    puts $out [join [list level $mode $corner [dict get $tree_clock $tree] $tree $level $count [llength $points] \
+                         [format %.4f [mean_of $times]] [format %.4f [tcl::mathfunc::max {*}$times]] \
+                         [format %.4f [mean_of $steps]]] \t]
+}
+
+# =============================================================================
+# Balancing pads
+# =============================================================================
+# The clock stage names its pads clock_pad_N. Pads on no sink's path are
+# counted in the total only.
+set pad_counts {}
+dict for {pad owner} $pad_tree {
+    dict incr pad_counts $owner
+}
+dict for {owner count} $pad_counts {
+    lassign $owner tree where
+    puts $out [join [list pads $mode $corner $tree $where $count] \t]
+}
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_pad_* [$inst getName]]} { incr total }
+}
+puts $out [join [list pads $mode $corner all total $total] \t]
 
 puts $out [join [list end $mode $corner] \t]
 close $out

@@ -18,8 +18,9 @@ Target          Script                      Input                               
 four-state      scripts/four_state_sim.py   RTL of design.json                            none
 scan-shift      scripts/scan_shift_sim.py   Final netlist and the scan chain report       SCAN_NETLIST,
                                                                                           SCAN_CHAINS
-trunk-report    scripts/trunk_report.py     Routed database, SPEF of each corner          CHECKS_ODB,
-                                                                                          TRUNK_SPEF
+trunk-report    scripts/trunk_report.py     Routed database, SPEF of each corner,         CHECKS_ODB,
+                                            database as routed                            TRUNK_SPEF,
+                                                                                          TRUNK_ROUTED
 idle-power      scripts/idle_power.py       Routed database, nominal SPEF, bench of       CHECKS_ODB,
                                             design.json                                   POWER_SPEF
 ==============  ==========================  ============================================  ===============
@@ -34,6 +35,8 @@ CHECKS_ODB       build/flow/ctb/finish.odb
 SCAN_NETLIST     build/flow/ctb/handoff/ctb.v
 SCAN_CHAINS      build/flow/ctb/reports/scan_chains.rpt
 TRUNK_SPEF       build/flow/ctb/handoff/ctb_{corner}.spef
+TRUNK_ROUTED     build/flow/ctb/route.odb
+TRUNK_THREADS    4, the threads of each trunk report session
 POWER_SPEF       build/flow/ctb/finish.spef
 ===============  ==========================================
 
@@ -43,7 +46,7 @@ parse, a crash and a time-out each end the target with ``FAIL`` and a
 non-zero exit, never with a pass or a skip.
 
 Every check also has a bad input in ``tests/cases/`` and a target named after
-it with ``-case`` (``make checks-cases`` runs all four). That target passes
+it with ``-case`` (``make checks-cases`` runs all of them). That target passes
 only when the check fails on the bad input with the expected message, so a
 check that stops failing, or fails for another reason, is seen at once.
 
@@ -180,6 +183,48 @@ The PCS port flops are the register behind each of ``pcs_txd[7:0]``,
 eleven in all. The enable slack of a regional gate is the setup and hold
 slack of the clock gating check at the GATE pin of its ``sg13g2_slgcp_1``.
 
+Each sink's clock path is also cut into the levels of the clock chapter's
+latency budget (Clock trunk and local trees, section 3.3), at the points
+listed below. A tree is the regional gate, tap or macro group that its
+branch feeds, or the port for clk_rx. Instances are recognized by the names
+that the clock stage gives them.
+
+=======================  =====================================================
+Level                    Point on the path
+=======================  =====================================================
+Trunk centre             Output of the last ``clock_trunk_PORT_N``
+Branch                   Output of ``clock_trunk_PORT_N_branch_M``
+Tree input               Clock pin of the regional gate, or input of the
+                         ``clock_tap_*`` or ``clock_macro_*`` buffer
+Tree root                Output of the gate's ``clock_drive_*`` buffer, or of
+                         the tap or macro buffer
+Leaf drivers             Output of the buffer that drives the synthesis gate,
+                         or the sink where no synthesis gate follows
+Synthesis gates          GCLK of the first clock gate below the tree root
+Sinks                    Register or macro clock pin
+=======================  =====================================================
+
+For every tree and level the report gives the distinct pins, the sinks
+below them, the mean and greatest arrival over those sinks, and the step,
+which is the mean over the sinks of the arrival less that of the level
+above. A clk_mac level whose step exceeds its budget is marked. The step into
+a tree's input holds the pads ahead of it, so there it is marked only when
+the tree has such pads and its mean sink latency is over 2.4 ns. The marks
+do not fail the check, since the insertion and skew limits judge the sum.
+A sink whose path does not reach a port, or a level point without a clock
+arrival, fails it.
+
+The balancing pads (``clock_pad_N``) on each tree's sink paths are counted,
+those ahead of the tree input apart from those inside the tree, together
+with every pad in the database.
+
+Two more sessions read only a database each, the one as routed
+(``TRUNK_ROUTED``, ``route.odb`` of the flow) and the one that the report
+reads (``CHECKS_ODB``). Each takes the nets on the trunk and branch buffers
+(``clock_trunk_*``), the port nets among them, and gives each net's routing
+rule, and from ``report_wire_length -detailed_route`` its pins, vias and
+wire length on every layer.
+
 3.2 Limits
 ----------
 
@@ -195,13 +240,23 @@ Enable setup and hold slack            Every gate, both modes,   0 or more
                                        both corners
 =====================================  ========================  =====================
 
+The trunk and branch nets of the final database must have the rule, pins,
+vias and wire length on every layer (to 0.01 um) that they were routed with,
+since the eco stage must leave them as routed. This is the clock chapter's
+rule rather than the specification's.
+
 Every one of the ten regions (packetizer, bank 0 to 3, egress, clk_mac
 always-on, unpacker, clk_csi always-on, clk_rx always-on), every domain and
 every gate must be present in each mode and corner. A sink without a clock
 arrival and a port without exactly one port flop also fail. The report
 (``build/checks/trunk_report.rst``) gives insertion delay (minimum, maximum,
 mean) and skew per region and domain, the port flop arrivals and the enable
-slack of each gate, in every mode and corner.
+slack of each gate, in every mode and corner. Its further sections give the
+latency by tree level and the pad counts in func mode at the slow corner,
+and the routing of every trunk and branch net in both databases. Each of
+the seven gated regions and clk_rx must have its levels in every mode and
+corner, and every clk_mac tree its trunk centre, branch, input, root and
+sinks.
 
 3.3 Bad input
 -------------
@@ -209,7 +264,18 @@ slack of each gate, in every mode and corner.
 ``tests/cases/trunk_report_skew.tsv`` holds measured rows in the form that
 the Tcl part writes, in which bank 2 starts 0.26 ns early and clk_mac skew is
 0.63 ns at the slow corner. ``make trunk-report-case`` judges these rows
-(``--measured``) and expects ``func slow: clk_mac skew 0.630 ns, limit 0.6``.
+(``--measured``) as the regions, domains, port flops and gates part
+(``--parts trees``), and expects ``func slow: clk_mac skew 0.630 ns, limit
+0.6``.
+
+``tests/cases/trunk_routing_rerouted.tsv`` holds the routing rows of two
+trunk nets in both databases. In the final one, ``clknet_trunk_clk_mac_2``
+has lost its rule and 48.6 um of its Metal5 has moved to Metal4.
+``make trunk-routing-case`` judges the routing part alone (``--parts
+routing``) and expects ``routing: clknet_trunk_clk_mac_2 differs from the
+routed database: rule clock_trunk to none, Metal4 26.41 to 38.07 um, Metal5
+367.14 to 318.52 um``. A report judged in part names the parts that were
+left out. ``make trunk-report`` always judges all three.
 
 4. Idle power
 =============
@@ -310,11 +376,13 @@ Check           Time       Result on r09
 ==============  =========  ===============================================================
 four-state      3 s        Pass, 400 cycles after reset, no unknown control output
 scan-shift      77 s       Pass, 8 chains of 988 to 1,413 flip-flops, 8,748 in all
-trunk-report    264 s      Fail, clk_mac insertion 3.665 ns and skew 1.103 ns at slow,
-                           PCS port flops at 2.890 to 2.987 ns, enable slack not negative
+trunk-report    322 s      Fail, clk_mac insertion 3.665 ns and skew 1.103 ns at slow,
+                           PCS port flops at 2.890 to 2.987 ns, enable slack not negative,
+                           all nine trunk and branch nets changed after routing
 idle-power      549 s      Fail, idle standard-cell power 15.57 mW, 70.5% of 22.08 mW
 ==============  =========  ===============================================================
 
-Of the 549 s of the idle-power check, the Verilator build took about 345 s,
+The trunk report ran with two threads per session (``TRUNK_THREADS=2``)
+beside flow runs. Of the 549 s of the idle-power check, the Verilator build took about 345 s,
 the two bench runs about 30 s together, and the two power sessions 75 s and
 88 s.

@@ -213,26 +213,77 @@ specification's 2.4 ns. clk_csi is balanced to its own latest region.
 3.3 Budget
 ----------
 
-The clock path of the pcs_txd[0] output flip-flop in the clock stage of the
-trial in section 5 is made up as below, with placement parasitics and the 5%
-late derate at the slow corner.
+The latency of clk_mac is budgeted by tree level for its longest path, from
+the pin through the trunk, a branch, a regional gate and its local tree to a
+synthesis gate and one of its registers. The figures hold at the slow corner
+with extracted parasitics and the 5% OCV derate on both edges. As in
+section 3.2, latency is the mean of the early and late arrival, so the late
+arrival alone is 5% higher (2.52 ns for 2.4 ns). Each figure is the mean
+step from the level above, measured at the point given, and the figures add
+up to the specification's 2.4 ns. The table below sets them beside the
+packetizer of run r09, the latest gated region and the only one without
+pads ahead of its gate, and beside the first clk_mac tap, where the latest
+sink of r09 sits.
 
-==============================================  ==========
-Stage                                           ns
-==============================================  ==========
-Port and trunk to the centre (3 buffers)        0.43
-Branch buffer                                   0.17
-Pads ahead of the egress gate (4)               0.56
-Egress gate and its drive buffer                0.52
-Egress tree (3 levels)                          0.40
-Synthesis gate and its tree (2 levels)          0.45
-Total                                           2.53
-==============================================  ==========
+==================================  ===============================  ======  ==========  =========
+Level                               Ends at                          Budget  Packetizer  Tap 0
+                                                                     (ns)    r09 (ns)    r09 (ns)
+==================================  ===============================  ======  ==========  =========
+Pin to trunk centre (3 buffers)     trunk centre output              0.44    0.436       0.436
+Branch buffer                       branch buffer output             0.21    0.203       0.203
+Wire to the tree                    gate clock pin (tap input)       0.14    0.131       0.449
+Regional gate and drive buffer      drive buffer output (tap out)    0.45    0.734       0.130
+Local tree                          leaf driver outputs              0.58    1.107       1.250
+Synthesis gate                      synthesis gate outputs           0.20    0.181       0.193
+Leaf                                sinks                            0.38    0.349       0.405
+Total                                                                2.40    3.101       3.044
+==================================  ===============================  ======  ==========  =========
 
-Before the last step the always-on taps reached 1.0 to 1.5 ns and the gated
-regions up to 2.49 ns, which set the target above the stage's 2.25 ns. The
-trial added 411 pad buffers, most of them inside the local trees, and split
-29 tree nets that the tree builder had left over the fanout limit.
+The totals of the r09 columns are the regions' mean sink latencies. The steps
+of a tree add up to them only roughly, because the synthesis gate step is
+averaged over the gated sinks alone. The reasons for the figures are as
+follows.
+
+- Pin to trunk centre. The trunk's length (922.6 um from the first buffer
+  to the centre, section 1.1) is set by the floorplan, and the trunk already
+  uses the largest buffer of the library, so the budget takes the 0.436 ns
+  of r09 as it stands.
+- Branch buffer. One sg13g2_buf_16 drives a group of gates, taps and macro
+  groups on up to 3 mm of wire. The branches of r09 took 0.155 and
+  0.203 ns.
+- Wire to the tree. The branch stands at the centre of its group and each
+  gate at the centre of its region, so the wire between them is a few
+  hundred um long. It took 0.131 ns to the packetizer's gate on r09. Pads
+  ahead of an earlier tree come on top of this step and are not budgeted,
+  because they only bring that tree up to the latest one.
+- Regional gate and drive buffer. The gate (sg13g2_slgcp_1) drives only the
+  input of its sg13g2_buf_16, which must stand beside it. On r09 the pair
+  took 0.357 ns in bank 1 and 0.435 ns in bank 0, but 0.734 ns in the
+  packetizer and 0.791 ns in bank 3, whose buffers ended about 160 and
+  300 um from their gates (section 5.2).
+- Local tree. The tree builder's levels of sg13g2_buf_8 down to the leaf
+  drivers, together with the pads that equalize the branches inside the
+  tree. The egress tree, of about the packetizer's size with one pad
+  inside, took 0.460 ns on r09, and the budget leaves 0.12 ns for pads
+  inside a tree on top of that.
+- Synthesis gate. One sg13g2_slgcp_1 drives the root of its own small tree.
+  It took 0.168 to 0.307 ns on r09, and 0.181 ns on the packetizer.
+- Leaf. The synthesis gate's own tree of one or two levels and the leaf
+  wire, 0.228 to 0.405 ns on the gated regions and taps of r09.
+
+On r09 the packetizer is over its budget in two levels, by 0.28 ns at its
+gate and drive buffer and by 0.53 ns in its local tree, which holds 63 pads.
+Every other level of its path is within its budget. The gate and drive
+buffer are also over in bank 2 (0.558 ns), the egress region (0.646 ns)
+and bank 3, whose local tree and synthesis gates are over as well. A tap or
+a macro group budgets its own buffer under the regional gate's line and
+makes up the rest with pads ahead of it. The local trees of the two clk_mac
+taps, with 163 and 136 pads inside, take 1.25 and 1.26 ns against the
+0.58 ns budget plus the 0.32 ns that a tap saves on a gate and its drive
+buffer, and the leaf step of tap 0 (0.405 ns) is over too. Because every
+clk_mac tree ends after 2.4 ns, the 42 pads ahead of them, 2 of them in
+tap 0's wire step above, only add to the latency. The database holds 519
+pads (sg13g2_buf_4), 477 of them inside the trees of the three clocks.
 
 4. Tree report
 ==============
@@ -257,6 +308,13 @@ and its pad count. The hand-off (make handoff) writes it from the finished
 database with extracted parasitics, in one OpenROAD session for each mode and
 corner, as reports/clock_tree_MODE_CORNER.rpt. Each session reads the SPEF of
 its corner and the SDC of its mode.
+
+The project's trunk report (Project checks, section 3) gives the same
+figures from the routed database and goes further. It cuts every tree's
+sink paths at the levels of section 3.3 and marks the clk_mac levels over
+their budget, counts the balancing pads ahead of and inside each tree, and
+checks that the trunk and branch nets of the final database keep the rule
+and the wire length per layer that they were routed with.
 
 5. Results
 ==========
@@ -334,6 +392,11 @@ The items below are open.
   pads, so the stage's target of 2.15 ns is not reached.
 - The eco stage must keep the trunk's routing as routed. With the rule on
   or off for its incremental route, the detailed router reworked part of
-  clknet_trunk_clk_mac_2 (runs r07 to r09).
+  clknet_trunk_clk_mac_2 (runs r07 to r09). On r09 the trunk report's
+  routing check finds that net with 288.56 um less Metal5, 49.98 um less
+  TopMetal1, 50.83 um more Metal4, 11 more vias and an antenna diode added,
+  and the clock_trunk rule gone from all nine trunk and branch nets. Six of
+  the others differ by 0.2 to 7.8 um on Metal5 and TopMetal1 with the same
+  pins and vias, which was not looked into further.
 - Clock pins of 45 sinks exceed 150 ps of slew at the typical corner, on
   leaves of five sinks spread over up to 264 um.
