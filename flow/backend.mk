@@ -58,20 +58,41 @@ $(BACKEND_HANDOFF)/ctb.gds: $(FLOW_BUILD)/finish.odb
 # =============================================================================
 # Views of one corner
 # =============================================================================
-# One session for each mode and corner, and one for each corner's Liberty
+# One session for each mode and corner, and one for each corner's Liberty.
+# The typical corner takes the nominal extraction that the finish stage
+# writes beside the database.
+BACKEND_VIEW_CORNERS := slow typical fast
+BACKEND_VIEW_SPEF    := $(foreach corner,$(BACKEND_VIEW_CORNERS),$(BACKEND_HANDOFF)/ctb_$(corner).spef)
+BACKEND_VIEW_LIB     := $(foreach corner,$(BACKEND_VIEW_CORNERS),$(BACKEND_HANDOFF)/ctb_$(corner).lib)
+
 define backend_view
-$(FLOW_BUILD)/reports/clock_tree_$(1)_$(2).rpt: $(FLOW_BUILD)/finish.odb constraints/ctb_$(1).sdc
+$(FLOW_BUILD)/reports/clock_tree_$(1)_$(2).rpt: $(FLOW_BUILD)/finish.odb $(BACKEND_HANDOFF)/ctb_$(2).spef constraints/ctb_$(1).sdc
 	$$(call flow_run,FLOW_VIEW_MODE=$(1) FLOW_VIEW_CORNER=$(2) $(FLOW_OPENROAD),flow/ctb/finish.tcl,view_$(1)_$(2))
 endef
 
-$(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_CORNERS),$(eval $(call backend_view,$(mode),$(corner)))))
+$(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_VIEW_CORNERS),$(eval $(call backend_view,$(mode),$(corner)))))
 
-$(BACKEND_HANDOFF)/ctb_%.lib: $(FLOW_BUILD)/finish.odb constraints/ctb_func.sdc
+$(BACKEND_HANDOFF)/ctb_slow.spef $(BACKEND_HANDOFF)/ctb_fast.spef: $(FLOW_BUILD)/finish.odb
+	@test -s $@ || { echo "$@ is missing, the finish stage writes it"; exit 1; }
+
+$(BACKEND_HANDOFF)/ctb_typical.spef: $(FLOW_BUILD)/finish.odb
+	cp $(FLOW_BUILD)/finish.spef $@
+
+# The model's session also writes the database's own port figures
+$(BACKEND_HANDOFF)/ctb_%.lib: $(FLOW_BUILD)/finish.odb $(BACKEND_HANDOFF)/ctb_%.spef constraints/ctb_func.sdc \
+                              scripts/views/port_timing.tcl scripts/views/liberty_view.py
 	$(call flow_run,FLOW_VIEW_MODE=liberty FLOW_VIEW_CORNER=$* $(FLOW_OPENROAD),flow/ctb/finish.tcl,view_liberty_$*)
+	python3 scripts/views/liberty_view.py $(FLOW_BUILD)/ctb_$*_model.lib $@ --source "$(FLOW_BUILD)/finish.odb at $*"
 
-$(BACKEND_HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# Each Liberty is read back on its own and timed with the same SDC
+$(FLOW_BUILD)/reports/liberty_%_model.txt: $(BACKEND_HANDOFF)/ctb_%.lib $(BACKEND_HANDOFF)/ctb.v constraints/ctb_func.sdc \
+                                           scripts/views/liberty_readback.tcl scripts/views/port_timing.tcl
+	$(call flow_run,VIEW_CORNER=$* VIEW_LIBERTY=$< VIEW_NETLIST=$(BACKEND_HANDOFF)/ctb.v VIEW_REPORT=$@ \
+	    VIEW_WRAPPER=$(FLOW_BUILD)/ctb_readback_$*.v sta -no_init -no_splash -exit,scripts/views/liberty_readback.tcl,readback_$*)
+
+$(FLOW_BUILD)/reports/liberty_check.rpt: $(foreach corner,$(BACKEND_VIEW_CORNERS),$(FLOW_BUILD)/reports/liberty_$(corner)_model.txt) \
+                                         scripts/views/compare_liberty.py
+	python3 scripts/views/compare_liberty.py --reports $(@D) --corners $(BACKEND_VIEW_CORNERS) --out $@
 
 # =============================================================================
 # Feed points of the static drop analysis
@@ -83,8 +104,32 @@ signoff/ctb.sources.toml: $(FLOW_BUILD)/pdn.odb scripts/power_sources.tcl
 # =============================================================================
 # Hand-off
 # =============================================================================
-handoff: $(BACKEND_HANDOFF)/ctb.gds \
-         $(foreach corner,$(BACKEND_CORNERS),$(BACKEND_HANDOFF)/ctb_$(corner).lib) \
+# One session writes both netlists and the raw abstract. The abstract then
+# gets its pins cut out of the obstructions and is checked.
+$(BACKEND_HANDOFF)/ctb.v: $(FLOW_BUILD)/finish.odb
+	$(call flow_run,FLOW_VIEW_MODE=abstract $(FLOW_OPENROAD),flow/ctb/finish.tcl,view_abstract)
+
+$(BACKEND_HANDOFF)/ctb_pg.v $(FLOW_BUILD)/ctb_abstract.lef: $(BACKEND_HANDOFF)/ctb.v
+	@test -s $@ || { echo "$@ is missing, the abstract session writes it"; exit 1; }
+
+$(BACKEND_HANDOFF)/ctb.lef: $(FLOW_BUILD)/ctb_abstract.lef scripts/views/abstract_lef.py
+	python3 scripts/views/abstract_lef.py $< $@ --tech $(BACKEND_PLATFORM)/lef/sg13g2_tech.lef \
+	    --source $(FLOW_BUILD)/finish.odb
+
+# The functional SDC takes the PCS's edge from the corner, so its copy names
+# the figure at each corner as the model's sessions measured it
+$(BACKEND_HANDOFF)/ctb_func.sdc: constraints/ctb_func.sdc scripts/views/handoff_sdc.py $(BACKEND_VIEW_LIB)
+	python3 scripts/views/handoff_sdc.py $< $@ --database $(FLOW_BUILD)/finish.odb \
+	    $(foreach corner,$(BACKEND_VIEW_CORNERS),--corner $(corner) $(FLOW_BUILD)/reports/liberty_$(corner)_database.txt)
+
+$(BACKEND_HANDOFF)/ctb_shift.sdc: constraints/ctb_shift.sdc scripts/views/handoff_sdc.py
+	@mkdir -p $(@D)
+	python3 scripts/views/handoff_sdc.py $< $@ --database $(FLOW_BUILD)/finish.odb
+
+handoff: $(BACKEND_HANDOFF)/ctb.gds $(BACKEND_HANDOFF)/ctb.lef $(BACKEND_HANDOFF)/ctb.v $(BACKEND_HANDOFF)/ctb_pg.v \
+         $(BACKEND_VIEW_LIB) $(BACKEND_VIEW_SPEF) \
          $(foreach mode,$(BACKEND_MODES),$(BACKEND_HANDOFF)/ctb_$(mode).sdc) \
-         $(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/reports/clock_tree_$(mode)_$(corner).rpt))
+         $(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_VIEW_CORNERS),$(FLOW_BUILD)/reports/clock_tree_$(mode)_$(corner).rpt)) \
+         $(FLOW_BUILD)/reports/liberty_check.rpt
 	@ls -l $(BACKEND_HANDOFF)
+	@sed -n '/^Summary/,/marked/p' $(FLOW_BUILD)/reports/liberty_check.rpt

@@ -12,15 +12,30 @@ set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 file mkdir $handoff_dir
 
 # =============================================================================
-# Views of one corner
+# Hand-off views
 # =============================================================================
-# The tree report of each mode and the Liberty view are written in a session
-# of their own for each corner, because with several corners loaded a view
-# takes the slow corner's clock-to-output. FLOW_VIEW_MODE names the mode, or
-# liberty for the timing view.
-if {[info exists ::env(FLOW_VIEW_CORNER)]} {
+# Every view is written from the final database in a session of its own.
+# FLOW_VIEW_MODE names the view: abstract for the netlists and the raw LEF,
+# func or shift for that mode's tree report, or liberty for the timing model.
+if {[info exists ::env(FLOW_VIEW_MODE)]} {
+    set mode $::env(FLOW_VIEW_MODE)
+
+    if {$mode eq "abstract"} {
+        read_db $build_dir/finish.odb
+        write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
+        write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/${design}_pg.v
+        write_abstract_lef -bloat_occupied_layers $build_dir/${design}_abstract.lef
+        exit
+    }
+
+    # =========================================================================
+    # Views of one corner
+    # =========================================================================
+    # Only the named corner is loaded, because with several corners a model
+    # takes the slow corner's clock-to-output at every corner. The kit's
+    # typical corner is added here, since the flow itself never loads it.
+    dict set corners typical {stdcell typ_1p20V_25C sram typ_1p20V_25C}
     set corner $::env(FLOW_VIEW_CORNER)
-    set mode   $::env(FLOW_VIEW_MODE)
     set corners [dict filter $corners key $corner]
     set ::env(SIGNOFF_ROLE) $corner
 
@@ -43,7 +58,11 @@ if {[info exists ::env(FLOW_VIEW_CORNER)]} {
     rename set_driving_cell {}
     rename sdc_set_driving_cell set_driving_cell
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_${corner}_model.lib
+
+    # Port figures of the database itself, for the check of the model
+    source scripts/views/port_timing.tcl
+    write_port_timing $report_dir/liberty_${corner}_database.txt
     exit
 }
 
@@ -61,15 +80,13 @@ check_placement -verbose -report_file_name $report_dir/finish_violations.rpt
 connect_supplies
 
 # =============================================================================
-# Final database and netlist
+# Final database
 # =============================================================================
 # The database and the DEF are written before extraction, which drops the
 # router's patches
 report_stage finish
 save_stage finish
 write_def $build_dir/finish.def
-write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 
 # =============================================================================
 # Parasitics
