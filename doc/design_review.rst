@@ -8,9 +8,9 @@ concrete cases through it and reported the faults that they could show. A
 second set of cases was later found by reading the plan against the
 requirements. The plan was corrected, and each finding is owed a bench run or
 a flow run. The run names below are the bench's ``+test=`` names and the flow
-stages of the Makefile. Every bench run named here passes at commit d7d82bd.
-The routed timing, trunk report and sign-off runs named here have not been
-made yet; the README's table of targets gives the latest results.
+stages of the Makefile. Routed runs, their sign-off and the trunk report are
+recorded in the runs table, and the README's table of targets gives the
+latest results.
 
 1. Findings of the first review
 ===============================
@@ -106,9 +106,10 @@ W-1     Bench: with one stream starved of credit,     Fixed: the line buffer rep
         short lines of another filled the 8-entry     seven lines held, and the packetizer drops
         descriptor FIFO below 768 words and were      only a line that cannot start
         lost (a hole in the fix of DR-6)
-W-2     Bench: lines behind a starved stream's        Open. They are sent once more traffic raises   bench ``shaper`` (seen,
-        waiting line stay in the line buffer through  the level or the waiting line gets room; a     not checked)
-        blanking until the level is reached           time limit on the wait is not specified
+W-2     Bench: lines behind a starved stream's        Fixed with IP-2: a waiting head line with      bench ``shaper`` (seen,
+        waiting line stay in the line buffer through  another stream's line behind it is dropped     not checked); IP-2's
+        blanking until the level is reached           and counted after WAIT_LIMIT (reset value      bench case
+                                                      16,384 cycles)
 W-3     Merge author: the mCRC byte order (which two  Open. The bench's monitor and the merge agree  bench ``preempt``
         of the four check bytes are inverted) rests   on the first two; IEEE 802.3 clause 99 itself
         on a public dissector, not on the standard    was not available here
@@ -123,16 +124,14 @@ W-6     Placement: the status read missed by 2.59 ns  Fixed: sts_addr is registe
 W-7     Power estimate: about 70% of the flip-flops   Fixed in synthesis: register banks of 8 or     ``make idle-power``
         were on ungated clocks, out of reach of the   more on one enable get their own clock gate.
         18% idle target                               The measured share is given under W-8
-W-8     Idle power, run r04: 72.9% of full load       Open. The stream counters now load only when   ``make idle-power``
-        (17.15 of 23.53 mW). The egress gate stays    they change. The rest is an architecture
-        open while credits recover, about 8,300       change, estimated at 17% with all parts:
-        cycles after the last frame at an idle slope  credit recovery off the egress clock, gated
-        of 136, so through the bench's idle window.   status synchronizers, a gate near the root
-        The always-on part draws about 14 mW in       for always-on control logic, gated write-side
-        blanking: status synchronizers (378 flops),   logic on clk_csi and clk_rx, and a smaller
-        stream counters written every cycle, control  always-on tree. It needs the design review
-        registers, their trees and 281 balancing      before its RTL
-        pads
+W-8     Idle power, run r04: 72.9% of full load       Architecture change made after the review of   ``make idle-power`` on
+        (17.15 of 23.53 mW; r09: 70.5%). The egress   section 4: credits recover without the egress  the first routed run of
+        gate stays open while credits recover, and    clock, and 13 regional gates, six of them      the changed design
+        the always-on part draws about 14 mW in       new, stop the control logic between events.
+        blanking: status synchronizers, stream        Flops on ungated clocks fell from 3,542 to
+        counters, control registers, their trees      966 on clk_mac, 805 to 194 on clk_csi and
+        and the balancing pads                        1,404 to 15 on clk_rx (synthesis); about 13%
+                                                      estimated
 W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open (r09: 2.56 to 3.67 ns). Capture           trunk report
         against 2.4 plus or minus 0.25. Extracted     registers sit at the macro pins, and the
         latency runs 0.17 to 0.31 ns over the clock   drive buffers are now held beside their
@@ -142,3 +141,46 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open (r09: 2.56 to 3.67 ns
         300 um from their gates                       latest region still sets the others through
                                                       the balancing pads
 ======  ============================================  =============================================  ==========================
+
+4. Review of the idle-power change
+==================================
+
+The change that gates the control logic and lets credits recover without the
+egress clock (plan, section 4) was reviewed before its RTL by a reviewer who
+had no part in it and received only the requirements and the changed plan.
+The reviewer worked the cases below through it cycle by cycle: an express
+word with the egress region gated, TX_HOLD at and after a wake-up, a status
+read in blanking, a configuration frame and a PPI line arriving with their
+write sides gated, each domain's reset alone with a gate closed, scan shift,
+credit after gaps of 1, 2, 15, many and beyond the gap count, a frame ready
+in the wake-up cycle, IDLE_SLOPE written while gated and at its extremes,
+and every new gate's enable one cycle ahead. No fault was found in those
+cases beyond the findings below, which were all accepted.
+
+======  ========  ============================================  =============================================  ==========================
+Case    Severity  Failing case                                  Fix                                            Covered by
+======  ========  ============================================  =============================================  ==========================
+IP-1    serious   The one-cycle credit update with the new      The product of IDLE_SLOPE and the next gap     pending
+                  IDLE_SLOPE x gap product came to 7.49 ns      is registered one edge ahead, which is exact
+                  against 7.51 required in a trial synthesis    because IDLE_SLOPE changes only at edges that
+                  without wires, about 5 ns for the product     reset the gap
+                  against the plan's 1 ns
+IP-2    serious   A line behind a stream whose waiting head     A head line that has waited longer than a      pending
+                  line has no room (IDLE_SLOPE = 1) left only   configured limit is dropped and counted when
+                  after 12.5 ms, past its presentation time,    another stream's line is behind it
+                  and kept five gates open through blanking
+IP-3    minor     The proof that a Gray count has settled       Proof restated: the level is high from two     pending
+                  before its synchronizer's gate closes took    source edges before the change to one after,
+                  the activity level as high for two clk_mac    and the tail covers its fall
+                  edges, which clk_rx does not give
+IP-4    minor     The idle estimate counted a status-gate       Status row corrected, about 13% estimated;     ``make idle-power`` on
+                  saving at full load, although the status      the measured figure is the routed run's        the routed run
+                  gate follows the egress wake; it was built
+                  on r04, not on r09
+IP-5    minor     Flag groups of five flip-flops on one enable  One shared enable for the small flag groups,   pending
+                  were counted as gated, although synthesis     and flop counts taken after synthesis
+                  gates groups of eight or more only
+IP-6    minor     Five sentences contradicted the gate and      Reworded to match the shaper chapter and the   document only
+                  reset tables                                  reset table
+======  ========  ============================================  =============================================  ==========================
+

@@ -163,8 +163,8 @@ sender must leave 2 us between configuration frames to avoid this.
 ----------------
 
 Registers are written by configuration frames and read through the status
-port (section 4). All reset to zero. Per-stream registers of streams at and
-above ``STREAMS`` ignore writes and read as zero.
+port (section 4). All reset to zero except WAIT_LIMIT. Per-stream registers
+of streams at and above ``STREAMS`` ignore writes and read as zero.
 
 =================  ===========  =====================================================
 Address            Name         Fields
@@ -176,6 +176,9 @@ Address            Name         Fields
 0x02 + 4s          PRES_OFFSET  [31:0] presentation offset in nanoseconds
 0x03 + 4s          reserved     reads zero
 0x20               MAC_CTRL     [0] preemption enable, [2:1] addFragSize
+0x21               WAIT_LIMIT   [15:0] longest wait of a line for queue room while a
+                                line of another stream is behind it, in units of
+                                1,024 cycles, 0 for no limit, reset value 16
 =================  ===========  =====================================================
 
 The header length must be at least the end of the last stamped field (section
@@ -216,7 +219,7 @@ Address       Name                Content
 0x18          EXPRESS_SENT        Express frames sent
 0x19          EXPRESS_UNDERRUNS   Express frames ended by an underrun
 0x1A          PREEMPTIONS         Stream frames preempted (per interruption)
-0x1B          reserved            zero
+0x1B          WAIT_LIMIT          As written
 0x1C          LINE_TIME_LOW       ptp_time[31:0] at the last accepted line start
 0x1D          LINE_TIME_HIGH      ptp_time[63:32] at the same event
 0x1E          MAC_CTRL            As written
@@ -407,7 +410,11 @@ passed on only with its descriptor, after its last byte. While a line waits
 for queue room, the lines behind it wait in the line buffer. When the line
 buffer holds 768 words or more, or seven lines, the packetizer drops the
 waiting line, or abandons the line that it is writing, and counts it in
-LINES_DROPPED, so that one stream cannot hold the others.
+LINES_DROPPED, so that one stream cannot hold the others. A waiting line is
+also dropped and counted in LINES_DROPPED when it has waited WAIT_LIMIT x
+1,024 cycles or more and the next line in the line buffer is of another
+stream. A write to WAIT_LIMIT applies from the next decision on a waiting
+line, also to a line that already waits.
 
 7. Express stream
 =================

@@ -132,9 +132,9 @@ u_clock_control/u_gate_bank_0 to _3        bank macro and registers    address l
                                                                        buffer not empty
 u_clock_control/u_gate_egress              pick register and merge     frame queued, express pending, frame
                                                                        or IPG in progress
-u_clock_control/u_gate_credit              shaper credits              egress enable, commit word buffered,
-                                                                       command arriving, every 16th edge
-                                                                       while a credit recovers
+u_clock_control/u_gate_credit              shaper credits              egress wake, commit word taken or
+                                                                       buffered, command arriving, every
+                                                                       16th edge while a credit recovers
 u_clock_control/u_gate_queue               queue pointers, counts,     packetizer, egress or any bank
                                            write buffers               wake
 u_clock_control/u_gate_control             register file, command      command arriving or waiting,
@@ -155,18 +155,21 @@ The always-on part of each clock keeps only what must see every edge or
 decides a wake. On clk_mac that is the express ingress and its macro, the
 line buffer's synchronizers, time FIFO and descriptor head, the map copy
 handshake, the command request synchronizer, the status read address and
-STATUS synchronizer, the gate enables, the credit gap count, the activity
-synchronizers and tails, the reset synchronizers and the pcs_tx_hold port
-register. On clk_csi it is the PPI input and delay registers, the CSI-side
-map copy, the read activity synchronizer and the gate enables, and on clk_rx
-the cfg_rxd, cfg_rx_dv and cfg_rx_er input registers and the gate enable. The
-flip-flops left on each ungated clock, 858 of 3,550 on clk_mac, 194 of 824
-on clk_csi and 15 of 1,406 on clk_rx, are counted in the clocks and resets
-chapter, section 2.1, together with the hazards that the new gates raise.
-The always-on tree and its balancing pads must be rebuilt for these sinks,
-about 170 clock loads in the three domains on the run r04 netlist
-(flip-flops and gate clock pins), so that no buffer or pad is kept for sinks
-that have moved behind a gate.
+STATUS copy, the gate enables, the credit gap count and the shaper's gap
+steps, the activity synchronizers and tails, the reset synchronizers and the
+pcs_tx_hold port register. On clk_csi it is the PPI input and delay
+registers, the CSI-side map copy, the read activity synchronizer and the
+gate enables, and on clk_rx the cfg_rxd, cfg_rx_dv and cfg_rx_er input
+registers and the gate enable. In the synthesis netlist 966 flip-flops are
+left on the ungated clk_mac (3,542 before the change), 194 on clk_csi (805)
+and 15 on clk_rx (1,404). Of these only 98, 56 and 15 load at every edge,
+and the rest sit behind synthesis clock gates and stop while they hold. The
+clocks and resets chapter, section 2.1, gives the breakdown together with
+the hazards that the new gates raise. The always-on tree and its balancing
+pads must be rebuilt for these sinks, 209 clock loads in the synthesis
+netlist (134 on clk_mac, 59 on clk_csi and 16 on clk_rx, counting
+flip-flops, gate clock pins and the express macro), so that no buffer or
+pad is kept for sinks that have moved behind a gate.
 
 The idle share after the change is estimated below from the power analysis
 of run r04 (17.15 mW idle, 23.53 mW full load). Each row removes the
@@ -177,27 +180,30 @@ taken from the measured duty of the gate that it follows (egress 100%,
 unpacker 60%), and the express return registers stop under load as in
 blanking. The credit row reuses the analysis' figure for a credit clock
 at 1/16 of the rate. These are estimates, not results of a run of the
-changed design.
+changed design. The status gate's wake contains control_enable, which
+contains the egress wake, so under load the status gate passes every edge
+and its full-load change is taken as zero (its own clock pin is left out).
 
 ===========================================  ===============  ===============  ========
 Change                                       Idle, mW         Full load, mW    Share
 ===========================================  ===============  ===============  ========
 Run r04                                      17.15            23.53            72.9%
 Credit gate, recovery every 16th edge        -2.95            0                60.3%
-Status gate                                  -3.62            -1.23            47.4%
-Queue gate                                   -2.93            +0.03            34.3%
-Control gate                                 -1.02            +0.03            29.7%
-Express read return on enables               -0.50            -0.50            28.0%
-Line write and receiver gates                -1.83            -0.50            20.1%
-Always-on tree rebuilt for its loads         -1.53            -1.53            14.0%
+Status gate                                  -3.62            0                45.0%
+Queue gate                                   -2.93            +0.03            32.5%
+Control gate                                 -1.02            +0.03            28.1%
+Express read return on enables               -0.50            -0.50            26.5%
+Line write and receiver gates                -1.83            -0.50            19.0%
+Always-on tree rebuilt for its loads         -1.53            -1.53            13.2%
 ===========================================  ===============  ===============  ========
 
-The same rows with the local tree counted in proportion to its running
-loads give about 13%. With the analysis' own assumption that the new gates
-stop under load as well, the share is about 17%. The rebuilt tree is needed
-in every case, since without it the share stays near 20%. Clocking the PPI
-data and delay registers only on lane valid would save about 0.35 mW more
-and is held in reserve.
+The estimate rests on the r04 analysis and on the r04 tree. The run that the
+change must bring down is r09 (70.5%), whose tree differs, so the tree row
+in particular is uncertain. The figure that counts is the sign-off's
+idle-power result on the routed run of the changed design, not this
+estimate and not a reworking of the r09 analysis. Without the rebuilt tree
+the estimate stays near 19%. Clocking the PPI data and delay registers only
+on lane valid would save about 0.35 mW more and is held in reserve.
 
 The tree targets at the slow corner with extracted parasitics are: every
 clk_mac sink at 2.4 ns plus or minus 0.25 ns (insertion at most 2.65 ns
@@ -223,9 +229,9 @@ Byte lane in               2.1 ns for buffer and wire after 7.6 ns
 Gate enable                gate clock pin at about 1.4 ns, enable source at 2.4 ns: about
                            6.6 ns for the enable path. The status gate's sts_addr term
                            leaves about 3.5 ns after the 4.0 ns input delay
-Shaper                     8 credit updates (product of IDLE_SLOPE and a 5-bit gap count
-                           as carry-save rows, 24-bit add, saturate, sign) and an 8-way
-                           pick, about 4 ns
+Shaper                     8 credit updates (select of IDLE_SLOPE or its registered product
+                           with the 4-bit gap count, 14-bit add, 10-bit step, saturate,
+                           sign) and an 8-way pick, about 3.5 ns
 =========================  =================================================================
 
 The PCS clocks its own flip-flops 2.4 ns after the clk_mac pin and keeps
@@ -329,8 +335,10 @@ sizes the core from each synthesis (2,319.36 x 1,546.02 um in run r06),
 which is 1.4% smaller in each direction.
 
 The idle-power architecture change of W-8 in the review table is specified
-in section 4 and the unit chapters. Its RTL follows after the design review,
-with the idle-power report as its reason.
+in section 4 and the unit chapters, with the idle-power report as its
+reason, and is built in the RTL. It also closes W-2 through the WAIT_LIMIT
+register (line buffer chapter, section 13). Its idle-power figure comes from
+the next routed run.
 
 10. Chapters
 ============

@@ -5,8 +5,8 @@
 module command_fifo
   import ctb_pkg::*;
 (
-  // Receiver, clk_rx
-  input  logic     clk_rx,
+  // Receiver, clk_receive
+  input  logic     clk_receive,
   input  logic     rx_rst_n,
   input  logic     rx_mac_rst_n,
   input  logic     wr_valid,
@@ -14,13 +14,16 @@ module command_fifo
   input  logic     wr_commit,
   input  logic     wr_rewind,
   output logic     wr_full,
+  output logic     transfer_wake,
 
-  // Register file, clk_mac
+  // Register file, clk_control
   input  logic     clk_mac,
+  input  logic     clk_control,
   input  logic     mac_rst_n,
   output logic     rd_valid,
   output command_t rd_data,
-  input  logic     rd_pop
+  input  logic     rd_pop,
+  output logic     command_wake
 );
 
   localparam int INDEX_BITS   = $clog2(CMD_DEPTH);
@@ -42,14 +45,14 @@ module command_fifo
   assign write_pointer = committed + pending;
   assign write_take    = wr_valid & ~wr_full;
 
-  always_ff @(posedge clk_rx) begin
+  always_ff @(posedge clk_receive) begin
     if (write_take) begin
       entries[write_pointer[INDEX_BITS-1:0]] <= wr_data;
     end
   end
 
   // Frame in progress, lost on rx_rst_n
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       pending <= '0;
     end else if (wr_commit | wr_rewind) begin
@@ -59,7 +62,7 @@ module command_fifo
     end
   end
 
-  always_ff @(posedge clk_rx or negedge rx_mac_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_mac_rst_n) begin
     if (!rx_mac_rst_n) begin
       committed <= '0;
     end else if (wr_commit) begin
@@ -77,7 +80,7 @@ module command_fifo
   synchronizer #(
     .WIDTH (POINTER_BITS)
   ) u_read_sync (
-    .clk   (clk_rx),
+    .clk   (clk_receive),
     .rst_n (rx_mac_rst_n),
     .d     (read_gray),
     .q     (read_gray_synced)
@@ -92,7 +95,7 @@ module command_fifo
 
   assign used = write_pointer - read_synced;
 
-  always_ff @(posedge clk_rx or negedge rx_mac_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_mac_rst_n) begin
     if (!rx_mac_rst_n) begin
       wr_full <= 1'b0;
     end else begin
@@ -109,17 +112,18 @@ module command_fifo
   logic                    transfer_open;
 
   synchronizer u_ack_sync (
-    .clk   (clk_rx),
+    .clk   (clk_receive),
     .rst_n (rx_mac_rst_n),
     .d     (commit_ack),
     .q     (commit_ack_synced)
   );
 
   assign transfer_open = commit_request ^ commit_ack_synced;
+  assign transfer_wake = transfer_open | (commit_hold != committed);
 
   // commit_hold stays put while a transfer is open, so clk_mac can load it
   // without a synchronizer.
-  always_ff @(posedge clk_rx or negedge rx_mac_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_mac_rst_n) begin
     if (!rx_mac_rst_n) begin
       commit_hold    <= '0;
       commit_request <= 1'b0;
@@ -144,7 +148,7 @@ module command_fifo
     .q     (commit_request_synced)
   );
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_control or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       committed_copy <= '0;
       commit_ack     <= 1'b0;
@@ -154,11 +158,15 @@ module command_fifo
     end
   end
 
+  // A transfer seen on clk_mac or a command at the head wakes the control
+  // and credit gates.
+  assign command_wake = (commit_request_synced != commit_ack) | rd_valid;
+
   assign rd_valid  = (read_pointer != committed_copy);
   assign rd_data   = entries[read_pointer[INDEX_BITS-1:0]];
   assign read_next = read_pointer + 1'b1;
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_control or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       read_pointer <= '0;
       read_gray    <= '0;

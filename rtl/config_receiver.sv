@@ -6,6 +6,7 @@ module config_receiver
   import ctb_pkg::*;
 (
   input  logic       clk_rx,
+  input  logic       clk_receive,
   input  logic       rx_rst_n,
 
   // Configuration byte stream
@@ -21,7 +22,10 @@ module config_receiver
   input  logic       cmd_full,
 
   // Status
-  output logic       ev_frame_dropped
+  output logic       ev_frame_dropped,
+
+  // Clock control
+  output logic       parser_wake
 );
 
   localparam logic [7:0]  DELIMITER     = 8'hD5;
@@ -42,9 +46,12 @@ module config_receiver
   logic       rx_valid_last;
 
   always_ff @(posedge clk_rx) begin
-    rx_byte       <= cfg_rxd;
-    rx_valid      <= cfg_rx_dv;
-    rx_error      <= cfg_rx_er;
+    rx_byte  <= cfg_rxd;
+    rx_valid <= cfg_rx_dv;
+    rx_error <= cfg_rx_er;
+  end
+
+  always_ff @(posedge clk_receive) begin
     rx_valid_last <= rx_valid;
   end
 
@@ -68,7 +75,7 @@ module config_receiver
   assign field_byte  = (state == FIELDS) & rx_valid;
   assign frame_end   = (state == FIELDS) & ~rx_valid;
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       state <= IDLE;
     end else if (delimiter) begin
@@ -83,7 +90,7 @@ module config_receiver
   // Byte offset after the delimiter, saturating
   logic [OFFSET_BITS-1:0] offset;
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       offset <= '0;
     end else if (delimiter) begin
@@ -121,7 +128,7 @@ module config_receiver
     endcase
   end
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       header_match <= 1'b0;
       addressed    <= 1'b0;
@@ -135,7 +142,7 @@ module config_receiver
   end
 
   // Command count N, most significant byte first
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       too_many      <= 1'b0;
       command_count <= '0;
@@ -159,7 +166,7 @@ module config_receiver
 
   assign overflow = cmd_valid & cmd_full;
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       frame_ok <= 1'b0;
     end else if (frame_start) begin
@@ -185,7 +192,7 @@ module config_receiver
   assign empty_frame       = field_byte & (offset == 8'd15) & (rx_byte == 8'd0) & addressed & ~too_many & frame_ok;
   assign push              = (command_byte_take & (command_byte == 4'd9)) | empty_frame;
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       command_byte  <= '0;
       commands_done <= '0;
@@ -204,7 +211,7 @@ module config_receiver
 
   // Command register. A no-operation command is held as a register write to
   // 0xFF, which has no register.
-  always_ff @(posedge clk_rx) begin
+  always_ff @(posedge clk_receive) begin
     if (empty_frame) begin
       cmd_data.last           <= 1'b1;
       cmd_data.template_write <= 1'b0;
@@ -229,7 +236,7 @@ module config_receiver
     end
   end
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       cmd_valid <= 1'b0;
     end else begin
@@ -249,7 +256,7 @@ module config_receiver
     .next_crc (crc_next)
   );
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       crc <= '1;
     end else if (delimiter) begin
@@ -266,7 +273,7 @@ module config_receiver
 
   assign accepted = addressed & ~too_many & frame_ok & ~overflow & (offset >= needed) & (crc == CRC_RESIDUE);
 
-  always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+  always_ff @(posedge clk_receive or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       cmd_commit       <= 1'b0;
       cmd_rewind       <= 1'b0;
@@ -277,5 +284,18 @@ module config_receiver
       ev_frame_dropped <= frame_end & ~accepted & addressed;
     end
   end
+
+  // ===========================================================================
+  // Clock gate
+  // ===========================================================================
+  // cfg_rx_dv is taken from the port, because the input register samples the
+  // first byte at the same edge as the enable flop.
+  assign parser_wake = cfg_rx_dv
+                     | rx_valid
+                     | (state != IDLE)
+                     | cmd_valid
+                     | cmd_commit
+                     | cmd_rewind
+                     | ev_frame_dropped;
 
 endmodule

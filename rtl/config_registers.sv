@@ -8,6 +8,7 @@ module config_registers
   parameter int STREAMS = 8
 ) (
   input  logic                                 clk_mac,
+  input  logic                                 clk_control,
   input  logic                                 mac_rst_n,
 
   // Command FIFO
@@ -24,6 +25,7 @@ module config_registers
   output logic [STREAMS-1:0][SLOPE_BITS-1:0]   cfg_idle_slope,
   output logic                                 cfg_preempt_enable,
   output logic [1:0]                           cfg_add_frag_size,
+  output logic [WAIT_LIMIT_BITS-1:0]           cfg_wait_limit,
 
   // Template writes
   output logic                                 tpl_wr_req,
@@ -95,7 +97,7 @@ module config_registers
 
   assign frame_done = head_done & head_last;
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_control or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       lock <= '0;
     end else begin
@@ -105,7 +107,7 @@ module config_registers
 
   assign tpl_lock = lock[STREAMS-1:0];
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_control or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       ev_frame_applied <= 1'b0;
     end else begin
@@ -143,7 +145,7 @@ module config_registers
     assign offset_write[s]      = selected & (write_field == 2'd2);
 
     // STREAM_CTRL
-    always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    always_ff @(posedge clk_control or negedge mac_rst_n) begin
       if (!mac_rst_n) begin
         cfg_enable[s]  <= 1'b0;
         cfg_format[s]  <= 1'b0;
@@ -162,7 +164,7 @@ module config_registers
     end
 
     // IDLE_SLOPE
-    always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    always_ff @(posedge clk_control or negedge mac_rst_n) begin
       if (!mac_rst_n) begin
         cfg_idle_slope[s] <= '0;
       end else if (idle_slope_write[s]) begin
@@ -171,7 +173,7 @@ module config_registers
     end
 
     // PRES_OFFSET
-    always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    always_ff @(posedge clk_control or negedge mac_rst_n) begin
       if (!mac_rst_n) begin
         cfg_offset[s] <= '0;
       end else if (offset_write[s]) begin
@@ -181,13 +183,22 @@ module config_registers
   end
 
   // MAC_CTRL
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_control or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       cfg_preempt_enable <= 1'b0;
       cfg_add_frag_size  <= '0;
     end else if (register_write && (cmd_data.address == 8'h20)) begin
       cfg_preempt_enable <= write_value[0];
       cfg_add_frag_size  <= write_value[2:1];
+    end
+  end
+
+  // WAIT_LIMIT, reset to 16 units of 1,024 cycles (about 131 us)
+  always_ff @(posedge clk_control or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      cfg_wait_limit <= WAIT_LIMIT_BITS'(16);
+    end else if (register_write && (cmd_data.address == 8'h21)) begin
+      cfg_wait_limit <= write_value[WAIT_LIMIT_BITS-1:0];
     end
   end
 

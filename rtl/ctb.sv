@@ -79,29 +79,69 @@ module ctb
     .mac_all_rst_n (mac_all_rst_n)
   );
 
-  logic       pkt_wake;
-  logic [3:0] bank_wake;
-  logic       egress_wake;
-  logic       unpack_wake;
-  logic       clk_pkt;
-  logic [3:0] clk_bank;
-  logic       clk_egress;
-  logic       clk_unpack;
+  logic                pkt_wake;
+  logic [3:0]          bank_wake;
+  logic                egress_wake;
+  logic                unpack_wake;
+  logic                q_commit_buffered;
+  logic                cmd_command_wake;
+  logic                cfg_ev_frame_applied;
+  logic                shaper_recovering;
+  logic                sts_status_change;
+  logic                lb_read_pending;
+  logic                lb_write_pending;
+  logic                cfg_parser_wake;
+  logic                cmd_transfer_wake;
+  logic                receiver_wake;
+  logic [GAP_BITS-1:0] credit_gap;
+  logic [GAP_BITS-1:0] credit_gap_next;
+  logic                clk_pkt;
+  logic [3:0]          clk_bank;
+  logic                clk_egress;
+  logic                clk_credit;
+  logic                clk_queue;
+  logic                clk_control;
+  logic                clk_status;
+  logic                clk_unpack;
+  logic                clk_line_write;
+  logic                clk_receive;
+
+  assign receiver_wake = cfg_parser_wake | cmd_transfer_wake;
 
   clock_control u_clock_control (
-    .clk_mac     (clk_mac),
-    .clk_csi     (clk_csi),
-    .mac_rst_n   (mac_rst_n),
-    .csi_rst_n   (csi_rst_n),
-    .scan_en     (scan_en),
-    .pkt_wake    (pkt_wake),
-    .bank_wake   (bank_wake),
-    .egress_wake (egress_wake),
-    .unpack_wake (unpack_wake),
-    .clk_pkt     (clk_pkt),
-    .clk_bank    (clk_bank),
-    .clk_egress  (clk_egress),
-    .clk_unpack  (clk_unpack)
+    .clk_mac         (clk_mac),
+    .clk_csi         (clk_csi),
+    .clk_rx          (clk_rx),
+    .mac_rst_n       (mac_rst_n),
+    .csi_rst_n       (csi_rst_n),
+    .csi_mac_rst_n   (csi_mac_rst_n),
+    .rx_rst_n        (rx_rst_n),
+    .rx_mac_rst_n    (rx_mac_rst_n),
+    .scan_en         (scan_en),
+    .pkt_wake        (pkt_wake),
+    .bank_wake       (bank_wake),
+    .egress_wake     (egress_wake),
+    .unpack_wake     (unpack_wake),
+    .commit_buffered (q_commit_buffered),
+    .command_wake    (cmd_command_wake),
+    .frame_applied   (cfg_ev_frame_applied),
+    .recovering      (shaper_recovering),
+    .status_change   (sts_status_change),
+    .read_source     (lb_read_pending),
+    .write_pending   (lb_write_pending),
+    .receiver_wake   (receiver_wake),
+    .credit_gap      (credit_gap),
+    .credit_gap_next (credit_gap_next),
+    .clk_pkt         (clk_pkt),
+    .clk_bank        (clk_bank),
+    .clk_egress      (clk_egress),
+    .clk_credit      (clk_credit),
+    .clk_queue       (clk_queue),
+    .clk_control     (clk_control),
+    .clk_status      (clk_status),
+    .clk_unpack      (clk_unpack),
+    .clk_line_write  (clk_line_write),
+    .clk_receive     (clk_receive)
   );
 
   // ===========================================================================
@@ -119,6 +159,7 @@ module ctb
 
   config_receiver u_config_receiver (
     .clk_rx           (clk_rx),
+    .clk_receive      (clk_receive),
     .rx_rst_n         (rx_rst_n),
     .cfg_rxd          (cfg_rxd),
     .cfg_rx_dv        (cfg_rx_dv),
@@ -128,23 +169,27 @@ module ctb
     .cmd_commit       (cmd_wr_commit),
     .cmd_rewind       (cmd_wr_rewind),
     .cmd_full         (cmd_wr_full),
-    .ev_frame_dropped (cfg_ev_frame_dropped)
+    .ev_frame_dropped (cfg_ev_frame_dropped),
+    .parser_wake      (cfg_parser_wake)
   );
 
   command_fifo u_command_fifo (
-    .clk_rx       (clk_rx),
-    .rx_rst_n     (rx_rst_n),
-    .rx_mac_rst_n (rx_mac_rst_n),
-    .wr_valid     (cmd_wr_valid),
-    .wr_data      (cmd_wr_data),
-    .wr_commit    (cmd_wr_commit),
-    .wr_rewind    (cmd_wr_rewind),
-    .wr_full      (cmd_wr_full),
-    .clk_mac      (clk_mac),
-    .mac_rst_n    (mac_rst_n),
-    .rd_valid     (cmd_rd_valid),
-    .rd_data      (cmd_rd_data),
-    .rd_pop       (cmd_rd_pop)
+    .clk_receive   (clk_receive),
+    .rx_rst_n      (rx_rst_n),
+    .rx_mac_rst_n  (rx_mac_rst_n),
+    .wr_valid      (cmd_wr_valid),
+    .wr_data       (cmd_wr_data),
+    .wr_commit     (cmd_wr_commit),
+    .wr_rewind     (cmd_wr_rewind),
+    .wr_full       (cmd_wr_full),
+    .transfer_wake (cmd_transfer_wake),
+    .clk_mac       (clk_mac),
+    .clk_control   (clk_control),
+    .mac_rst_n     (mac_rst_n),
+    .rd_valid      (cmd_rd_valid),
+    .rd_data       (cmd_rd_data),
+    .rd_pop        (cmd_rd_pop),
+    .command_wake  (cmd_command_wake)
   );
 
   logic [STREAMS-1:0]                   cfg_enable;
@@ -155,6 +200,7 @@ module ctb
   logic [STREAMS-1:0][SLOPE_BITS-1:0]   cfg_idle_slope;
   logic                                 cfg_preempt_enable;
   logic [1:0]                           cfg_add_frag_size;
+  logic [WAIT_LIMIT_BITS-1:0]           cfg_wait_limit;
   logic                                 tpl_wr_req;
   logic [5:0]                           tpl_wr_addr;
   logic [63:0]                          tpl_wr_data;
@@ -168,12 +214,12 @@ module ctb
   logic [STREAMS-1:0][HDR_LEN_BITS-1:0] map_hdr_len;
   logic [4:0]                           reg_rd_addr;
   logic [31:0]                          reg_rd_data;
-  logic                                 cfg_ev_frame_applied;
 
   config_registers #(
     .STREAMS (STREAMS)
   ) u_config_registers (
     .clk_mac            (clk_mac),
+    .clk_control        (clk_control),
     .mac_rst_n          (mac_rst_n),
     .cmd_valid          (cmd_rd_valid),
     .cmd_data           (cmd_rd_data),
@@ -186,6 +232,7 @@ module ctb
     .cfg_idle_slope     (cfg_idle_slope),
     .cfg_preempt_enable (cfg_preempt_enable),
     .cfg_add_frag_size  (cfg_add_frag_size),
+    .cfg_wait_limit     (cfg_wait_limit),
     .tpl_wr_req         (tpl_wr_req),
     .tpl_wr_addr        (tpl_wr_addr),
     .tpl_wr_data        (tpl_wr_data),
@@ -257,32 +304,36 @@ module ctb
   logic        lb_rd_valid;
   logic        lb_almost_full;
   logic [63:0] lb_last_start_time;
+  logic        lb_line_start_event;
 
   line_buffer u_line_buffer (
-    .clk_csi         (clk_csi),
-    .csi_rst_n       (csi_rst_n),
-    .csi_mac_rst_n   (csi_mac_rst_n),
-    .test_mode       (test_mode),
-    .wr_start        (lb_wr_start),
-    .wr_start_words  (lb_wr_start_words),
-    .wr_room         (lb_wr_room),
-    .wr_valid        (lb_wr_valid),
-    .wr_word         (lb_wr_word),
-    .wr_end          (lb_wr_end),
-    .wr_desc         (lb_wr_desc),
-    .clk_mac         (clk_mac),
-    .clk_pkt         (clk_pkt),
-    .mac_rst_n       (mac_rst_n),
-    .ptp_time        (ptp_time),
-    .desc_valid      (lb_desc_valid),
-    .desc            (lb_desc),
-    .desc_time       (lb_desc_time),
-    .desc_pop        (lb_desc_pop),
-    .rd_req          (lb_rd_req),
-    .rd_data         (lb_rd_data),
-    .rd_valid        (lb_rd_valid),
-    .almost_full     (lb_almost_full),
-    .last_start_time (lb_last_start_time)
+    .clk_line_write   (clk_line_write),
+    .csi_rst_n        (csi_rst_n),
+    .csi_mac_rst_n    (csi_mac_rst_n),
+    .test_mode        (test_mode),
+    .wr_start         (lb_wr_start),
+    .wr_start_words   (lb_wr_start_words),
+    .wr_room          (lb_wr_room),
+    .wr_valid         (lb_wr_valid),
+    .wr_word          (lb_wr_word),
+    .wr_end           (lb_wr_end),
+    .wr_desc          (lb_wr_desc),
+    .clk_mac          (clk_mac),
+    .clk_pkt          (clk_pkt),
+    .mac_rst_n        (mac_rst_n),
+    .ptp_time         (ptp_time),
+    .desc_valid       (lb_desc_valid),
+    .desc             (lb_desc),
+    .desc_time        (lb_desc_time),
+    .desc_pop         (lb_desc_pop),
+    .rd_req           (lb_rd_req),
+    .rd_data          (lb_rd_data),
+    .rd_valid         (lb_rd_valid),
+    .almost_full      (lb_almost_full),
+    .last_start_time  (lb_last_start_time),
+    .line_start_event (lb_line_start_event),
+    .write_pending    (lb_write_pending),
+    .read_pending     (lb_read_pending)
   );
 
   // ===========================================================================
@@ -313,6 +364,7 @@ module ctb
     .rd_data         (lb_rd_data),
     .rd_valid        (lb_rd_valid),
     .lb_almost_full  (lb_almost_full),
+    .wait_limit      (cfg_wait_limit),
     .cfg_enable      (cfg_enable),
     .cfg_format      (cfg_format),
     .cfg_vlan        (cfg_vlan),
@@ -349,25 +401,26 @@ module ctb
   frame_queue #(
     .STREAMS (STREAMS)
   ) u_frame_queue (
-    .clk_mac     (clk_mac),
-    .clk_bank    (clk_bank),
-    .mac_rst_n   (mac_rst_n),
-    .test_mode   (test_mode),
-    .wr_valid    (q_wr_valid),
-    .wr_stream   (q_wr_stream),
-    .wr_data     (q_wr_data),
-    .wr_ready    (q_wr_ready),
-    .wr_commit   (q_wr_commit),
-    .wr_abort    (q_wr_abort),
-    .free_words  (q_free_words),
-    .draining    (q_draining),
-    .rd_req      (q_rd_req),
-    .rd_stream   (q_rd_stream),
-    .rd_first    (q_rd_first),
-    .rd_valid    (q_rd_valid),
-    .rd_data     (q_rd_data),
-    .frame_ready (q_frame_ready),
-    .bank_wake   (bank_wake)
+    .clk_queue       (clk_queue),
+    .clk_bank        (clk_bank),
+    .mac_rst_n       (mac_rst_n),
+    .test_mode       (test_mode),
+    .wr_valid        (q_wr_valid),
+    .wr_stream       (q_wr_stream),
+    .wr_data         (q_wr_data),
+    .wr_ready        (q_wr_ready),
+    .wr_commit       (q_wr_commit),
+    .wr_abort        (q_wr_abort),
+    .free_words      (q_free_words),
+    .draining        (q_draining),
+    .rd_req          (q_rd_req),
+    .rd_stream       (q_rd_stream),
+    .rd_first        (q_rd_first),
+    .rd_valid        (q_rd_valid),
+    .rd_data         (q_rd_data),
+    .frame_ready     (q_frame_ready),
+    .bank_wake       (bank_wake),
+    .commit_buffered (q_commit_buffered)
   );
 
   // ===========================================================================
@@ -420,56 +473,61 @@ module ctb
   stream_shaper #(
     .STREAMS (STREAMS)
   ) u_stream_shaper (
-    .clk_egress    (clk_egress),
-    .mac_rst_n     (mac_rst_n),
-    .frame_ready   (q_frame_ready),
-    .idle_slope    (cfg_idle_slope),
-    .tx_valid      (tx_valid),
-    .tx_stream     (tx_stream),
-    .active_valid  (active_valid),
-    .active_stream (active_stream),
-    .pick_ready    (pick_ready),
-    .pick_valid    (pick_valid),
-    .pick_stream   (pick_stream),
-    .busy          (shaper_busy)
+    .clk_mac         (clk_mac),
+    .clk_credit      (clk_credit),
+    .clk_egress      (clk_egress),
+    .mac_rst_n       (mac_rst_n),
+    .frame_ready     (q_frame_ready),
+    .idle_slope      (cfg_idle_slope),
+    .credit_gap      (credit_gap),
+    .credit_gap_next (credit_gap_next),
+    .tx_valid        (tx_valid),
+    .tx_stream       (tx_stream),
+    .active_valid    (active_valid),
+    .active_stream   (active_stream),
+    .pick_ready      (pick_ready),
+    .pick_valid      (pick_valid),
+    .pick_stream     (pick_stream),
+    .busy            (shaper_busy),
+    .recovering      (shaper_recovering)
   );
 
   preemption_merge u_preemption_merge (
-    .clk_mac           (clk_mac),
-    .clk_egress        (clk_egress),
-    .mac_rst_n         (mac_rst_n),
-    .pcs_tx_hold       (pcs_tx_hold),
-    .preempt_enable    (cfg_preempt_enable),
-    .add_frag_size     (cfg_add_frag_size),
-    .pick_valid        (pick_valid),
-    .pick_stream       (pick_stream),
-    .pick_ready        (pick_ready),
-    .tx_valid          (tx_valid),
-    .tx_stream         (tx_stream),
-    .active_valid      (active_valid),
-    .active_stream     (active_stream),
-    .q_rd_req          (q_rd_req),
-    .q_rd_stream       (q_rd_stream),
-    .q_rd_first        (q_rd_first),
-    .q_rd_valid        (q_rd_valid),
-    .q_rd_data         (q_rd_data),
-    .x_pending         (x_pending),
-    .x_avail           (x_avail),
-    .x_rd_req          (x_rd_req),
-    .x_rd_data         (x_rd_data),
-    .x_rd_keep         (x_rd_keep),
-    .x_rd_last         (x_rd_last),
-    .x_abort           (x_abort),
-    .shaper_busy       (shaper_busy),
-    .pcs_txd           (pcs_txd),
-    .pcs_tx_en         (pcs_tx_en),
-    .pcs_tx_er         (pcs_tx_er),
-    .egress_wake       (egress_wake),
-    .ev_frame_sent     (merge_ev_frame_sent),
-    .ev_stream         (merge_ev_stream),
-    .ev_express        (merge_ev_express),
-    .ev_preemption     (merge_ev_preemption),
-    .ev_underrun       (merge_ev_underrun)
+    .clk_mac        (clk_mac),
+    .clk_egress     (clk_egress),
+    .mac_rst_n      (mac_rst_n),
+    .pcs_tx_hold    (pcs_tx_hold),
+    .preempt_enable (cfg_preempt_enable),
+    .add_frag_size  (cfg_add_frag_size),
+    .pick_valid     (pick_valid),
+    .pick_stream    (pick_stream),
+    .pick_ready     (pick_ready),
+    .tx_valid       (tx_valid),
+    .tx_stream      (tx_stream),
+    .active_valid   (active_valid),
+    .active_stream  (active_stream),
+    .q_rd_req       (q_rd_req),
+    .q_rd_stream    (q_rd_stream),
+    .q_rd_first     (q_rd_first),
+    .q_rd_valid     (q_rd_valid),
+    .q_rd_data      (q_rd_data),
+    .x_pending      (x_pending),
+    .x_avail        (x_avail),
+    .x_rd_req       (x_rd_req),
+    .x_rd_data      (x_rd_data),
+    .x_rd_keep      (x_rd_keep),
+    .x_rd_last      (x_rd_last),
+    .x_abort        (x_abort),
+    .shaper_busy    (shaper_busy),
+    .pcs_txd        (pcs_txd),
+    .pcs_tx_en      (pcs_tx_en),
+    .pcs_tx_er      (pcs_tx_er),
+    .egress_wake    (egress_wake),
+    .ev_frame_sent  (merge_ev_frame_sent),
+    .ev_stream      (merge_ev_stream),
+    .ev_express     (merge_ev_express),
+    .ev_preemption  (merge_ev_preemption),
+    .ev_underrun    (merge_ev_underrun)
   );
 
   // ===========================================================================
@@ -479,10 +537,12 @@ module ctb
     .STREAMS (STREAMS)
   ) u_status_port (
     .clk_mac             (clk_mac),
+    .clk_control         (clk_control),
+    .clk_status          (clk_status),
     .mac_rst_n           (mac_rst_n),
-    .clk_csi             (clk_csi),
+    .clk_unpack          (clk_unpack),
     .csi_mac_rst_n       (csi_mac_rst_n),
-    .clk_rx              (clk_rx),
+    .clk_receive         (clk_receive),
     .rx_mac_rst_n        (rx_mac_rst_n),
     .sts_addr            (sts_addr),
     .sts_rdata           (sts_rdata),
@@ -497,9 +557,12 @@ module ctb
     .preemption          (merge_ev_preemption),
     .underrun            (merge_ev_underrun),
     .last_start_time     (lb_last_start_time),
+    .line_start_event    (lb_line_start_event),
     .map_valid           (map_valid),
+    .wait_limit          (cfg_wait_limit),
     .reg_rd_addr         (reg_rd_addr),
-    .reg_rd_data         (reg_rd_data)
+    .reg_rd_data         (reg_rd_data),
+    .status_change       (sts_status_change)
   );
 
   // ===========================================================================

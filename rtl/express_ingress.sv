@@ -270,10 +270,23 @@ module express_ingress
     .read_data  (ram_read_data)
   );
 
-  // No enable and no reset, so that nothing but wire sits between the macro
-  // output and this register.
+  // Reads in flight, one and two edges after x_rd_req
+  logic [1:0] read_record;
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      read_record <= '0;
+    end else begin
+      read_record <= {read_record[0], x_rd_req};
+    end
+  end
+
+  // No reset and no mux: the load enable becomes a clock gate in synthesis,
+  // so nothing but wire sits between the macro output and this register.
   always_ff @(posedge clk_mac) begin
-    capture <= ram_read_data;
+    if (read_record[1]) begin
+      capture <= ram_read_data;
+    end
   end
 
   assign x_rd_data = capture;
@@ -281,14 +294,19 @@ module express_ingress
   // ===========================================================================
   // Read return flags
   // ===========================================================================
+  // All 15 flags share one enable, so that synthesis gates them as one group.
+  // Between reads they hold, and the merge ignores them.
   logic [2:0]      return_last;
   logic [2:0][3:0] return_keep;
+  logic            return_enable;
+
+  assign return_enable = x_rd_req | (|read_record);
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       return_last <= '0;
       return_keep <= '0;
-    end else begin
+    end else if (return_enable) begin
       return_last[0] <= x_rd_req & at_end;
       return_keep[0] <= (x_rd_req & at_end) ? descriptor_keep : 4'b1111;
       return_last[2:1] <= return_last[1:0];

@@ -7,7 +7,7 @@ module frame_queue
 #(
   parameter int STREAMS = 8
 ) (
-  input  logic                                 clk_mac,
+  input  logic                                 clk_queue,
   input  logic [BANKS-1:0]                     clk_bank,
   input  logic                                 mac_rst_n,
   input  logic                                 test_mode,
@@ -31,7 +31,8 @@ module frame_queue
   output logic [STREAMS-1:0]                   frame_ready,
 
   // Clock control
-  output logic [BANKS-1:0]                     bank_wake
+  output logic [BANKS-1:0]                     bank_wake,
+  output logic                                 commit_buffered
 );
 
   // ===========================================================================
@@ -48,7 +49,7 @@ module frame_queue
   logic [BANKS-1:0]          pop;
   logic [BANKS-1:0]          head_commit;
   logic [BANKS-1:0]          head_slot;
-  logic [BANKS-1:0][1:0]     commit_buffered;
+  logic [BANKS-1:0][1:0]     bank_commit_buffered;
 
   assign write_bank = wr_stream[1:0];
   assign wr_ready   = bank_room[write_bank] & ~region_full[wr_stream];
@@ -72,13 +73,13 @@ module frame_queue
         .REGION_WORDS (REGION_WORDS),
         .BASE_ADDRESS (SLOT * REGION_WORDS)
       ) u_stream (
-        .clk_mac         (clk_mac),
+        .clk_mac         (clk_queue),
         .mac_rst_n       (mac_rst_n),
         .write_take      (write_take & selected_write),
         .write_commit    (wr_commit),
         .write_abort     (wr_abort & selected_write),
         .commit_written  (pop[BANK] & head_commit[BANK] & (head_slot[BANK] == SLOT[0])),
-        .commit_buffered (commit_buffered[BANK][SLOT]),
+        .commit_buffered (bank_commit_buffered[BANK][SLOT]),
         .write_address   (write_address[s]),
         .free_words      (free_words[s]),
         .region_full     (region_full[s]),
@@ -102,7 +103,7 @@ module frame_queue
   logic [1:0]                read_bank;
   logic [BANK_WORD_BITS-1:0] read_word;
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_queue or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       read_valid <= 1'b0;
       read_bank  <= '0;
@@ -112,7 +113,7 @@ module frame_queue
     end
   end
 
-  always_ff @(posedge clk_mac) begin
+  always_ff @(posedge clk_queue) begin
     if (rd_req) begin
       read_word <= read_address[rd_stream];
     end
@@ -136,7 +137,7 @@ module frame_queue
     assign push = write_take & (write_bank == 2'(b));
 
     queue_write_buffer u_write_buffer (
-      .clk_mac         (clk_mac),
+      .clk_mac         (clk_queue),
       .mac_rst_n       (mac_rst_n),
       .push            (push),
       .push_address    (write_address[wr_stream]),
@@ -150,7 +151,7 @@ module frame_queue
       .head_data       (head_data),
       .head_commit     (head_commit[b]),
       .head_slot       (head_slot[b]),
-      .commit_buffered (commit_buffered[b])
+      .commit_buffered (bank_commit_buffered[b])
     );
 
     // Reads first; a buffered write takes the next cycle without a read.
@@ -180,7 +181,7 @@ module frame_queue
                         | in_flight[b];
   end
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_queue or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       in_flight <= '0;
     end else begin
@@ -195,7 +196,7 @@ module frame_queue
   logic [1:0][1:0] access_read_bank;
   logic [1:0]      return_bank;
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_queue or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       access_read_valid <= '0;
       access_read_bank  <= '0;
@@ -210,5 +211,10 @@ module frame_queue
   end
 
   assign rd_data = bank_read_data[return_bank];
+
+  // A commit word taken or buffered here. frame_ready rises only when such a
+  // word leaves its buffer, so the credit gate passes that edge and the next,
+  // and the credits meet a ready frame only without a gap.
+  assign commit_buffered = (write_take & wr_commit & ~wr_abort) | (|bank_commit_buffered);
 
 endmodule

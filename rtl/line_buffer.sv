@@ -5,7 +5,7 @@
 module line_buffer
   import ctb_pkg::*;
 (
-  input  logic                      clk_csi,
+  input  logic                      clk_line_write,
   input  logic                      csi_rst_n,
   input  logic                      csi_mac_rst_n,
   input  logic                      test_mode,
@@ -28,11 +28,14 @@ module line_buffer
   output logic [63:0]               rd_data,
   output logic                      rd_valid,
   output logic                      almost_full,
-  output logic [63:0]               last_start_time
+  output logic [63:0]               last_start_time,
+  output logic                      line_start_event,
+  output logic                      write_pending,
+  output logic                      read_pending
 );
 
   // ===========================================================================
-  // Write side (clk_csi)
+  // Write side (clk_line_write)
   // ===========================================================================
   logic             ram_write_even;
   logic             ram_write_odd;
@@ -49,7 +52,7 @@ module line_buffer
   logic             almost_full_level;
 
   line_buffer_write u_write (
-    .clk_csi           (clk_csi),
+    .clk_csi           (clk_line_write),
     .csi_rst_n         (csi_rst_n),
     .csi_mac_rst_n     (csi_mac_rst_n),
     .wr_start          (wr_start),
@@ -69,13 +72,14 @@ module line_buffer
     .desc_void         (desc_void),
     .desc_write_gray   (desc_write_gray),
     .start_toggle      (start_toggle),
-    .almost_full_level (almost_full_level)
+    .almost_full_level (almost_full_level),
+    .write_pending     (write_pending)
   );
 
   synchronizer #(
     .WIDTH (10)
   ) u_sync_read_pair (
-    .clk   (clk_csi),
+    .clk   (clk_line_write),
     .rst_n (csi_mac_rst_n),
     .d     (read_pair_gray),
     .q     (read_pair_gray_csi)
@@ -84,7 +88,7 @@ module line_buffer
   synchronizer #(
     .WIDTH (4)
   ) u_sync_desc_read (
-    .clk   (clk_csi),
+    .clk   (clk_line_write),
     .rst_n (csi_mac_rst_n),
     .d     (desc_read_gray),
     .q     (desc_read_gray_csi)
@@ -99,7 +103,7 @@ module line_buffer
   logic [31:0] ram_odd_data;
 
   sram_2p_512x32 u_sram_0 (
-    .write_clk     (clk_csi),
+    .write_clk     (clk_line_write),
     .write_enable  (ram_write_even),
     .write_address (ram_write_address),
     .write_data    (ram_write_data),
@@ -111,7 +115,7 @@ module line_buffer
   );
 
   sram_2p_512x32 u_sram_1 (
-    .write_clk     (clk_csi),
+    .write_clk     (clk_line_write),
     .write_enable  (ram_write_odd),
     .write_address (ram_write_address),
     .write_data    (ram_write_data),
@@ -182,7 +186,8 @@ module line_buffer
     .time_pop        (time_pop),
     .time_valid      (time_valid),
     .time_head       (time_head),
-    .last_start_time (last_start_time)
+    .last_start_time (last_start_time),
+    .start_event     (line_start_event)
   );
 
   line_buffer_descriptors u_descriptors (
@@ -198,7 +203,8 @@ module line_buffer
     .desc            (desc),
     .desc_time       (desc_time),
     .desc_pop        (desc_pop),
-    .desc_read_gray  (desc_read_gray)
+    .desc_read_gray  (desc_read_gray),
+    .read_pending    (read_pending)
   );
 
 endmodule

@@ -17,7 +17,8 @@ module line_buffer_descriptors
   output line_desc_t       desc,
   output logic [31:0]      desc_time,
   input  logic             desc_pop,
-  output logic [3:0]       desc_read_gray
+  output logic [3:0]       desc_read_gray,
+  output logic             read_pending
 );
 
   logic [3:0] desc_write;
@@ -64,6 +65,9 @@ module line_buffer_descriptors
       end
     end
   end
+
+  // A head load is pending or was just done, so the read pointer can move
+  assign read_pending = ready | loaded;
 
   always_ff @(posedge clk_mac) begin
     if (load) begin

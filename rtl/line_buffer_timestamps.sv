@@ -10,14 +10,14 @@ module line_buffer_timestamps (
   input  logic        time_pop,
   output logic        time_valid,
   output logic [31:0] time_head,
-  output logic [63:0] last_start_time
+  output logic [63:0] last_start_time,
+  output logic        start_event
 );
 
   // One entry per line that can be started ahead of the head descriptor
   localparam int DEPTH = 8;
 
   logic                  toggle_seen;
-  logic                  start_event;
   logic                  push;
   logic [3:0]            write_pointer;
   logic [3:0]            read_pointer;

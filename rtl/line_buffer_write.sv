@@ -25,7 +25,8 @@ module line_buffer_write
   output logic [7:0]                desc_void,
   output logic [3:0]                desc_write_gray,
   output logic                      start_toggle,
-  output logic                      almost_full_level
+  output logic                      almost_full_level,
+  output logic                      write_pending
 );
 
   // 768 words, counted in word pairs
@@ -230,5 +231,18 @@ module line_buffer_write
                            || (held_descriptors >= ALMOST_FULL_DESCRIPTORS);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock gate
+  // ---------------------------------------------------------------------------
+  // The port terms open the edge after a word or end is taken, when the macro
+  // write and the close land.
+  assign write_pending = wr_start
+                       | wr_valid
+                       | wr_end
+                       | ram_write_even
+                       | ram_write_odd
+                       | close
+                       | settle;
 
 endmodule

@@ -20,6 +20,7 @@ module packetizer
   input  logic [63:0]                          rd_data,
   input  logic                                 rd_valid,
   input  logic                                 lb_almost_full,
+  input  logic [WAIT_LIMIT_BITS-1:0]           wait_limit,
 
   // Stream registers
   input  logic [STREAMS-1:0]                   cfg_enable,
@@ -103,6 +104,7 @@ module packetizer
     .pairs             (pairs),
     .data_words        (data_words),
     .lb_almost_full    (lb_almost_full),
+    .wait_limit        (wait_limit),
     .tpl_lock          (tpl_lock),
     .q_free_words      (q_free_words),
     .q_draining        (q_draining),

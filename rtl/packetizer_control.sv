@@ -33,6 +33,7 @@ module packetizer_control
 
   // Start conditions
   input  logic                                 lb_almost_full,
+  input  logic [WAIT_LIMIT_BITS-1:0]           wait_limit,
   input  logic [STREAMS-1:0]                   tpl_lock,
   input  logic [STREAMS-1:0][BANK_WORD_BITS:0] q_free_words,
   input  logic [STREAMS-1:0]                   q_draining,
@@ -106,6 +107,37 @@ module packetizer_control
   assign unused_desc = desc.frame_start ^ desc.line_number[15];
 
   // ===========================================================================
+  // Wait limit
+  // ===========================================================================
+  // A line waiting for queue room is dropped once it has waited longer than
+  // WAIT_LIMIT units of 1,024 cycles while the next line is of another
+  // stream. The count saturates, and a limit of zero never expires.
+  logic [9:0]                 wait_cycles;
+  logic [WAIT_LIMIT_BITS-1:0] wait_units;
+  logic                       wait_expired;
+  logic                       other_behind;
+
+  assign other_behind = desc_valid && (desc.stream != stream);
+
+  always_ff @(posedge clk_pkt or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      wait_cycles  <= '0;
+      wait_units   <= '0;
+      wait_expired <= 1'b0;
+    end else if (state != CHECK) begin
+      wait_cycles  <= '0;
+      wait_units   <= '0;
+      wait_expired <= 1'b0;
+    end else begin
+      wait_cycles  <= wait_cycles + 10'd1;
+      if ((wait_cycles == '1) && (wait_units != '1)) begin
+        wait_units <= wait_units + 1'b1;
+      end
+      wait_expired <= (wait_limit != '0) && (wait_units >= wait_limit);
+    end
+  end
+
+  // ===========================================================================
   // Start conditions
   // ===========================================================================
   logic                    locked;
@@ -142,7 +174,8 @@ module packetizer_control
   // almost full, and only a line that started on a draining region, whose
   // writes wait for the merge, is abandoned.
   assign start         = decide && !skip && !locked && (room || draining);
-  assign drop          = decide && !skip && lb_almost_full && !(!locked && (room || draining));
+  assign drop          = decide && !skip && (lb_almost_full || (wait_expired && other_behind))
+                         && !(!locked && (room || draining));
   assign abandon       = state == WRITE && lb_almost_full && started_short && !commit_taken;
   assign writing       = state == WRITE;
 

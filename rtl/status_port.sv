@@ -8,10 +8,12 @@ module status_port
   parameter int STREAMS = 8
 ) (
   input  logic                   clk_mac,
+  input  logic                   clk_control,
+  input  logic                   clk_status,
   input  logic                   mac_rst_n,
-  input  logic                   clk_csi,
+  input  logic                   clk_unpack,
   input  logic                   csi_mac_rst_n,
-  input  logic                   clk_rx,
+  input  logic                   clk_receive,
   input  logic                   rx_mac_rst_n,
 
   // Port
@@ -32,9 +34,14 @@ module status_port
 
   // Other status
   input  logic [63:0]            last_start_time,
+  input  logic                   line_start_event,
   input  logic                   map_valid,
+  input  logic [15:0]            wait_limit,
   output logic [4:0]             reg_rd_addr,
-  input  logic [31:0]            reg_rd_data
+  input  logic [31:0]            reg_rd_data,
+
+  // Clock control
+  output logic                   status_change
 );
 
   localparam int CSI_EVENTS = 6;
@@ -50,7 +57,7 @@ module status_port
     gray_counter #(
       .WIDTH (COUNTER_BITS)
     ) u_counter (
-      .clk       (clk_csi),
+      .clk       (clk_unpack),
       .rst_n     (csi_mac_rst_n),
       .increment (csi_events[e]),
       .count     (csi_gray[e])
@@ -59,7 +66,7 @@ module status_port
     synchronizer #(
       .WIDTH (COUNTER_BITS)
     ) u_sync (
-      .clk   (clk_mac),
+      .clk   (clk_status),
       .rst_n (mac_rst_n),
       .d     (csi_gray[e]),
       .q     (csi_gray_synced[e])
@@ -83,7 +90,7 @@ module status_port
   gray_counter #(
     .WIDTH (COUNTER_BITS)
   ) u_dropped_counter (
-    .clk       (clk_rx),
+    .clk       (clk_receive),
     .rst_n     (rx_mac_rst_n),
     .increment (cfg_frame_dropped),
     .count     (dropped_gray)
@@ -92,7 +99,7 @@ module status_port
   synchronizer #(
     .WIDTH (COUNTER_BITS)
   ) u_dropped_sync (
-    .clk   (clk_mac),
+    .clk   (clk_status),
     .rst_n (mac_rst_n),
     .d     (dropped_gray),
     .q     (dropped_gray_synced)
@@ -118,14 +125,14 @@ module status_port
   for (genvar s = 0; s < MAX_STREAMS; s++) begin : g_stream
     if (s < STREAMS) begin : g_used
       event_counter u_frames_sent (
-        .clk         (clk_mac),
+        .clk         (clk_control),
         .rst_n       (mac_rst_n),
         .event_pulse (frame_sent & (frame_sent_stream == STREAM_BITS'(s))),
         .count       (frames_sent[s])
       );
 
       event_counter u_lines_dropped (
-        .clk         (clk_mac),
+        .clk         (clk_control),
         .rst_n       (mac_rst_n),
         .event_pulse (line_dropped & (line_dropped_stream == STREAM_BITS'(s))),
         .count       (lines_dropped[s])
@@ -137,28 +144,28 @@ module status_port
   end
 
   event_counter u_config_applied (
-    .clk         (clk_mac),
+    .clk         (clk_control),
     .rst_n       (mac_rst_n),
     .event_pulse (cfg_frame_applied),
     .count       (config_applied)
   );
 
   event_counter u_express_sent (
-    .clk         (clk_mac),
+    .clk         (clk_control),
     .rst_n       (mac_rst_n),
     .event_pulse (express_sent),
     .count       (express_count)
   );
 
   event_counter u_underruns (
-    .clk         (clk_mac),
+    .clk         (clk_control),
     .rst_n       (mac_rst_n),
     .event_pulse (underrun),
     .count       (underrun_count)
   );
 
   event_counter u_preemptions (
-    .clk         (clk_mac),
+    .clk         (clk_control),
     .rst_n       (mac_rst_n),
     .event_pulse (preemption),
     .count       (preemption_count)
@@ -168,6 +175,7 @@ module status_port
   // Read port
   // ===========================================================================
   logic        valid_synced;
+  logic        valid_held;
   logic [31:0] counter_word [32];
   logic [31:0] counter_value;
   logic        register_read;
@@ -180,6 +188,16 @@ module status_port
     .d     (map_valid),
     .q     (valid_synced)
   );
+
+  // STATUS reads a copy one edge behind the synchronizer, so that a change
+  // wakes the status gate in time for the read register.
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      valid_held <= 1'b0;
+    end else begin
+      valid_held <= valid_synced;
+    end
+  end
 
   // The address is registered at the port, because the input budget leaves
   // about 3.7 ns, too little for the 64-way select behind it.
@@ -211,11 +229,11 @@ module status_port
   assign counter_word[24] = express_count;
   assign counter_word[25] = underrun_count;
   assign counter_word[26] = preemption_count;
-  assign counter_word[27] = '0;
+  assign counter_word[27] = 32'(wait_limit);
   assign counter_word[28] = last_start_time[31:0];
   assign counter_word[29] = last_start_time[63:32];
   assign counter_word[30] = '0;
-  assign counter_word[31] = {31'd0, valid_synced};
+  assign counter_word[31] = {31'd0, valid_held};
 
   // reg_rd_data arrives late, so it joins at the last select. Reserved
   // registers 3 + 4s read zero.
@@ -224,12 +242,21 @@ module status_port
   assign reserved_read = read_address[5] & (read_address[1:0] == 2'd3);
   assign read_value    = register_read ? (reg_rd_data & {32{~reserved_read}}) : counter_value;
 
-  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+  always_ff @(posedge clk_status or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       sts_rdata <= '0;
     end else begin
       sts_rdata <= read_value;
     end
   end
+
+  // ===========================================================================
+  // Clock gate
+  // ===========================================================================
+  // Changes of the other readable values are covered by the control enable
+  // and the activity levels in clock_control.
+  assign status_change = (sts_addr != read_address)
+                       | line_start_event
+                       | (valid_synced != valid_held);
 
 endmodule

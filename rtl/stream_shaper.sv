@@ -7,11 +7,15 @@ module stream_shaper
 #(
   parameter int STREAMS = 8
 ) (
+  input  logic                                clk_mac,
+  input  logic                                clk_credit,
   input  logic                                clk_egress,
   input  logic                                mac_rst_n,
 
   input  logic [STREAMS-1:0]                  frame_ready,
   input  logic [STREAMS-1:0][SLOPE_BITS-1:0]  idle_slope,
+  input  logic [GAP_BITS-1:0]                 credit_gap,
+  input  logic [GAP_BITS-1:0]                 credit_gap_next,
 
   // Merge
   input  logic                                tx_valid,
@@ -23,25 +27,56 @@ module stream_shaper
   output logic [STREAM_BITS-1:0]              pick_stream,
 
   // Clock control
-  output logic                                busy
+  output logic                                busy,
+  output logic                                recovering
 );
+
+  // ===========================================================================
+  // Gap steps
+  // ===========================================================================
+  // IDLE_SLOPE x (credit_gap + 1), kept one edge ahead so that no multiply
+  // sits on the update. The gap only counts up by one or clears, so each
+  // step is the last plus one slope, starting from two slopes. IDLE_SLOPE
+  // only changes at credit edges, which clear the gap, so every step used
+  // after a gap holds the slope of the skipped edges.
+  logic                                 step_load;
+  logic                                 step_first;
+  logic [STREAMS-1:0][GAP_ROW_BITS-1:0] gap_step;
+
+  assign step_load  = (credit_gap_next != credit_gap) & (credit_gap_next != '0);
+  assign step_first = (credit_gap == '0);
+
+  always_ff @(posedge clk_mac or negedge mac_rst_n) begin
+    if (!mac_rst_n) begin
+      gap_step <= '0;
+    end else if (step_load) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        gap_step[s] <= (step_first ? GAP_ROW_BITS'(idle_slope[s]) : gap_step[s]) + GAP_ROW_BITS'(idle_slope[s]);
+      end
+    end
+  end
 
   // ===========================================================================
   // Credits
   // ===========================================================================
   logic [STREAMS-1:0] eligible_next;
-  logic [STREAMS-1:0] credit_nonzero;
+  logic [STREAMS-1:0] stream_recovering;
+  logic               gap_zero;
+
+  assign gap_zero = (credit_gap == '0);
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     shaper_credit u_credit (
-      .clk_egress     (clk_egress),
+      .clk_credit     (clk_credit),
       .mac_rst_n      (mac_rst_n),
       .idle_slope     (idle_slope[s]),
+      .gap_step       (gap_step[s]),
+      .gap_zero       (gap_zero),
       .sending        (tx_valid & (tx_stream == STREAM_BITS'(s))),
       .queued         (frame_ready[s] | (active_valid & (active_stream == STREAM_BITS'(s)))),
       .frame_ready    (frame_ready[s]),
       .eligible_next  (eligible_next[s]),
-      .credit_nonzero (credit_nonzero[s])
+      .recovering     (stream_recovering[s])
     );
   end
 
@@ -74,6 +109,8 @@ module stream_shaper
   // ===========================================================================
   // Clock control
   // ===========================================================================
-  assign busy = (|frame_ready) | (|credit_nonzero);
+  // Credits still recovering do not hold the egress clock.
+  assign busy       = |frame_ready;
+  assign recovering = |stream_recovering;
 
 endmodule

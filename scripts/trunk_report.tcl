@@ -96,7 +96,7 @@ proc driver_of {net} {
 # Gate instances are named u_gate_NAME or u_gate_NAME_N, or u_gate_NAME[N]
 # from a generate loop, and both forms give the region NAME_N.
 proc gate_region {name} {
-    if {![regexp {^u_clock_control/u_gate_([a-z]+)(?:_(\d+)|\[(\d+)\])?/} $name -> unit plain generated]} {
+    if {![regexp {^u_clock_control/u_gate_([a-z]+(?:_[a-z]+)*)(?:_(\d+)|\[(\d+)\])?/} $name -> unit plain generated]} {
         return ""
     }
     set index "$plain$generated"

@@ -152,32 +152,43 @@ the unpacker gate and the line buffer chapter for the line write gate. Every
 term is computed from always-on state, from a port, or from the region's own
 state, which holds its value while the region is gated.
 
-The flip-flops that stay on the ungated clocks are counted below from the
-RTL (yosys elaboration with proc, flatten, memory and opt_dff, STREAMS = 8),
-before the change and as specified here. A flip-flop with a load enable is
-clock-gated by synthesis and stops while it holds, so only the last column
-loads in every cycle of blanking.
+The flip-flops that stay on the ungated clocks are counted below in the
+synthesis netlist (make synth, STREAMS = 8), before the change and as built.
+Synthesis gives its own clock gate to every group of eight or more
+flip-flops that load on one enable (clock trunk chapter, section 1.6), and
+such a group stops while it holds. A smaller group, and a flip-flop without
+an enable, loads at every edge. Only the last column therefore clocks in
+every cycle of blanking.
 
 ========  ==================  ==================  =================================
-Clock     Before: all (of     After: all (of      After, without a load enable
-          them no enable)     them no enable)
+Clock     Before: all (of     After: all (of      After, clocked at every edge
+          them every edge)    them every edge)
 ========  ==================  ==================  =================================
-clk_mac   3,550 (623)         858 (72)            72: reset synchronizers, gate
-                                                  enables, pcs_tx_hold, express
-                                                  write side, synchronizers into
-                                                  clk_mac, status read address
-clk_csi   824 (110)           194 (54)            54: reset synchronizers, gate
+clk_mac   3,542 (652)         966 (98)            98: reset synchronizers, gate
+                                                  enables, credit gap count,
+                                                  activity synchronizers, tails
+                                                  and stretch, pcs_tx_hold,
+                                                  express write side and read
+                                                  record, synchronizers into
+                                                  clk_mac, line buffer descriptor
+                                                  and time pointers, map copy
+                                                  handshake, status read address
+                                                  and STATUS copy
+clk_csi   805 (120)           194 (56)            56: reset synchronizers, gate
                                                   enables, PPI input and delay
                                                   registers, map copy handshake,
-                                                  read activity synchronizer
-clk_rx    1,406 (32)          15 (15)             15: reset synchronizers, gate
+                                                  read activity synchronizer and
+                                                  tail
+clk_rx    1,404 (73)          15 (15)             15: reset synchronizers, gate
                                                   enable, cfg_rxd, cfg_rx_dv and
                                                   cfg_rx_er input registers
 ========  ==================  ==================  =================================
 
-The flip-flops with a load enable that stay on clk_mac are mainly the line
-buffer's time FIFO and head register, the express write buffer and
-descriptors, and the map snapshot. Each loads only on its own event.
+The 868 flip-flops behind synthesis gates that stay on clk_mac are the line
+buffer's time FIFO, head register and last start time, the express write
+buffer, descriptors, capture register and return flags, the map snapshot,
+and the shaper's gap steps. Each group loads only on its own event. The
+clk_csi group of 138 is the CSI-side map copy.
 
 2.2 Enable timing
 -----------------
@@ -251,23 +262,29 @@ read_active                       packetizer_enable, a       line write      Rea
 
 A counted event in clk_csi or clk_rx always falls at an edge that its own
 gated region passes, since the event pulse is a register of that region and
-is cleared at its next edge. The source enable is therefore high in the
-cycle that ends at the event edge and in the cycle after it. read_active is
-stretched on clk_mac because a one-cycle clk_mac level can fall between two
-clk_csi edges.
+is cleared at its next edge. The guarantee that each level gives is
+therefore this: it is high from at least two source edges before the change
+of a covered value to one source edge after it. It can fall one source
+cycle after the change, which at clk_rx is one clk_mac cycle, so the
+synchronized level alone does not cover the reading edges after the change.
+The tail covers the fall. read_active is stretched on clk_mac because a
+one-cycle clk_mac level can fall between two clk_csi edges.
 
-Let the value change at a source edge and let r1, r2, r3 be the next edges
-of the reading clock. The level was high in the cycle before the change and
-is still high at r1 and r2, so the wake is high in the cycles that end at r2
-and r3, and the gate passes r3 and r4 at least. The first synchronizer stage
-of the data takes the new value at r1, or at r2 if r1 resolves to the old
-one, and the second stage at r3 at the latest. If the gate was closed at r1
-or r2, the value has settled by the first edge that the gate passes, and the
-two stages take it at the first two. The tail adds three edges of margin.
-Each level rises ahead of the first change that it covers, at least seven
-clk_csi cycles before the first CSI event of a packet, at least 15 clk_rx
-cycles before a configuration frame can be counted, and with the descriptor
-head load, before the packetizer reads its first pair.
+Let the value change at source edge c and let r1, r2, ... be the next edges
+of the reading clock. The level rose at least two source edges before c,
+which is at least 16 ns, so its synchronized copy is high by r1 or r2 and
+the gate passes r2 or r3 onwards. The level falls no earlier than one source
+cycle after c, its synchronized copy falls no earlier than r2, and the tail
+holds the wake for three more edges, so the gate passes every edge up to r6
+at least. The first synchronizer stage of the data takes the new value at
+r1, or at r2 if r1 resolves to the old one, the second stage at r3 at the
+latest, and the read register at r4. If the gate was closed at r1 or r2,
+the value has settled by the first edge that the gate passes, and the two
+stages take it at the first two. Each level rises ahead of the first change
+that it covers, at least seven clk_csi cycles before the first CSI event of
+a packet, at least 15 clk_rx cycles before a configuration frame can be
+counted, and with the descriptor head load, before the packetizer reads its
+first pair.
 
 2.5 Hazards
 -----------
@@ -300,10 +317,18 @@ One domain's reset with a gate closed        Every unit flip-flop clears on its
                                              enable flip-flops reset to 1, so each region
                                              of that domain is clocked while the reset is
                                              held and at the first edge after it
-rst_csi_n alone, clk_mac gates closed        No clk_mac value changes. csi_active rises
-                                             and opens the status gate for a few edges
-rst_mac_n                                    Clears every region in all three domains and
-                                             opens every gate
+rst_csi_n alone, clk_mac gates closed        map_valid falls, and the STATUS copy follows
+                                             on the ungated clk_mac and wakes the status
+                                             gate. The map copy request toggles on the
+                                             ungated clk_mac. No gated clk_mac value
+                                             changes. csi_active rises and opens the
+                                             status gate for a few edges
+rst_mac_n                                    Clears every region in all three domains.
+                                             Every gate whose enable flip-flop it resets
+                                             (section 2.2) opens. u_gate_unpacker is set
+                                             only by csi_rst_n, and the CSI event
+                                             counters on clk_unpack clear on their
+                                             asynchronous pins without a clock edge
 Scan shift                                   scan_en opens all thirteen gates.
                                              test_mode bypasses the reset synchronizers,
                                              so the enable flip-flops and tail counters

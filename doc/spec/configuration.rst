@@ -159,7 +159,9 @@ Template write, other address      The first edge with rd_valid high, no write
 
 Register addresses and fields are given in the interface specification,
 Register map. Writes to streams at and above STREAMS, to the reserved
-registers and to addresses above 0x20 have no effect. ev_frame_applied pulses
+registers and to addresses above 0x21 have no effect. WAIT_LIMIT (0x21) goes
+straight to the packetizer and to the status port, which reads it back at
+0x1B. ev_frame_applied pulses
 in the cycle after the command with last set is popped.
 
 3.2 Template writes

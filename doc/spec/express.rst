@@ -114,17 +114,22 @@ registers, and the write buffer delays that entry only in cycles with a read.
 -------------------------
 
 The macro's capture register and the three-stage keep and last flags load
-only while a read is in flight. For a read taken at edge k, stage 0 of the
-flags loads at edge k, stage 1 at k + 1, and stage 2 and the capture
-register at k + 2. Stages 1 and 2 load on a two-stage always-on record of
-x_rd_req, stage 0 on x_rd_req itself. Synthesis gates each group on its
-enable, so in blanking these 47 flip-flops stop and only their gates' clock
-pins run. The capture register's gate sits on the macro's leaf driver, and
-nothing but wire lies between the macro output and the capture register.
-The outputs hold their last values between reads, which the merge ignores.
-The rest of the unit, the macro included, stays on the ungated clk_mac, so
-that a word offered while the egress clock is stopped is taken, stored and
-seen on x_pending as before.
+only while a read is in flight. A two-stage record of x_rd_req on the
+ungated clk_mac marks the reads one and two edges old. For a read taken at
+edge k, stage 0 of the flags loads at edge k, stage 1 at k + 1, and stage 2
+and the capture register at k + 2. All 15 flags load together on one
+enable, x_rd_req or either record bit, and shift as one pipeline, so that
+synthesis gates them as one group (the clock trunk chapter gates only
+groups of eight or more flip-flops on one enable). The 32-bit capture
+register loads on the second record bit. In blanking these 47 flip-flops
+therefore stop and only their two gates' clock pins run. The capture
+register's gate sits on the macro's leaf driver, and nothing but wire lies
+between the macro output and the capture register. The outputs hold their
+last values between reads, and the merge reads them only in the cycle in
+which its own record of the read says that a word returns. The rest of the
+unit, the macro included, stays on the ungated clk_mac, so that a word
+offered while the egress clock is stopped is taken, stored and seen on
+x_pending as before.
 
 3.3 Rules for the merge
 -----------------------

@@ -40,7 +40,8 @@ rd_valid            out   1               rd_data holds a word
 rd_data             out   64              Word read
 frame_ready         out   1 per stream    A committed frame is waiting to be started
 bank_wake           out   4               Wake request to each bank's clock gate
-commit_buffered     out   1               A word with wr_commit is in a write buffer
+commit_buffered     out   1               A word with wr_commit is taken or in a
+                                          write buffer
 ==================  ====  ==============  ===============================================
 
 2. Regions
@@ -252,7 +253,8 @@ wakes (shaper chapter, section 4).
 ========
 
 mac_rst_n clears every pointer and count, the write buffers, the read command
-register and the return pipeline, and the enable registers of the banks and
-of the queue gate, so the queue is empty and clocked through the reset. The contents of the macros are kept but can no longer be
-reached. The data, address and capture registers have no reset, because an
+register and the return pipeline, so the queue is empty. It sets the enable
+flip-flops of the bank gates and of the queue gate to 1, so the queue and
+the banks are clocked through the reset. The contents of the macros are
+kept but can no longer be reached. The data, address and capture registers have no reset, because an
 enable or valid flag qualifies each of them.

@@ -290,15 +290,19 @@ Term of line_write_wake                        Covers
 unpack_wake                                    wr_start with wr_room, wr_valid, wr_end, which
                                                the unpacker drives only at edges that its own
                                                gate passes
-A macro write, a close or the settle cycle     The macro write one edge after a word is
-pending                                        taken, the commit, and the registered free
-                                               count after it
+wr_start, wr_valid or wr_end at the port, a    The macro write and the close one edge
+macro write, a close or the settle cycle       after a word or the line end is taken, the
+pending                                        commit, and the registered free count and
+                                               almost-full level after it
 read_active synchronized into clk_csi, or      The read pair pointer and the descriptor read
 line_write_tail not zero                       pointer (clocks and resets chapter, section
                                                2.4)
 =============================================  ==============================================
 
-read_active is high on clk_mac while packetizer_enable is high, while a
+The port terms are needed because the unpacker's gate need not pass the
+edge after the one at which the write side takes a word or the line end,
+while the macro write and the close land at that edge. read_active is a
+register on clk_mac, high while packetizer_enable is high, while a
 descriptor head load is pending or was done in the last cycle, and for three
 clk_mac cycles after. The read pair pointer moves only at clk_pkt edges and
 the descriptor read pointer only at head loads, so every move is covered.
@@ -319,17 +323,24 @@ pairs as with an ungated write side.
 
 A line waits at the head of the line buffer while its stream's queue region
 lacks room, and the lines behind it wait too (interface specification, Line
-buffer). No time limit is put on that wait. In blanking nothing competes for
-the lane, so the frame ahead of the waiting line is sent as soon as its
-stream's credit has recovered, which takes at most 1,861,632 / IDLE_SLOPE
-cycles after that stream's previous frame (shaper chapter, section 2.1), and
-the waiting line then gets its room. For a stream whose IDLE_SLOPE carries
-its own line traffic, that is at most about one line time of the stream. A
-time limit shorter than this would drop lines that the stream's reservation
-delivers, and a longer one would not shorten any wait that the shaper
-allows. The only unbounded case is an enabled stream with IDLE_SLOPE zero
-and a negative credit, which is a configuration error, and there the 768-word
-and seven-line level still releases the lines behind when traffic resumes.
+buffer). In blanking nothing competes for the lane, so the frame ahead of
+the waiting line is sent as soon as its stream's credit has recovered, which
+takes up to 1,861,632 / IDLE_SLOPE cycles after that stream's previous
+frame (shaper chapter, section 2.1). That is correct for the waiting stream
+but not for a line of another stream behind it, which is stamped with its
+own line start and would leave late whenever the wait exceeds its
+presentation offset. With IDLE_SLOPE = 1 the wait is about 12.5 ms, and
+the 768-word and seven-line level is never reached when only one or two
+lines are behind.
+
+The packetizer therefore drops the waiting line when it has waited longer
+than the WAIT_LIMIT register allows and the next line is of another stream
+(packetizer chapter, section 3.3). The default of 16,384 cycles (131 us)
+is several line times of a usual camera stream, so a stream whose
+IDLE_SLOPE carries its own line traffic does not reach it, and it is well
+below the usual presentation offsets (2 ms for class A). A stream with
+IDLE_SLOPE zero and a negative credit, which is a configuration error, is
+bounded in the same way.
 
 While a line waits, pkt_wake holds the packetizer and, through read_active,
 the write side clocked. The idle-power figure is taken with the queues

@@ -30,6 +30,7 @@ desc_pop              out   Pops the head descriptor, one cycle per line
 rd_req                out   Reads the next pair of line buffer words
 rd_data, rd_valid     in    Pair {odd word, even word}, two edges after the request
 lb_almost_full        in    Line buffer holds 768 words or 7 lines
+wait_limit            in    WAIT_LIMIT register, in units of 1,024 cycles
 cfg_*                 in    Per-stream enable, format, VLAN, header length, offset
 tpl_wr_req            in    Template write request, held until acknowledged
 tpl_wr_addr, _data    in    Template word address and data
@@ -132,6 +133,8 @@ CRC failed, or stream disabled                     Read through, pop, no event
 tpl_lock[s] low, and q_free_words[s] >= frame      Start
 words or q_draining[s]
 lb_almost_full                                     Read through, pop, ev_line_dropped
+Wait limit reached and the next line is of         Read through, pop, ev_line_dropped
+another stream (section 3.3)
 Otherwise                                          Wait
 =================================================  ====================================
 
@@ -162,6 +165,32 @@ does not count in the sequence counter.
 A line that is read through still takes every one of its pairs, one request a
 cycle, because the line buffer frees room by pairs read. The unit is idle again
 once the last of those pairs has returned.
+
+3.3 Wait limit
+--------------
+
+The 768-word and seven-line level does not bound the wait of a line whose
+stream waits for credit while the lines behind it stay below the level, for
+example in vertical blanking. A line of another stream behind it would then
+wait as long as the stream's credit takes to recover, up to 1,861,632 /
+IDLE_SLOPE cycles (shaper chapter, section 2.1), which is longer than any
+usual presentation offset at a small IDLE_SLOPE. The waiting line is
+therefore dropped, read through and counted in LINES_DROPPED of its stream
+when both of the following hold in a decision cycle:
+
+- it has waited at least WAIT_LIMIT x 1,024 cycles, counted from the edge
+  at which its descriptor was popped,
+- the next descriptor, in the line buffer's head register, is valid and
+  belongs to another stream.
+
+A next line of the same stream would wait for the same region, so it does
+not count. The wait is counted by a 10-bit prescaler and a 16-bit count of
+1,024-cycle units, which saturates, on clk_pkt, which runs while a line
+waits. Both are cleared whenever no line is in its decision phase. The
+count is compared with WAIT_LIMIT through a register, so the drop can come
+one decision cycle late. WAIT_LIMIT resets to 16 (16,384 cycles, 131 us),
+and a value of zero turns the limit off. A write takes effect at the next
+decision cycle, also for a line that is already waiting.
 
 4. Template access
 ==================

@@ -5,9 +5,9 @@ Stream shaper
 stream_shaper keeps one credit per stream and offers the lowest-numbered
 eligible stream to the preemption merge. The credit rules and the pick order
 are those of the interface specification, Pick and shaping. The credit
-registers run on clk_credit, and the pick register on clk_egress, which the
-shaper shares with the merge. Both are reset by mac_rst_n. The egress clock
-stops whenever nothing is queued or in progress, also while credits are
+registers run on clk_credit, the pick register on clk_egress, which the
+shaper shares with the merge, and the gap steps on the ungated clk_mac.
+All are reset by mac_rst_n. The egress clock stops whenever nothing is queued or in progress, also while credits are
 below zero, and the credit gate then passes only the edges that a credit
 needs (section 4). At every edge that reaches them, the credit registers
 catch up with the edges that did not, so every credit equals the credit
@@ -17,31 +17,34 @@ table whenever it is read.
 ========
 
 The ports are listed below. idle_slope comes from the IDLE_SLOPE registers,
-frame_ready from the frame queue, credit_gap from the clock control and the
-others from the merge.
+frame_ready from the frame queue, credit_gap and credit_gap_next from the
+clock control and the others from the merge.
 
-=============  ====  ==============  ==========================================
-Port           Dir   Width           Function
-=============  ====  ==============  ==========================================
-clk_credit     in    1               Gated credit clock
-clk_egress     in    1               Gated egress clock
-mac_rst_n      in    1               clk_mac domain reset
-frame_ready    in    1 per stream    A committed frame is waiting
-idle_slope     in    10 per stream   IDLE_SLOPE in 1/1024 of the line rate
-credit_gap     in    4               clk_mac edges closed to clk_credit since
-                                     its last edge, held at 15
-tx_valid       in    1               A byte of a stream frame goes out
-tx_stream      in    3               Stream of that byte
-active_valid   in    1               A stream frame is started and not finished
-active_stream  in    3               Stream of that frame
-pick_ready     in    1               The merge can take a pick
-pick_valid     out   1               pick_stream is offered
-pick_stream    out   3               Lowest-numbered eligible stream
-busy           out   1               A frame is ready, keeps the egress clock
-                                     running
-recovering     out   1               A credit is below zero with a non-zero
-                                     IDLE_SLOPE
-=============  ====  ==============  ==========================================
+===============  ====  ==============  ==========================================
+Port             Dir   Width           Function
+===============  ====  ==============  ==========================================
+clk_mac          in    1               Ungated clock of the gap steps
+clk_credit       in    1               Gated credit clock
+clk_egress       in    1               Gated egress clock
+mac_rst_n        in    1               clk_mac domain reset
+frame_ready      in    1 per stream    A committed frame is waiting
+idle_slope       in    10 per stream   IDLE_SLOPE in 1/1024 of the line rate
+credit_gap       in    4               clk_mac edges closed to clk_credit since
+                                       its last edge, held at 15
+credit_gap_next  in    4               Value of credit_gap after the next edge,
+                                       which decides when gap_step loads
+tx_valid         in    1               A byte of a stream frame goes out
+tx_stream        in    3               Stream of that byte
+active_valid     in    1               A stream frame is started and not finished
+active_stream    in    3               Stream of that frame
+pick_ready       in    1               The merge can take a pick
+pick_valid       out   1               pick_stream is offered
+pick_stream      out   3               Lowest-numbered eligible stream
+busy             out   1               A frame is ready, keeps the egress clock
+                                       running
+recovering       out   1               A credit is below zero with a non-zero
+                                       IDLE_SLOPE
+===============  ====  ==============  ==========================================
 
 2. Credit
 =========
@@ -66,34 +69,46 @@ zero. Let m = credit_gap + 1 be the number of clk_mac edges since the credit
 register was last clocked, the current edge included (m = 1 while the credit
 clock runs). The m - 1 earlier edges are always idle for every stream,
 because the credit gate passes every edge at which a frame is ready, in
-progress or sent (section 4). The register takes the value below, where
-s is IDLE_SLOPE and sum is the saturated sum of the credit and the change.
+progress or sent (section 4). A stream is queued or sends only at an edge
+with m = 1, because the credit gate also passes the edge before a frame
+becomes ready (section 4) and the merge runs while a frame is in progress.
+The register takes the value below, where s is IDLE_SLOPE and sum is the
+saturated sum of the credit and the change.
 
 ========================================  ==========  =====================
 Case at the edge                          Change      Next credit
 ========================================  ==========  =====================
 A byte of the stream's frame is sent      s - 1024    sum
-Queued or in progress, m = 1              s           sum
-Queued, m of 2 to 16                      s x m       lesser of sum and s
+Queued or in progress (m = 1)             s           sum
 Otherwise                                 s x m       lesser of sum and 0
 ========================================  ==========  =====================
 
 The last row covers both idle cases of the credit table. A negative credit
 recovers by s per edge and stops at zero, and a positive credit is set to
 zero at the first idle edge, so that after m idle edges it reads the lesser
-of credit + s x m and zero. In the third row the first m - 1 edges were idle
-and the current one is queued, which gives the lesser of credit + s x (m -
-1) and zero, plus s, that is the lesser of sum and s. Sending can occur only
-with m = 1, since the merge is then running.
+of credit + s x m and zero.
 
-The sum is formed by carry select. The change is at most 1,023 x 16 =
-16,368 when not sending, so the low 14 bits are added and the upper 10 bits
-of the credit then only step by -1, 0 or +1. The product s x m is the sum of
-s and s x credit_gap, five shifted copies of s selected by the bits of
-credit_gap, which come straight from registers. They join the credit's low
-bits as carry-save rows ahead of the 14-bit add. Only the upper steps can
+The product s x m is not formed in the update. It is held for each stream
+in a 14-bit register on the ungated clk_mac (gap_step), which keeps
+IDLE_SLOPE x (credit_gap + 1) one edge ahead. The gap count only rises by
+one or clears, so the register needs no multiplier. It loads 2 x s when
+the count leaves zero, adds s at every further rise, and holds while the
+count clears or holds at 15. At an edge after a gap (m of 2 to 16) it
+therefore holds s x m. IDLE_SLOPE changes only at credit edges, and the gap
+count rises at every closed edge, so each load after the last credit edge
+takes the slope that applies to the skipped edges, and the register is
+exact whenever it is used. At an edge without a gap (m = 1) the update
+takes s itself, or s - 1024 when sending, and the register is not used.
+The largest step is 1,023 x 16 = 16,368. While the count holds, the
+register adds no clock load beyond its synthesis clock gate.
+
+The change is thus s or s - 1024 without a gap and gap_step after one, a
+two-way select of registered values. The sum is formed by carry select. The
+low 14 bits of the credit and the change are added, and the upper 10 bits
+of the credit then only step by -1, 0 or +1. Only the upper steps can
 overflow, from the largest or the smallest upper value, and the credit then
-saturates at 8,388,607 or -8,388,608.
+saturates at 8,388,607 or -8,388,608. The update is the add of the old
+design, 4 bits wider, with a select ahead of it.
 
 2.1 Credit bound
 ----------------
@@ -109,12 +124,10 @@ and a continuation header of 8 bytes. One frame therefore counts at most
 -2^21, so the lower saturation is never reached, and a credit needs at most
 1,861,632 idle edges to recover at s = 1 (14.9 ms).
 
-A gap count that covered the whole recovery would need 21 bits, and the
-update a 10 x 21 bit multiply-add per stream. Generic synthesis of that
-multiply-add to the slow-corner library gave 895 cells, against 209 for the
-10 x 5 bit form used here with its 24-bit add, so the count is held to 4
-bits and the credit gate passes a recovery edge after every 15 closed edges
-instead (section 4).
+A gap count that covered the whole recovery would need 21 bits, and its
+step a 31-bit register and a 31-bit add per stream. The count is held to
+4 bits instead, and the credit gate passes a recovery edge after every 15
+closed edges (section 4).
 
 2.2 Gaps
 --------
@@ -133,8 +146,8 @@ Gap of 15, recovery edge 16                  16       -97,824
 Gap after k recovery edges, edge 16k + r     r        -100,000 + 136 (16k + r)
 passes on a wake (r of 1 to 15)
 Sum reaches zero at a recovery edge          16       0, and recovering falls
-Frame ready at an edge after that            1 to 16  136 (zero, then one
-                                                      queued edge)
+Commit word taken, edge after it passes      1 to 16  0
+Frame ready after that edge, next edge       1        136
 ===========================================  =======  ========================
 
 The credit never has to recover across more than 16 edges at once, so the
@@ -143,21 +156,21 @@ every gap length up to the bound of section 2.1.
 
 With s = 0 a negative credit never recovers. recovering stays low for that
 stream, credit_gap is held at 15, and the credit keeps its value, since s x m
-is then zero. A positive credit left at a stop reads zero at the next edge,
-whatever m is, because credit_gap never wraps.
+is then zero. A credit is never positive when the credit clock stops,
+because the last edge before a gap is always an idle edge, which leaves the
+lesser of sum and 0.
 
 3. Pick
 =======
 
 Stream s is eligible when frame_ready[s] is high in the current cycle and its
 credit after the next edge is zero or more. Since frame_ready implies that
-the stream is queued, and the lesser of sum and s has the sign of sum, the
-sign of the saturated sum decides in every row of section 2. At every edge
+the stream is queued, the sign of the saturated sum decides. At every edge
 the pick register takes the lowest-numbered eligible stream, and pick_valid
 is high when any stream is eligible. The credit update and the pick thus
 complete in one cycle, within the shaper budget of the specification,
-Budgets. The pick register is clocked by clk_egress, so a
-pick is taken only at edges that reach the merge.
+Budgets. The pick register is clocked by clk_egress, so a pick is taken
+only at edges that reach the merge.
 
 A pick is taken at an edge at which pick_valid and pick_ready are both high.
 pick_valid is low in the cycle after a take, so that a merge which keeps
@@ -179,9 +192,11 @@ Term of credit_wake                             Reason
 ==============================================  ==========================================
 egress_wake                                     Every edge of clk_egress reaches the
                                                 credits, so m = 1 while the merge runs
-A word with wr_commit in a queue write buffer   frame_ready rises at the earliest at the
-(commit_buffered from the frame queue)          edge after this, so every edge with a
-                                                frame ready reaches the credits
+A word with wr_commit taken by the queue or     frame_ready rises only at the edge at
+in a queue write buffer (commit_buffered        which such a word leaves its buffer, one
+from the frame queue)                           edge or more after it was taken. That
+                                                edge and the next reach the credits, so
+                                                a ready frame never meets a gap
 Command transfer open or command at the head    IDLE_SLOPE changes only at edges that
 (configuration chapter, section 5.1)            reach the credits, so s x m always uses
                                                 the slope of the skipped edges
@@ -195,11 +210,14 @@ mac_rst_n. At every clk_mac edge it is cleared when the credit enable
 flip-flop passes that edge, and otherwise counts up and holds at 15. While a
 credit recovers the credit registers are therefore clocked once in 16
 cycles, and once every credit is zero or its slope is zero they are not
-clocked at all until the next frame or configuration command.
+clocked at all until the next frame or configuration command. clock_control
+also gives credit_gap_next, the value that credit_gap takes at the next
+edge, which decides when the gap steps load (section 2).
 
 When a frame becomes ready after edge j with the egress clock stopped, the
-commit word had been in the write buffer from edge j - 1 or earlier, so
-edge j + 1 reaches the credits and applies the queued row. The egress gate
+commit word was taken at edge j - 1 or earlier, so edges j and j + 1 reach
+the credits. Edge j applies the idle row over any gap, and edge j + 1 the
+queued row with m = 1. The egress gate
 opens at edge j + 2, as before, and the first pick is made at that edge. The
 credits follow the credit table, and the first pick after a stop comes one
 cycle later than with a running clock (interface specification, Pick and

@@ -79,16 +79,20 @@ below.
 ==============  ==================  ================================================
 Status address  reg_rd_addr         Data
 ==============  ==================  ================================================
-0x00 to 0x1D    address[4:1], 1     Counters and LINE_TIME, reg_rd_data not used
+0x00 to 0x1D    address[4:1], 1     Counters, WAIT_LIMIT (0x1B) and LINE_TIME,
+                                    reg_rd_data not used
 0x1E            0x1F                MAC_CTRL, bits [2:0]
 0x1F            0x1F                STATUS, map_valid through a two-flop
-                                    synchronizer
+                                    synchronizer and one more register
 0x20 + a        a                   Register a, zero for a = 3 + 4s
 ==============  ==================  ================================================
 
 Bit 0 of reg_rd_addr is forced high below 0x20, so that no full address
 compare sits on the readback path. reg_rd_data joins the counter multiplexer
-at its last select.
+at its last select. WAIT_LIMIT comes straight from its register in
+config_registers into the counter multiplexer, in the word that was reserved
+before it. STATUS is read from a copy of the synchronized map_valid taken
+one clk_mac edge later on the ungated clk_mac (section 4).
 
 4. Status gate
 ==============
@@ -111,8 +115,8 @@ control_enable                                 Counters and registers change at 
                                                the read register loads at the next
 Line-start event (start toggle seen on         LINE_TIME_LOW and LINE_TIME_HIGH load at that
 clk_mac and not yet taken)                     edge
-The map_valid synchronizer's two stages        STATUS changes at that edge
-differ
+The synchronized map_valid differs from the    The STATUS copy changes at that edge
+STATUS copy
 =============================================  ==============================================
 
 status_tail is an always-on 2-bit count, set to 3 at every edge at which
@@ -121,6 +125,11 @@ second synchronizer stages change at the third edge after a crossing Gray
 count changes, at the latest, and the tail keeps the gate open for three
 edges beyond that, so the read register always takes the settled count
 before the gate closes.
+
+The STATUS copy exists only for this term. The synchronizer's first stage
+is inside the synchronizer wrapper and cannot feed a wake, so the copy adds
+one clk_mac cycle to the latency of STATUS, whose crossing has no fixed
+latency anyway.
 
 sts_addr comes from the port with an input delay of 4.0 ns, and its compare
 with the read address register (6 bits) feeds the enable flip-flop, which
