@@ -121,6 +121,9 @@ set cts_cluster_size    7
 set cts_cluster_span    60
 set cts_buffer_distance 200
 
+# A leaf driver farther than this from the middle of its sinks moves there
+set leaf_driver_reach   40
+
 # =============================================================================
 # Floorplan references
 # =============================================================================
@@ -218,8 +221,8 @@ foreach {role master pattern tier column} $macro_plan {
 # =============================================================================
 # Taps
 # =============================================================================
-# Sinks that hang straight on a clock port (the always-on sinks of clk_mac and
-# clk_csi) or on a regional gate with more than tap_sinks of them are split by
+# Sinks that hang straight on a clock port (the always-on sinks of every
+# domain) or on a regional gate with more than tap_sinks of them are split by
 # location into groups of about tap_sinks, each on a tap buffer at its
 # centre. The clock gates that synthesis adds on register enables count as
 # sinks here.
@@ -257,7 +260,7 @@ foreach gate $gates {
         lappend gate_nets [[$drive findITerm X] getNet]
     }
 }
-foreach port {clk_mac clk_csi} {
+foreach port {clk_mac clk_csi clk_rx} {
     lappend tap_nets {*}[tap_sinks [[$block findBTerm $port] getNet] clock_tap_$port]
 }
 
@@ -265,8 +268,8 @@ foreach port {clk_mac clk_csi} {
 # Trunks
 # =============================================================================
 # clk_mac runs from its pin in the east along the spine to the centre of the
-# queue column, with a buffer every trunk_spacing at most. clk_csi gets one
-# root buffer beside its pin in the west. The last buffer of a trunk drives
+# queue column, with a buffer every trunk_spacing at most. clk_csi and clk_rx
+# get one root buffer beside their pins. The last buffer of a trunk drives
 # the branches.
 set trunk_nets {}
 proc build_trunk {port points} {
@@ -296,6 +299,7 @@ for {set step 1} {$step <= $steps} {incr step} {
 }
 set mac_centre [build_trunk clk_mac $points]
 set csi_centre [build_trunk clk_csi [list [pin_point clk_csi]]]
+set rx_centre  [build_trunk clk_rx [list [pin_point clk_rx]]]
 
 # =============================================================================
 # Branches
@@ -304,7 +308,7 @@ set csi_centre [build_trunk clk_csi [list [pin_point clk_csi]]]
 # location, at most branch_fanout to a group, and each group gets a branch
 # buffer at its centre.
 set branch_nets {}
-foreach centre [list $mac_centre $csi_centre] {
+foreach centre [list $mac_centre $csi_centre $rx_centre] {
     set targets [clock_loads $centre]
     set count [expr {int(ceil([llength $targets] / double($branch_fanout)))}]
     if {$count > 8} {
@@ -362,7 +366,7 @@ foreach inst [$block getInsts] {
     if {[is_clock_gate $inst] && ![is_regional_gate $inst]} { lappend enable_gates $inst }
 }
 set enable_nets [lmap inst $enable_gates { [$inst findITerm GCLK] getNet }]
-set local_nets [concat $gate_nets $macro_nets $tap_nets [list [[$block findBTerm clk_rx] getNet]] $enable_nets]
+set local_nets [concat $gate_nets $macro_nets $tap_nets $enable_nets]
 
 clock_tree_synthesis -clk_nets [join [lmap net $local_nets { $net getName }]] \
     -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
@@ -466,6 +470,31 @@ foreach join $joins {
     $clock_pin connect $best
     utl::info FLW 44 "[iterm_name $clock_pin] on leaf [$best getName]"
 }
+
+# Leaf drivers to the middle of their sinks. The tree builder left some
+# 280 um away across a bank, from where five flops saw 320 ps of slew at the
+# typical corner (run r09). A macro counts by its clock pin, not its middle.
+proc sink_point {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] } else { set box [[$iterm getInst] getBBox] }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set leaf_moves 0
+foreach root $local_nets {
+    foreach leaf [leaf_nets $root] {
+        set driver [clock_driver $leaf]
+        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+        set points [lmap iterm [clock_loads $leaf] { sink_point $iterm }]
+        if {![llength $points]} continue
+        set x [mean [lmap point $points { lindex $point 0 }]]
+        set y [mean [lmap point $points { lindex $point 1 }]]
+        lassign [pin_centroid [list $driver]] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) < [dbu $leaf_driver_reach]} continue
+        [$driver getInst] setLocation [expr {int($x)}] [expr {int($y)}]
+        incr leaf_moves
+    }
+}
+utl::info FLW 48 "$leaf_moves leaf drivers moved to their sinks"
 
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -688,7 +717,7 @@ for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
 }
 
-set domains [dict create clk_mac $clock_target_ns clk_csi 0.0]
+set domains [dict create clk_mac $clock_target_ns clk_csi 0.0 clk_rx 0.0]
 set targets {}
 set before {}
 for {set round 0} {$round < 5} {incr round} {

@@ -30,7 +30,8 @@ report_stage_timing eco_before
 # Cells that were placed keep their place, so only new and resized cells
 # move. The trunk's rule comes off for good: with it, the detailed router
 # reworked part of an untouched trunk net and left it open (runs r07, r08).
-# The trunk's wires stay as routed, at double width.
+# The trunk's wires stay as routed, at double width, unless the router
+# reworks them, which the trunk report's routing part shows.
 find_trunk_rules
 set_trunk_rules 0
 global_route -start_incremental
@@ -41,6 +42,71 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 repair_design -slew_margin 0 -cap_margin 0
+
+# Slew left over a long wire. repair_design passed over a two-pin net of
+# 241 um at 2.1 ns and over macro address and data pins (run r09), so each
+# violating net gets a buffer: beside a macro pin that it drives, or else
+# beside its driver, which sg13g2_buf_8 replaces where the driver is itself
+# a small buffer. insert_buffer crashed naming its cells itself, so the
+# names are given.
+proc pin_middle {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_name {iterm} {
+    return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 3
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+set slew_nets {}
+foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {$net eq ""} continue
+    dict set slew_nets [get_full_name $net] 1
+}
+set slew_buffers 0
+foreach name [dict keys $slew_nets] {
+    set db_net [sta::sta_to_db_net [get_nets $name]]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
+    set driver ""
+    set macro_pins {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+    }
+    if {$driver eq ""} continue
+    if {[llength $macro_pins]} {
+        foreach iterm $macro_pins {
+            lassign [pin_middle $iterm] x y
+            insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins [pin_name $iterm]] -location [list $x $y] \
+                -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+            incr slew_buffers
+        }
+        continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[regexp {^sg13g2_buf_[124]$} [$master getName]]} {
+        replace_cell [plain_name [$driver getInst]] sg13g2_buf_8
+    } else {
+        lassign [pin_middle $driver] x y
+        insert_buffer -buffer_cell $slew_buffer -net $name -location [list $x $y] \
+            -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    }
+    incr slew_buffers
+}
+utl::info FLW 52 "$slew_buffers buffers placed or resized for slew"
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
