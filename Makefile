@@ -37,9 +37,12 @@ early: $(FLOW_BUILD)/place.odb
 ci:
 	scripts/ci.sh
 
+# The project's checks run whatever the sign-off verdict, and either failure
+# fails the target
 signoff: handoff signoff/ctb.sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) checks checks-cases
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record; verdict=$$?; \
+	$(MAKE) checks checks-cases; checks=$$?; \
+	test $$verdict -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

@@ -311,34 +311,44 @@ FIFO (1,184 flip-flops), the event counters and their Gray synchronizers
 9. RTL freeze
 =============
 
-The RTL is frozen at commit 7fee403. After the freeze a change of the RTL
-needs a reason from a report, a review or a failing test, given in its
-commit. The frozen RTL was placed in run r06, and the figures below set the
-outline.
+The RTL was first frozen at commit 7fee403, placed in run r06, and those
+figures set the outline, which the specification's limits now hold. The
+idle-power change of W-8 in the review table (section 4 and the unit
+chapters, with the idle-power report of run r09 as its reason) moved the
+freeze to commit 371788b. After the freeze a change of the RTL needs a reason
+from a report, a review or a failing test, given in its commit.
+
+The outline was derived from the first freeze as follows.
 
 ==========================================  ======================
 Item                                        Value
 ==========================================  ======================
-Standard-cell area, placed                  860,975 um2
+Standard-cell area, placed (r06)            860,975 um2
 Standard-cell area with scan, tree, repair  954,262 um2
 Macro area                                  1,001,688 um2
 Core at 53% utilization                     3.690 mm2
-Core at 3:2, on the site and row grid       2,352.96 x 1,568.70 um
-Die, with the core margins                  2,373.12 x 1,591.38 um
+Core at 3:2, on the site and row grid       2,355.36 x 1,561.14 um
+Die, with the core margins                  2,375.52 x 1,583.82 um
 ==========================================  ======================
 
 The core is the cell area after the clock stage plus the macro area,
-divided by 0.53, with its width rounded to whole sites of 0.48 um and its
-height to whole rows of 3.78 um. The margins are those of the floorplan
-chapter (10.08 um east and west, 11.34 um north and south). The flow still
-sizes the core from each synthesis (2,319.36 x 1,546.02 um in run r06),
-which is 1.4% smaller in each direction.
+divided by 0.53. Its height is 413 rows of 3.78 um and its width 4,907
+sites of 0.48 um, chosen so that the die with its margins (10.08 um east and
+west, 11.34 um north and south) is 3:2 to within one site (3,762,365 um2,
+under the limit of 3,777,000 um2). The flow takes the core from one setting
+and the floorplan check holds it there.
 
-The idle-power architecture change of W-8 in the review table is specified
-in section 4 and the unit chapters, with the idle-power report as its
-reason, and is built in the RTL. It also closes W-2 through the WAIT_LIMIT
-register (line buffer chapter, section 13). Its idle-power figure comes from
-the next routed run.
+The RTL of the second freeze fills the same outline as below, from a trial
+of the flow through the clock stage at commit 1cd52c8 (four threads, so not
+the release run's figures).
+
+==========================================  ======================
+Item                                        Value
+==========================================  ======================
+Standard-cell area, placed                  884,632 um2
+Standard-cell area after the clock stage    983,261 um2
+Utilization after the clock stage           54.0%
+==========================================  ======================
 
 10. Chapters
 ============

@@ -25,6 +25,36 @@ foreach corner [dict keys $corners] {
 report_stage_timing eco_before
 
 # =============================================================================
+# Trunk as routed
+# =============================================================================
+# The detailed router reworks untouched trunk nets around new wires, with or
+# without their rule, and left two branch nets open in run r10. Their shapes
+# are kept here, and a trunk or branch net whose shapes differ after the
+# eco's routing is routed again on its own with the rule.
+proc wire_shapes {wire} {
+    set shapes {}
+    if {$wire eq "NULL"} { return $shapes }
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set item [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+            lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+find_trunk_rules
+set routed_trunk {}
+foreach {net rule} $::trunk_rules {
+    dict set routed_trunk [$net getName] [wire_shapes [$net getWire]]
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
 # Cells that were placed keep their place, so only new and resized cells
@@ -32,7 +62,6 @@ report_stage_timing eco_before
 # reworked part of an untouched trunk net and left it open (runs r07, r08).
 # The trunk's wires stay as routed, at double width, unless the router
 # reworks them, which the trunk report's routing part shows.
-find_trunk_rules
 set_trunk_rules 0
 global_route -start_incremental
 
@@ -151,6 +180,23 @@ detailed_route {*}$route_args
 if {[check_antennas -report_file $report_dir/eco_antenna.rpt]} {
     repair_antenna_round eco $route_args
 }
+
+# Reworked trunk nets routed again with their rule
+set reworked {}
+foreach {net rule} $::trunk_rules {
+    if {[wire_shapes [$net getWire]] ne [dict get $routed_trunk [$net getName]]} { lappend reworked $net }
+}
+utl::info FLW 53 "[llength $reworked] trunk and branch nets reworked by the router: [lmap net $reworked { $net getName }]"
+if {[llength $reworked]} {
+    global_route -start_incremental
+    foreach net $reworked {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    set_trunk_rules 1
+    detailed_route {*}$route_args
+}
+set_trunk_rules 1
 
 # =============================================================================
 # Result
