@@ -21,6 +21,7 @@ r06     48cfb6c  route     0.281    0.000     0.072     0         519     954,26
 r07     709d8ef  finish    -0.054   -0.089    0.044     0         0       958,747      r07_route.rst
 r08     d5757c4  finish    -        -         -         0         0       958,747      r08_eco.rst
 r09     6b45b53  finish    -0.055   -0.091    0.040     0         0       958,731      r09_eco.rst
+r10     4e9937c  signoff   0.197    0.000     0.036     0         0       960,266      r10_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
