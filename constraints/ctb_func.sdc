@@ -26,9 +26,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test pins stay at their functional values in sign-off. The flow sets
 # flow_test_pins_free so that the shift paths get hold repair as well.
 if {![info exists ::flow_test_pins_free]} {
-    # functional mode: scan off, resets through their synchronizers
+    # Scan off, resets synchronized
     set_case_analysis 0 [get_ports test_mode]
-    # functional mode: clock gates follow their enables
+    # Clock gates follow enables
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -47,10 +47,11 @@ set_timing_derate -late  1.05
 # =============================================================================
 # clk_mac: PCS byte lane
 # =============================================================================
-# Against the pin. The PCS clocks its flops 2.4 ns after the pin at the slow
-# corner and at the port flops' mean arrival at the fast corner, and both
-# hold sides are taken from that edge. An output must not change before it,
-# so its minimum delay is the edge's time, never later than the pin.
+# The PCS delays are taken against the pin. The PCS clocks its flops 2.4 ns
+# after the pin at the slow corner and at the port flops' mean arrival at the
+# fast corner, and both hold sides are taken from that edge. An output must
+# not change before it, so its minimum delay is the edge's time, never later
+# than the pin.
 set pcs_inputs  [get_ports pcs_tx_hold]
 set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 
@@ -142,10 +143,10 @@ set_input_delay {*}$mac_outside -min 0.0 $test_inputs
 
 # The flow leaves the test pins free so that shift paths get hold repair.
 # Their setup into clk_csi and clk_rx would then be timed against clk_mac,
-# which never happens: they are static in this mode and the shift
+# which never happens, because they are static in this mode. The shift
 # constraints time them against every clock.
 if {[info exists ::flow_test_pins_free]} {
-    # flow only: static test pins, timed in the shift constraints
+    # Static test pins, flow only
     set_false_path -setup -from $test_inputs -to [get_clocks {clk_csi clk_rx}]
 }
 
@@ -159,7 +160,7 @@ if {[info exists ::flow_test_pins_free]} {
 # its hold check is cut.
 set reset_inputs [get_ports {rst_mac_n rst_csi_n rst_rx_n}]
 set_max_delay 7.999 -ignore_clock_latency -from $reset_inputs
-# reset port into synchronizer first stages, no hold relation
+# Reset ports, no hold check
 set_false_path -hold -from $reset_inputs
 
 # =============================================================================
@@ -172,15 +173,15 @@ set_false_path -hold -from $reset_inputs
 # cut.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_csi] -to [get_clocks clk_mac]
 set_max_delay 7.999 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_mac]
-# asynchronous crossing into clk_mac, no hold relation
+# No hold check into clk_mac
 set_false_path -hold -from [get_clocks {clk_csi clk_rx}] -to [get_clocks clk_mac]
 
-# map copy, line buffer read pointer and reset flush into clk_csi
+# Crossings into clk_csi
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_csi]
-# asynchronous crossing into clk_csi, no hold relation
+# No hold check into clk_csi
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_csi]
 
-# command FIFO read pointer and reset flush into clk_rx
+# Crossings into clk_rx
 set_max_delay 7.999 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_rx]
-# asynchronous crossing into clk_rx, no hold relation
+# No hold check into clk_rx
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_rx]

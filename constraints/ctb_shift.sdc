@@ -20,9 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# shift mode: resets bypass their synchronizers and the macros are off
+# Resets bypassed, macros off
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every flop takes its scan input and every clock gate is open
+# Scan path on, gates open
 set_case_analysis 1 [get_ports scan_en]
 
 # =============================================================================
@@ -78,7 +78,7 @@ set_output_delay {*}$rx_outside -min 0.0  $rx_outputs
 # bounded by the period, and its hold check is cut.
 set reset_inputs [get_ports {rst_mac_n rst_csi_n rst_rx_n}]
 set_max_delay 40.0 -ignore_clock_latency -from $reset_inputs
-# asynchronous assertion has no hold relation to any clock
+# Reset ports, no hold check
 set_false_path -hold -from $reset_inputs
 
 # =============================================================================
@@ -87,10 +87,10 @@ set_false_path -hold -from $reset_inputs
 # No chain crosses a domain. Functional crossings that scan_en does not
 # block stay bounded by the destination period, with hold cut.
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk_csi clk_rx}] -to [get_clocks clk_mac]
-# asynchronous crossing into clk_mac, no hold relation
+# No hold check into clk_mac
 set_false_path -hold -from [get_clocks {clk_csi clk_rx}] -to [get_clocks clk_mac]
 
-# map copy, read pointers and reset flushes out of clk_mac, bounded alike
+# Crossings out of clk_mac
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks {clk_csi clk_rx}]
-# asynchronous crossings out of clk_mac, no hold relation
+# No hold check out of clk_mac
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks {clk_csi clk_rx}]

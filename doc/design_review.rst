@@ -2,9 +2,9 @@
 Cadair-CTB design review
 =============================================================================
 
-The architecture plan was reviewed before design work by reviewers who had no
-part in it and received only the requirements and the plan. They worked
-concrete cases through it and reported the faults that they could show. A
+The architecture plan was reviewed before design work, from the requirements
+and the plan alone and apart from the plan's writing. Concrete cases were
+worked through it, and only faults that could be shown were reported. A
 second set of cases was later found by reading the plan against the
 requirements. The plan was corrected, and each finding is owed a bench run or
 a flow run. The run names below are the bench's ``+test=`` names and the flow
@@ -110,7 +110,7 @@ W-2     Bench: lines behind a starved stream's        Fixed with IP-2: a waiting
         waiting line stay in the line buffer through  another stream's line behind it is dropped     not checked); IP-2's
         blanking until the level is reached           and counted after WAIT_LIMIT (reset value      bench case
                                                       16,384 cycles)
-W-3     Merge author: the mCRC byte order (which two  Open. The bench's monitor and the merge agree  bench ``preempt``
+W-3     Merge RTL: the mCRC byte order (which two     Open. The bench's monitor and the merge agree  bench ``preempt``
         of the four check bytes are inverted) rests   on the first two; IEEE 802.3 clause 99 itself
         on a public dissector, not on the standard    was not available here
 W-4     Model: an express word taken while the        Stated as an exception in the merge chapter    bench ``underrun``
@@ -146,16 +146,16 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open (r09: 2.56 to 3.67 ns
 ==================================
 
 The change that gates the control logic and lets credits recover without the
-egress clock (plan, section 4) was reviewed before its RTL by a reviewer who
-had no part in it and received only the requirements and the changed plan.
-The reviewer worked the cases below through it cycle by cycle: an express
-word with the egress region gated, TX_HOLD at and after a wake-up, a status
-read in blanking, a configuration frame and a PPI line arriving with their
-write sides gated, each domain's reset alone with a gate closed, scan shift,
-credit after gaps of 1, 2, 15, many and beyond the gap count, a frame ready
-in the wake-up cycle, IDLE_SLOPE written while gated and at its extremes,
-and every new gate's enable one cycle ahead. No fault was found in those
-cases beyond the findings below, which were all accepted.
+egress clock (specification, section 4) was reviewed before its RTL, from the
+requirements and the changed plan alone and apart from the change's writing.
+The cases below were worked through it cycle by cycle:
+an express word with the egress region gated, TX_HOLD at and after a wake-up,
+a status read in blanking, a configuration frame and a PPI line arriving with
+their write sides gated, each domain's reset alone with a gate closed, scan
+shift, credit after gaps of 1, 2, 15, many and beyond the gap count, a frame
+ready in the wake-up cycle, IDLE_SLOPE written while gated and at its
+extremes, and every new gate's enable one cycle ahead. No fault was found in
+those cases beyond the findings below, which were all accepted.
 
 ======  ========  ============================================  =============================================  ==========================
 Case    Severity  Failing case                                  Fix                                            Covered by

@@ -3,12 +3,12 @@ Cadair-CTB interface specification
 =============================================================================
 
 Cadair-CTB takes pixel lines from a two-lane CSI-2 receiver, builds one
-Ethernet frame from each line, queues the frames per stream, shapes them with a
-credit-based shaper per stream, merges express frames by frame preemption and
-drives the 1000BASE-T1 PCS one byte per clk_mac cycle. This document gives
-what is seen at the ports and registers of the block ``ctb``. Every number that
-a testbench needs is stated here once. The top-level parameter ``STREAMS``
-sets the number of streams (8 in the product, 4 to 8 accepted).
+Ethernet frame from each line, queues the frames per stream, shapes them with
+a credit-based shaper per stream, merges express frames by frame preemption
+and drives the 1000BASE-T1 PCS one byte per clk_mac cycle. Every number that a
+testbench needs at the ports and registers of the block ``ctb`` is stated here
+once. The top-level parameter ``STREAMS`` sets the number of streams (8 in the
+product, 4 to 8 accepted).
 
 1. Ports
 ========
@@ -123,7 +123,8 @@ end - 4   4          FCS (IEEE 802.3 CRC-32)
 ========  =========  =========================================================
 
 A command holds a kind byte, an address byte and eight data bytes d0 to d7,
-which form data[63:0] = {d7, d6, ..., d0}, with d0 sent first.
+which form data[63:0] = {d7, d6, ..., d0}, with d0 sent first. The command
+kinds are listed below.
 
 =====  ===================  ===========================================
 Kind   Meaning              Address
@@ -145,7 +146,7 @@ ignored and not counted. An applied frame is counted in CONFIG_APPLIED.
 
 The commands of an applied frame take effect in order. Two writes to one
 register in one frame leave the later value. The template writes of one frame
-are written as a group: the packetizer never reads the header of a stream
+are written as a group. The packetizer never reads the header of a stream
 while a group that writes that stream's template is being applied, so every
 header is built wholly from the old or wholly from the new template. Register
 and template writes take effect from the next line that the packetizer
@@ -191,7 +192,7 @@ The unpacker maps a long packet to the lowest-numbered enabled stream whose
 virtual channel and data type match. The map (enable, virtual channel, data
 type, format, header length) is copied to clk_csi after each STREAM_CTRL
 write and after each reset. A line that starts while the copy is under way
-is mapped by the old or the new map; the order is free.
+can be mapped by either the old or the new map.
 
 4. Status port
 ==============
@@ -255,7 +256,8 @@ event (section 6.2) plus the stream's PRES_OFFSET, modulo 2^32. Each stream
 has a 32-bit sequence counter, which starts at zero and counts frames that
 the packetizer completes.
 
-IEEE 1722 format (format 0), with the AVTP common stream header at byte E:
+In the IEEE 1722 format (format 0), the AVTP common stream header starts at
+byte E. Its stamped fields are listed below.
 
 ============  =====  ======================================================
 Bytes         Size   Value
@@ -265,7 +267,8 @@ E + 12        4      avtp_timestamp, presentation time
 E + 20        2      stream_data_length, payload bytes
 ============  =====  ======================================================
 
-RFC 4175 format (format 1), IPv4, UDP and RTP at bytes 14, 34 and 42:
+In the RFC 4175 format (format 1), the IPv4, UDP and RTP headers start at
+bytes 14, 34 and 42. Their stamped fields are listed below.
 
 ============  =====  ======================================================
 Bytes         Size   Value
@@ -362,9 +365,9 @@ significant byte first). A short packet has no payload.
 
 A header with one bit in error is corrected and counted in ECC_CORRECTED. A
 header with more bits in error is dropped with its packet and counted in
-ECC_ERRORS. Short packets: frame start (0x00) clears the virtual channel's
-line counter and marks its next line as the first of a frame. Frame end
-(0x01), line start (0x02), line end (0x03) and other short packets are
+ECC_ERRORS. Of the short packets, frame start (0x00) clears the virtual
+channel's line counter and marks its next line as the first of a frame. Frame
+end (0x01), line start (0x02), line end (0x03) and other short packets are
 ignored.
 
 Any long data type can be mapped to a stream. The product uses RAW8 (0x2A),
@@ -435,10 +438,10 @@ pcs_tx_er high on its last byte and an inverted FCS, counts it in
 EXPRESS_UNDERRUNS, and discards the rest of the frame up to tlast.
 
 exp_tready is high when the 256-word express queue has room, fewer than four
-complete frames wait in it, and the logic is out of reset. After rst_mac_n alone, if the source was inside a frame when
-the reset came, the words up to and including the next tlast are taken and
-discarded. After a reset of all three domains together, the first word taken
-starts a frame.
+complete frames wait in it, and the logic is out of reset. After rst_mac_n
+alone, if the source was inside a frame when the reset came, the words up to
+and including the next tlast are taken and discarded. After a reset of all
+three domains together, the first word taken starts a frame.
 
 8. Order of requests on one resource
 ====================================

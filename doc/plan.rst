@@ -12,8 +12,8 @@ block is one flat level, ``ctb``, built in IHP SG13G2 at a 125 MHz core
 clock with eight SRAM macros and a planned, gated clock trunk.
 
 What is seen at the ports and registers is specified in the interface
-specification. This document gives the units, memories, clocks, budgets and
-floorplan, and the chapters listed in section 8 give each unit in detail.
+specification, and each unit is specified in detail in the chapters of
+section 10.
 
 1. Data path
 ============
@@ -108,10 +108,10 @@ resets chapter.
 ---------
 
 The block is signed off in two modes. In ``func`` scan_en and test_mode are
-low. In ``shift`` both are high: test_mode bypasses the reset synchronizers
-and turns the macros off, and scan_en opens every clock gate. There are 8
-scan chains: 0 to 5 on clk_mac, 6 on clk_csi and 7 on clk_rx. No chain
-crosses a domain, and none ends on a synchronizer's first stage.
+low. In ``shift`` both are high. test_mode then bypasses the reset
+synchronizers and turns the macros off, and scan_en opens every clock gate.
+There are 8 scan chains: 0 to 5 on clk_mac, 6 on clk_csi and 7 on clk_rx. No
+chain crosses a domain, and none ends on a synchronizer's first stage.
 
 4. Clock trunk and regional gates
 =================================

@@ -24,7 +24,7 @@ BACKEND_EMPTY    := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 # =============================================================================
 # OpenROAD stages
 # =============================================================================
-# As in flow.mk, a stage reruns when the content of its inputs changes
+# Stage rule by content stamp
 define backend_stage
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(2).odb flow/ctb/$(3).tcl $(BACKEND_LIBRARY) $(FLOW_SDC) flow-force
 	$$(flow_stamp)
@@ -78,13 +78,13 @@ $(BACKEND_HANDOFF)/ctb_slow.spef $(BACKEND_HANDOFF)/ctb_fast.spef: $(FLOW_BUILD)
 $(BACKEND_HANDOFF)/ctb_typical.spef: $(FLOW_BUILD)/finish.odb
 	cp $(FLOW_BUILD)/finish.spef $@
 
-# The model's session also writes the database's own port figures
+# Liberty model and port figures
 $(BACKEND_HANDOFF)/ctb_%.lib: $(FLOW_BUILD)/finish.odb $(BACKEND_HANDOFF)/ctb_%.spef constraints/ctb_func.sdc \
                               scripts/views/port_timing.tcl scripts/views/liberty_view.py
 	$(call flow_run,FLOW_VIEW_MODE=liberty FLOW_VIEW_CORNER=$* $(FLOW_OPENROAD),flow/ctb/finish.tcl,view_liberty_$*)
 	python3 scripts/views/liberty_view.py $(FLOW_BUILD)/ctb_$*_model.lib $@ --source "$(FLOW_BUILD)/finish.odb at $*"
 
-# Each Liberty is read back on its own and timed with the same SDC
+# Liberty readback timing
 $(FLOW_BUILD)/reports/liberty_%_model.txt: $(BACKEND_HANDOFF)/ctb_%.lib $(BACKEND_HANDOFF)/ctb.v constraints/ctb_func.sdc \
                                            scripts/views/liberty_readback.tcl scripts/views/port_timing.tcl
 	$(call flow_run,VIEW_CORNER=$* VIEW_LIBERTY=$< VIEW_NETLIST=$(BACKEND_HANDOFF)/ctb.v VIEW_REPORT=$@ \

@@ -29,7 +29,7 @@ define flow_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# The log is kept, and its end is shown when the tool fails
+# Tool run with log
 define flow_run
 	@echo "$(1) $(2)"
 	@$(1) $(2) > $(FLOW_BUILD)/logs/$(3).log 2>&1 || { tail -40 $(FLOW_BUILD)/logs/$(3).log; exit 1; }
@@ -50,7 +50,7 @@ synth: $(FLOW_BUILD)/synth.v
 # =============================================================================
 # OpenROAD stages
 # =============================================================================
-# Each stage reads the previous one's database and writes its own
+# Stage rule by content stamp
 define flow_stage
 $(FLOW_BUILD)/$(1).stamp: $(FLOW_BUILD)/$(2) flow/ctb/$(1).tcl $(FLOW_LIBRARY) $(FLOW_SDC) flow-force
 	$$(flow_stamp)

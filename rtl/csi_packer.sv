@@ -134,7 +134,7 @@ module csi_packer
   endfunction
 
   // bytes_left counts the payload bytes from the first byte of the word that
-  // leaves; a group is repacked only when all of its bytes are payload.
+  // leaves. A group is repacked only when all of its bytes are payload.
   logic [95:0]      window_bytes;
   logic [8:1]       left_at_least;
   logic [3:0][7:0]  out_bytes;

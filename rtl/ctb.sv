@@ -568,7 +568,7 @@ module ctb
   // ===========================================================================
   // Scan
   // ===========================================================================
-  // Chains are stitched after placement; the outputs are driven there.
+  // Tied low until the chains are stitched after placement
   assign scan_out = '0;
 
 endmodule

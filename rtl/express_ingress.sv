@@ -232,7 +232,7 @@ module express_ingress
   // ===========================================================================
   // Queue macro
   // ===========================================================================
-  // Reads take the macro first; a buffered word goes in the next free cycle.
+  // Reads take the macro first. A buffered word goes in the next free cycle.
   logic                     ram_enable;
   logic                     ram_write;
   logic [EXP_ADDR_BITS-1:0] ram_address;
@@ -281,8 +281,9 @@ module express_ingress
     end
   end
 
-  // No reset and no mux: the load enable becomes a clock gate in synthesis,
-  // so nothing but wire sits between the macro output and this register.
+  // No reset and no mux, because the load enable becomes a clock gate in
+  // synthesis and nothing but wire must sit between the macro output and
+  // this register.
   always_ff @(posedge clk_mac) begin
     if (read_record[1]) begin
       capture <= ram_read_data;

@@ -154,7 +154,7 @@ module frame_queue
       .commit_buffered (bank_commit_buffered[b])
     );
 
-    // Reads first; a buffered write takes the next cycle without a read.
+    // Reads first. A buffered write takes the next cycle without a read.
     assign read_select      = read_valid & (read_bank == 2'(b));
     assign write_select     = ~read_select & head_valid;
     assign access_enable[b] = read_select | write_select;

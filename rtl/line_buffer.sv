@@ -95,7 +95,7 @@ module line_buffer
   );
 
   // ===========================================================================
-  // Macros: even words in u_sram_0, odd words in u_sram_1
+  // Macros, even words in u_sram_0 and odd in u_sram_1
   // ===========================================================================
   logic        ram_read_enable;
   logic [8:0]  ram_read_address;

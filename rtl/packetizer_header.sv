@@ -114,7 +114,8 @@ module packetizer_header
   // Checksum
   // ===========================================================================
   // The checksum pass reads words 1, 2, 2, 2, 3, 3, 3, 4 and adds one 16-bit
-  // field of each: bytes 14 to 33 less the total length and the checksum.
+  // field of each, covering bytes 14 to 33 less the total length and the
+  // checksum.
   // The total length is the start value of the sum instead.
   logic [1:0]  field_select;
   logic [15:0] field;

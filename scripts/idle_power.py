@@ -494,15 +494,14 @@ def measure(arguments):
     arguments.scope = arguments.scope or f"TOP/{design['bench']['top']}/dut"
     arguments.out.mkdir(parents=True, exist_ok=True)
 
-    # Netlist of the database, bench on it, and the windows from a first run
+    # Netlist, bench and window times
     netlist = arguments.out / "ctb.v"
     openroad("netlist", arguments, arguments.out / "netlist.log", IDLE_POWER_NETLIST=str(netlist))
     arguments.ports = netlist_ports(netlist)
     binary = build_bench(arguments, design, netlist)
     figures = run_bench(arguments, binary, "", arguments.out / "workload.log")
 
-    # Same run again, traced in the two windows, which the trace takes in
-    # order of time
+    # Traced run over both windows
     files = {window: arguments.out / f"{window}.saif" for window in WINDOWS}
     for path in files.values():
         path.unlink(missing_ok=True)

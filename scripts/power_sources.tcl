@@ -4,8 +4,7 @@
 
 # The chip's TopMetal2 straps run east to west every 200 um and join the
 # block's TopMetal1 straps where they cross. Each crossing is a feed point of
-# the static drop analysis. POWER_ODB names the power grid database and
-# POWER_TOML the file to write.
+# the static drop analysis.
 set odb_file  $::env(POWER_ODB)
 set toml_file $::env(POWER_TOML)
 

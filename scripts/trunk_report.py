@@ -96,7 +96,7 @@ def measure(arguments):
                                 dict(TRUNK_PART="scene", TRUNK_MODE=mode, TRUNK_CORNER=corner, TRUNK_SDC=sdc,
                                      TRUNK_SPEF=str(spef), TRUNK_ODB=str(arguments.odb)))
 
-    # The trunk's wires as routed, and in the database that the report reads
+    # Trunk wires in both databases
     for label, database in zip(DATABASES, (arguments.route_odb, arguments.odb)):
         rows += run_session(arguments, f"wires_{label}",
                             dict(TRUNK_PART="routing", TRUNK_LABEL=label, TRUNK_ODB=str(database)))
@@ -193,7 +193,7 @@ def judge(rows, parts):
 def judge_trees(ended, annotated, regions, domains, pcs, gates):
     faults = []
 
-    # Every scene and every section present
+    # Scenes and sections present
     for mode in MODES:
         for corner in CORNERS:
             if (mode, corner) not in ended:

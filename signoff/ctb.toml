@@ -47,7 +47,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement, and the RTL ties scan_out low"
 
 [[allow]]
 what   = "latch"

@@ -382,7 +382,7 @@ trunk-report    322 s      Fail, clk_mac insertion 3.665 ns and skew 1.103 ns at
 idle-power      549 s      Fail, idle standard-cell power 15.57 mW, 70.5% of 22.08 mW
 ==============  =========  ===============================================================
 
-The trunk report ran with two threads per session (``TRUNK_THREADS=2``)
-beside flow runs. Of the 549 s of the idle-power check, the Verilator build took about 345 s,
-the two bench runs about 30 s together, and the two power sessions 75 s and
-88 s.
+The trunk report ran with two threads per session (``TRUNK_THREADS=2``) beside
+flow runs. Of the 549 s of the idle-power check, the Verilator build took
+about 345 s, the two bench runs about 30 s together, and the two power
+sessions 75 s and 88 s.

@@ -159,12 +159,11 @@ the lower layers. The clock stage estimates those nets with Metal5's
 resistance and capacitance for the same reason.
 
 The global router counts the rule's wide tracks as overflow beside the
-buffers' pins and relaxes the rule for one net per round of its iterations.
-On a trial database this ran for over 40 minutes without ending. The route
-stage therefore takes the rule off for global routing and antenna repair and
-puts it back for the detailed router, which applies it: the routed trunk is
-on Metal5 at 0.40 um, with the rule named on every trunk and branch net in
-the DEF.
+buffers' pins and relaxes the rule for one net per round of its iterations. On
+a trial database this ran for over 40 minutes without ending. The route stage
+therefore takes the rule off for global routing and antenna repair and puts it
+back for the detailed router, which applies it. The routed trunk is on Metal5
+at 0.40 um, with the rule named on every trunk and branch net in the DEF.
 
 3. Targets and balance
 ======================
@@ -376,8 +375,8 @@ free. In r09 the eco stage also rerouted part of the trunk without its
 rule, which put the gates 0.2 ns later than in r07. The stage now holds
 each drive buffer once it is legalized beside its gate. On the clock stage
 of r06's placement that gave clk_mac 2.175 to 2.548 ns (estimate, mean
-2.397) against 2.275 to 2.665 ns, with every buffer beside its gate; it has
-not been routed yet.
+2.397) against 2.275 to 2.665 ns, with every buffer beside its gate. That
+placement has not been routed yet.
 
 5.3 Open items
 --------------

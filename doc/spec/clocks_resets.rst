@@ -106,8 +106,7 @@ its last commands alone. With rx_rst_n asserted the receiver drops the frame.
 mac_all_rst_n is asserted only when all three ports are low together, which
 is the power-up reset. It clears the express ingress's in-frame bit, which
 keeps its value through rst_mac_n alone, so that after that reset the ingress
-discards words up to the next tlast (interface specification, Express
-stream).
+discards words up to the next tlast (interface specification, section 7).
 
 2. Clock gates
 ==============
@@ -261,14 +260,13 @@ read_active                       packetizer_enable, a       line write      Rea
 ================================  =========================  ==============  ==========================
 
 A counted event in clk_csi or clk_rx always falls at an edge that its own
-gated region passes, since the event pulse is a register of that region and
-is cleared at its next edge. The guarantee that each level gives is
-therefore this: it is high from at least two source edges before the change
-of a covered value to one source edge after it. It can fall one source
-cycle after the change, which at clk_rx is one clk_mac cycle, so the
-synchronized level alone does not cover the reading edges after the change.
-The tail covers the fall. read_active is stretched on clk_mac because a
-one-cycle clk_mac level can fall between two clk_csi edges.
+gated region passes, since the event pulse is a register of that region and is
+cleared at its next edge. Each level is therefore high from at least two
+source edges before the change of a covered value to one source edge after it.
+It can fall one source cycle after the change, which at clk_rx is one clk_mac
+cycle, so the synchronized level alone does not cover the reading edges after
+the change. The tail covers the fall. read_active is stretched on clk_mac
+because a one-cycle clk_mac level can fall between two clk_csi edges.
 
 Let the value change at source edge c and let r1, r2, ... be the next edges
 of the reading clock. The level rose at least two source edges before c,

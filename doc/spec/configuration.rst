@@ -8,7 +8,7 @@ passes the commands of a frame to clk_mac only once the frame has been
 accepted. config_registers on clk_mac applies them to the register file and,
 through the packetizer, to the template macro, and copies the stream map to
 clk_csi. The frame format and the rules for accepting a frame are given in
-the interface specification, Configuration frames.
+section 2 of the interface specification.
 
 1. Configuration receiver
 =========================
@@ -181,15 +181,15 @@ register them before the macro.
 
 tpl_lock[s] rises at the edge after the first template write of stream s in a
 frame reaches the head, or at the edge that applies a write to one of stream
-s's registers that is not the frame's last command, and falls at the edge
-that pops the frame's last command. A line therefore never pairs settings
-and a template from different frames. tpl_wr_req for stream s is raised only while tpl_lock[s] is high, so
-the lock is seen by the packetizer no later than the first write of the
-group. The packetizer must not start to read the header of stream s while
-tpl_lock[s] is high. A header read that began before the lock holds off the
-write, because a template write waits for a cycle with no template read.
-Every header is then built wholly from the old or wholly from the new
-template.
+s's registers that is not the frame's last command, and falls at the edge that
+pops the frame's last command. A line therefore never pairs settings and a
+template from different frames. tpl_wr_req for stream s is raised only while
+tpl_lock[s] is high, so the lock is seen by the packetizer no later than the
+first write of the group. The packetizer must not start to read the header of
+stream s while tpl_lock[s] is high. A header read that began before the lock
+holds off the write, because a template write waits for a cycle with no
+template read. Every header is then built wholly from the old or wholly from
+the new template.
 
 3.4 Application time
 --------------------

@@ -6,8 +6,8 @@ express_ingress is the AXI4-Stream slave for express frames from the control
 processor. It writes their words into the 256x32 express queue (u_queue),
 records the end of each frame in a descriptor FIFO, and lets the preemption
 merge read a frame as soon as its first word is in the queue. The unit is on
-the always-on clk_mac. The port rules seen by the source are those of the
-interface specification, Express stream.
+the always-on clk_mac. The port rules seen by the source are those of section
+7 of the interface specification.
 
 1. Ports
 ========

@@ -120,12 +120,12 @@ The spine carries the data path in the order of the specification's units:
 unpacker and line buffer ports in the west, packetizer and bank channels in
 the centre, shaper, merge and byte lane in the east. The template's pins face
 the gap between it and line buffer 0, which is 218.6 um tall at any core
-height and opens east onto the packetizer gap. The north-east corner above the express queue holds
-no macro and takes the express ingress logic, beside its pins. The
-south-west corner under line buffer 1 and the south-east corner hold no
-macro either, and are left to filler (about a tenth of the core in run
-r09). No unit's nets run near them: the always-on logic serves the spine,
-the queue column and the east end, and would lengthen its nets to the
+height and opens east onto the packetizer gap. The north-east corner above the
+express queue holds no macro and takes the express ingress logic, beside its
+pins. The south-west corner under line buffer 1 and the south-east corner hold
+no macro either, and are left to filler (about a tenth of the core in run
+r09). No unit's nets run near them, because the always-on logic serves the
+spine, the queue column and the east end, and would lengthen its nets to the
 spine if it were fenced there. The placer is left free to use them.
 
 2.3 Halos and channels
@@ -389,9 +389,9 @@ scan_chains    8 chains, chain k from scan_in[k] to scan_out[k] on one clock (0 
                clk_mac, 6 clk_csi, 7 clk_rx), none ending on a synchronizer's first stage
 =============  ===========================================================================
 
-``make check-floorplan-case`` runs the check on tests/cases/floorplan_pin_side.json,
-a set of facts with pcs_tx_hold on the west edge, and passes only when the
-check fails on that pin.
+``make check-floorplan-case`` runs the check on
+tests/cases/floorplan_pin_side.json, a set of facts with pcs_tx_hold on the
+west edge, and passes only when the check fails on that pin.
 
 7. Results
 ==========

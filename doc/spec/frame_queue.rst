@@ -163,10 +163,10 @@ goes in the first cycle without a read of its bank.
 
 When one stream is written while its bank is read, the bank is asked for one
 write a cycle by the packetizer and one read every 8 cycles by the merge,
-which sends one byte a cycle, or 1.125 accesses a cycle. The buffer absorbs a read in
-each run of writes, and during a run of reads it fills after two words and
-wr_ready falls. The packetizer is then stalled for about one cycle in eight
-while it writes into a bank that is being read at the line rate. This
+which sends one byte a cycle, or 1.125 accesses a cycle. The buffer absorbs a
+read in each run of writes, and during a run of reads it fills after two words
+and wr_ready falls. The packetizer is then stalled for about one cycle in
+eight while it writes into a bank that is being read at the line rate. This
 answers finding DR-10 of the design review.
 
 The ordering gives two guarantees. A word that is still in the buffer is
@@ -218,10 +218,10 @@ before the clock stops always loads a cleared enable register, so the macro
 is never accessed twice by one request.
 
 Between the macro and its capture register there is nothing but wire. The
-capture register has no enable and no reset, and loads at every passing
-edge. The macro holds its output between reads, so a reload after a write or
-an idle edge keeps the same word. The budget of this path is given in the
-specification, Budgets.
+capture register has no enable and no reset, and loads at every passing edge.
+The macro holds its output between reads, so a reload after a write or an idle
+edge keeps the same word. The budget of this path is given in section 5 of the
+specification.
 
 5.3 Queue gate
 --------------
@@ -254,7 +254,7 @@ wakes (shaper chapter, section 4).
 
 mac_rst_n clears every pointer and count, the write buffers, the read command
 register and the return pipeline, so the queue is empty. It sets the enable
-flip-flops of the bank gates and of the queue gate to 1, so the queue and
-the banks are clocked through the reset. The contents of the macros are
-kept but can no longer be reached. The data, address and capture registers have no reset, because an
-enable or valid flag qualifies each of them.
+flip-flops of the bank gates and of the queue gate to 1, so the queue and the
+banks are clocked through the reset. The contents of the macros are kept but
+can no longer be reached. The data, address and capture registers have no
+reset, because an enable or valid flag qualifies each of them.

@@ -135,8 +135,8 @@ A request at clk_pkt edge k loads the read pointer into the macro address
 register. The macros read at edge k + 1 and the capture registers take their
 outputs at edge k + 2, so rd_data and rd_valid hold the pair after edge k + 2.
 Nothing lies between the macro outputs and the capture registers. The read
-pointer advances by one pair per request. Byte b of a line is in its pair b / 8,
-in bits [8(b mod 8) + 7 : 8(b mod 8)] of rd_data.
+pointer advances by one pair per request. Byte b of a line is in its pair b /
+8, in bits [8(b mod 8) + 7 : 8(b mod 8)] of rd_data.
 
 The read pointer is not checked against the write side. The packetizer must
 request exactly ceil(bytes / 8) pairs of every descriptor, in descriptor order,
@@ -190,8 +190,8 @@ Almost-full level         clk_csi   clk_mac   1       Level, u_sync_almost_full 
 ========================  ========  ========  ======  ==========================  =============  =============
 
 On the clk_csi side every register of these crossings is on clk_line_write
-(section 12). The committed pair pointer does not cross. The read side learns each line's
-length from its descriptor.
+(section 12). The committed pair pointer does not cross. The read side learns
+each line's length from its descriptor.
 
 8. Errors and resets
 ====================
@@ -322,16 +322,15 @@ pairs as with an ungated write side.
 =================
 
 A line waits at the head of the line buffer while its stream's queue region
-lacks room, and the lines behind it wait too (interface specification, Line
-buffer). In blanking nothing competes for the lane, so the frame ahead of
-the waiting line is sent as soon as its stream's credit has recovered, which
-takes up to 1,861,632 / IDLE_SLOPE cycles after that stream's previous
-frame (shaper chapter, section 2.1). That is correct for the waiting stream
-but not for a line of another stream behind it, which is stamped with its
-own line start and would leave late whenever the wait exceeds its
-presentation offset. With IDLE_SLOPE = 1 the wait is about 12.5 ms, and
-the 768-word and seven-line level is never reached when only one or two
-lines are behind.
+lacks room, and the lines behind it wait too (interface specification, section
+6.4). In blanking nothing competes for the lane, so the frame ahead of the
+waiting line is sent as soon as its stream's credit has recovered, which takes
+up to 1,861,632 / IDLE_SLOPE cycles after that stream's previous frame (shaper
+chapter, section 2.1). That is correct for the waiting stream but not for a
+line of another stream behind it, which is stamped with its own line start and
+would leave late whenever the wait exceeds its presentation offset. With
+IDLE_SLOPE = 1 the wait is about 12.5 ms, and the 768-word and seven-line
+level is never reached when only one or two lines are behind.
 
 The packetizer therefore drops the waiting line when it has waited longer
 than the WAIT_LIMIT register allows and the next line is of another stream

@@ -179,13 +179,12 @@ at the boundary edge in this order:
 2. the continuation of the preempted stream frame,
 3. the picked stream frame, no earlier than the edge after its pick.
 
-The last rule is the confirmation of a preemptable start: a stream frame
-picked at edge k starts at edge k + 1 at the earliest, and x_pending is
-looked at again then. An express word taken at or before edge k therefore
-goes first. The one exception follows an underrun. While the ingress steps
-over the rest of an aborted frame, x_pending stays low, so an express word
-taken then can lose to a pick in the same cycle and waits for the next
-preemption point.
+The last rule confirms a preemptable start. A stream frame picked at edge k
+starts at edge k + 1 at the earliest, and x_pending is looked at again then.
+An express word taken at or before edge k therefore goes first. The one
+exception follows an underrun. While the ingress steps over the rest of an
+aborted frame, x_pending stays low, so an express word taken then can lose to
+a pick in the same cycle and waits for the next preemption point.
 
 preempt_enable and add_frag_size are sampled when a stream frame starts and
 hold for all its fragments. A frame started with preemption disabled is sent

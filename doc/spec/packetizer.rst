@@ -4,11 +4,11 @@ Packetizer
 
 The packetizer turns each line of the line buffer into one frame in its
 stream's queue region. It reads the stream's header template from the 64x64
-template macro, stamps the fields of the interface specification, Stamped
-fields, and writes a control word, the header and the payload realigned to the
-header length. It handles one line at a time. All of its flip-flops and the
-template macro are on clk_pkt, the gated branch of clk_mac, and the unit sits
-in the gap between the line buffer and queue columns.
+template macro, stamps the fields given in section 5.2 of the interface
+specification, and writes a control word, the header and the payload realigned
+to the header length. It handles one line at a time. All of its flip-flops and
+the template macro are on clk_pkt, the gated branch of clk_mac, and the unit
+sits in the gap between the line buffer and queue columns.
 
 1. Ports
 ========
@@ -88,8 +88,8 @@ Template word w of stream s sits at macro address 8s + w. The unit reads the
 words that hold header bytes in address order, one per cycle while the write
 buffer has room. Each word goes from the macro into the capture register,
 which loads on every edge, and is stamped on its way into the write buffer.
-The stamped fields and their values are those of the interface specification,
-Stamped fields. The presentation time is desc_time plus PRES_OFFSET, added in
+The stamped fields and their values are those of section 5.2 of the interface
+specification. The presentation time is desc_time plus PRES_OFFSET, added in
 the first two cycles after the start.
 
 For an RFC 4175 stream a checksum pass comes first. It reads words 1, 2, 2, 2,
@@ -103,15 +103,15 @@ register together with the final sum.
 2.4 Payload realignment
 -----------------------
 
-Payload byte k is frame byte H + k, so it moves from lane k mod 8 of its pair to
-lane (k + H) mod 8. Each payload word is built from the current pair and the
-previous one, shifted by H mod 8 lanes in three stages of 4, 2 and 1 lanes.
-When H is not a multiple of 8, the header ends inside the first payload word.
-Template word floor(H/8), which holds the header's last bytes, is then read
-after the first pair has been requested, timed to reach the capture register
-in the cycle in which that pair arrives, and its lanes below H mod 8 fill the
-first payload word. A line with no payload writes that template word as its
-last header word instead.
+Payload byte k is frame byte H + k, so it moves from lane k mod 8 of its pair
+to lane (k + H) mod 8. Each payload word is built from the current pair and
+the previous one, shifted by H mod 8 lanes in three stages of 4, 2 and 1
+lanes. When H is not a multiple of 8, the header ends inside the first payload
+word. Template word floor(H/8), which holds the header's last bytes, is then
+read after the first pair has been requested, timed to reach the capture
+register in the cycle in which that pair arrives, and its lanes below H mod 8
+fill the first payload word. A line with no payload writes that template word
+as its last header word instead.
 
 A line takes ceil(P/8) pairs. It needs one more payload word than it has pairs
 when the bytes in its last pair (1 to 8) plus H mod 8 exceed 8. That word is
@@ -152,15 +152,15 @@ sends the stream's earlier frames.
 While a line waits, the lines behind it wait in the line buffer. When
 lb_almost_full is seen in a decision cycle and the line cannot start, it is
 dropped, so that one stream starved of credit cannot stop the others. A line
-that can start always starts, because it empties the line buffer. A line
-that started on a draining region holds the line buffer in the same way as a
+that can start always starts, because it empties the line buffer. A line that
+started on a draining region holds the line buffer in the same way as a
 waiting one, because its writes wait for the merge to free words. When
 lb_almost_full is seen in any cycle from such a start to the edge that takes
 the last word, the line is abandoned. A line that started with room for the
-whole frame is never abandoned. The unit then withdraws q_wr_valid, pulses q_wr_abort if any word of
-the frame was taken, and reads the rest of the line through. A line whose last
-word is taken at the same edge completes normally. A dropped or abandoned line
-does not count in the sequence counter.
+whole frame is never abandoned. The unit then withdraws q_wr_valid, pulses
+q_wr_abort if any word of the frame was taken, and reads the rest of the line
+through. A line whose last word is taken at the same edge completes normally.
+A dropped or abandoned line does not count in the sequence counter.
 
 A line that is read through still takes every one of its pairs, one request a
 cycle, because the line buffer frees room by pairs read. The unit is idle again

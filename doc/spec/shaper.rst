@@ -4,14 +4,14 @@ Stream shaper
 
 stream_shaper keeps one credit per stream and offers the lowest-numbered
 eligible stream to the preemption merge. The credit rules and the pick order
-are those of the interface specification, Pick and shaping. The credit
-registers run on clk_credit, the pick register on clk_egress, which the
-shaper shares with the merge, and the gap steps on the ungated clk_mac.
-All are reset by mac_rst_n. The egress clock stops whenever nothing is queued or in progress, also while credits are
-below zero, and the credit gate then passes only the edges that a credit
-needs (section 4). At every edge that reaches them, the credit registers
-catch up with the edges that did not, so every credit equals the credit
-table whenever it is read.
+are those of section 5.3 of the interface specification. The credit registers
+run on clk_credit, the pick register on clk_egress, which the shaper shares
+with the merge, and the gap steps on the ungated clk_mac. All are reset by
+mac_rst_n. The egress clock stops whenever nothing is queued or in progress,
+also while credits are below zero, and the credit gate then passes only the
+edges that a credit needs (section 4). At every edge that reaches them, the
+credit registers catch up with the edges that did not, so every credit equals
+the credit table whenever it is read.
 
 1. Ports
 ========
@@ -215,14 +215,13 @@ also gives credit_gap_next, the value that credit_gap takes at the next
 edge, which decides when the gap steps load (section 2).
 
 When a frame becomes ready after edge j with the egress clock stopped, the
-commit word was taken at edge j - 1 or earlier, so edges j and j + 1 reach
-the credits. Edge j applies the idle row over any gap, and edge j + 1 the
-queued row with m = 1. The egress gate
-opens at edge j + 2, as before, and the first pick is made at that edge. The
-credits follow the credit table, and the first pick after a stop comes one
-cycle later than with a running clock (interface specification, Pick and
-shaping). A testbench that models the credit cycle by cycle must allow for
-the later pick only.
+commit word was taken at edge j - 1 or earlier, so edges j and j + 1 reach the
+credits. Edge j applies the idle row over any gap, and edge j + 1 the queued
+row with m = 1. The egress gate opens at edge j + 2, as before, and the first
+pick is made at that edge. The credits follow the credit table, and the first
+pick after a stop comes one cycle later than with a running clock (interface
+specification, section 5.3). A testbench that models the credit cycle by cycle
+must allow for the later pick only.
 
 The pcs_tx_hold register is always on, so the lane holds correctly at the
 first edge after the egress clock restarts.

@@ -2,15 +2,14 @@
 Status port
 =============================================================================
 
-status_port holds the event counters and the registered read port. Counters
-of clk_mac events count on clk_control. Counters of events in clk_csi and
-clk_rx count in Gray code on the gated clock of the region that raises the
-event (clk_unpack and clk_receive), and cross to clk_mac through two-flop
-synchronizers on clk_status. The read register is on clk_status, and only
-the read address register and the map_valid synchronizer are on the ungated
+status_port holds the event counters and the registered read port. Counters of
+clk_mac events count on clk_control. Counters of events in clk_csi and clk_rx
+count in Gray code on the gated clock of the region that raises the event
+(clk_unpack and clk_receive), and cross to clk_mac through two-flop
+synchronizers on clk_status. The read register is on clk_status, and only the
+read address register and the map_valid synchronizer are on the ungated
 clk_mac. The address map and the read timing seen at the port are given in
-the interface specification, Status port, and are not changed by the
-gates.
+section 4 of the interface specification and are not changed by the gates.
 
 1. Counters
 ===========

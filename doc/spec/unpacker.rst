@@ -247,8 +247,8 @@ No enabled stream matches                  Packet dropped                       
 =========================================  ==========================================  =====  ================
 
 Bits 0 and 1 are high in the cycle after edge h + 6, and bits 3 to 5 in the
-cycle after the accept edge h + 8. Bit 2 is high with wr_end. A dropped packet is
-counted once, at the first failing check in the order of the interface
+cycle after the accept edge h + 8. Bit 2 is high with wr_end. A dropped packet
+is counted once, at the first failing check in the order of the interface
 specification, section 6.2.
 
 6.2 Resets

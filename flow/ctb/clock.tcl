@@ -36,7 +36,7 @@ proc move_loads {iterms net} {
     }
 }
 
-# Centre of the instances of a list of pins, in database units
+# Pin centroid in database units
 proc pin_centroid {iterms} {
     set xs {}
     set ys {}
@@ -61,8 +61,7 @@ proc buffer_loads {name master iterms} {
     return $buffer
 }
 
-# Groups of pins by location, k-means from seeds spread along the list
-# sorted west to east
+# K-means pin groups, seeded west to east
 proc cluster_pins {iterms count} {
     set points [lmap iterm $iterms { list $iterm {*}[pin_centroid [list $iterm]] }]
     set points [lsort -real -index 1 $points]
@@ -325,8 +324,7 @@ foreach centre [list $mac_centre $csi_centre $rx_centre] {
 # =============================================================================
 # Non-default rule
 # =============================================================================
-# Trunks and branches take double width and double spacing on Metal5 and
-# TopMetal1
+# Double width and spacing on Metal5 and TopMetal1
 set tech [ord::get_db_tech]
 set rule_width {}
 set rule_spacing {}
@@ -518,7 +516,7 @@ proc ancestors {net roots} {
     return $chain
 }
 
-# Clock pins below a net through buffers only, leaving out the gates' pins
+# Ungated sinks below a net
 proc ungated_sinks {net} {
     set sinks {}
     set pending [list $net]
@@ -536,7 +534,7 @@ proc ungated_sinks {net} {
     return $sinks
 }
 
-# Everything is measured once, before any gate moves
+# Measure before moving gates
 set arrival {}
 set moves {}
 foreach gate $enable_gates {
@@ -607,7 +605,7 @@ proc mean_of {latency names} {
     return [expr {[llength $values] ? [mean $values] : 0.0}]
 }
 
-# Taps and macro groups below a gate, through the script's own buffers
+# Taps and macro groups below a gate
 proc subtrees {net} {
     set found {}
     set pending [list $net]
@@ -659,7 +657,7 @@ proc measure_all {} {
     return [clock_latencies $all $::report_corner]
 }
 
-# Pads ahead of a group of pins, as one chain
+# Pad chain ahead of pins
 proc pad_pins {iterms delay} {
     global pad_buffer pad_count pad_delay
     set steps [expr {max(1, int(round($delay / $pad_delay)))}]
@@ -770,7 +768,7 @@ for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
 }
 
-# One line per tree: its mean latency before and after, and the buffers added
+# Balance report
 set latency [measure_trees]
 file mkdir $report_dir
 set file [open $report_dir/clock_balance.rpt w]

@@ -155,7 +155,7 @@ foreach inst $locked {
 check_placement -verbose -report_file_name $report_dir/eco_violations.rpt
 connect_supplies
 
-# Nets whose pins changed or moved lose their wires and are routed again
+# Unroute changed nets
 set touched {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -181,7 +181,7 @@ if {[check_antennas -report_file $report_dir/eco_antenna.rpt]} {
     repair_antenna_round eco $route_args
 }
 
-# Reworked trunk nets routed again with their rule
+# Reroute reworked trunk nets
 set reworked {}
 foreach {net rule} $::trunk_rules {
     if {[wire_shapes [$net getWire]] ne [dict get $routed_trunk [$net getName]]} { lappend reworked $net }

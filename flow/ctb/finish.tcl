@@ -60,7 +60,7 @@ if {[info exists ::env(FLOW_VIEW_MODE)]} {
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_${corner}_model.lib
 
-    # Port figures of the database itself, for the check of the model
+    # Port figures for the model check
     source scripts/views/port_timing.tcl
     write_port_timing $report_dir/liberty_${corner}_database.txt
     exit

@@ -11,8 +11,7 @@ link_design $design
 read_constraints
 check_constraints
 
-# Every buffer from mapping goes, as remove_buffers without names does. No
-# clock tree exists yet, and repair after placement puts back what is needed.
+# Mapping buffers removed
 remove_buffers
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_low /]] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[join $tie_high /]] 0]
@@ -65,7 +64,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # =============================================================================
 # Macros
 # =============================================================================
-# Columns and tiers of the macro plan
+# Macro columns and tiers
 set spine_bottom [expr {$core_bottom + 2 * $bank_height + $channel_height}]
 set spine_top    [expr {$core_top - 2 * $bank_height - $channel_height}]
 set centre_left  [expr {ceil(($core_left + $template_width + $packetizer_gap) / $site_width) * $site_width}]
@@ -95,7 +94,7 @@ foreach {role master pattern tier column} $macro_plan {
     $inst setPlacementStatus LOCKED
 }
 
-# Macros must lie inside the core, on the manufacturing grid, apart
+# Macro placement checks
 set grid   [[ord::get_db_tech] getManufacturingGrid]
 set core   [[ord::get_db_block] getCoreArea]
 set macros [lmap {role master pattern tier column} $macro_plan { find_macro $role }]
@@ -121,7 +120,7 @@ if {$spine_top - $spine_bottom < $spine_min_height} {
 # =============================================================================
 # Rows and keep-outs
 # =============================================================================
-# Rows stop a halo away from every macro
+# Rows clear of macro halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # A channel lies between the inner and outer macro of one column. Logic kept
@@ -146,8 +145,7 @@ foreach {outer inner} {bank_3 bank_2 bank_1 bank_0 template line_buffer_0} {
 # =============================================================================
 # Pins
 # =============================================================================
-# Each group of the pin plan goes to its side, within its span, bus bits in
-# order of index.
+# Pin groups by side and span
 proc bit_order {name} {
     if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
         return [format "%s %06d" $base $index]

@@ -9,7 +9,7 @@ source flow/lib/facts.tcl
 load_stage pdn
 check_constraints
 
-# Every switching port gets its own buffer
+# Port buffers
 buffer_ports -inputs -outputs
 
 # =============================================================================
@@ -70,7 +70,7 @@ foreach {role master pattern tier column} $macro_plan {
 }
 utl::info FLW 60 "$captured macro capture registers moved beside their pins"
 
-# Chains follow the placed flops of each region
+# Scan chains by placement
 source flow/ctb/scan.tcl
 scan_stitch
 estimate_parasitics -placement
@@ -86,11 +86,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 optimize_mirroring
 
-# Stops the stage on any violation
 check_placement -verbose -report_file_name $report_dir/place_violations.rpt
 
-# Every cell now sits on a rail, and the cells that repair added join the
-# supply nets
+# Supply connections
 connect_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $report_dir/place_$net.rpt

@@ -32,7 +32,7 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 # detailed router, which applies it.
 find_trunk_rules
 
-# Overflow stops the stage here, before any detailed routing
+# Global route, trunk rule off
 set_trunk_rules 0
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
@@ -51,7 +51,6 @@ connect_supplies
 # =============================================================================
 # Detailed route
 # =============================================================================
-# The layer range is the one set for global routing
 set route_args [list -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
 set_trunk_rules 1
 detailed_route {*}$route_args

@@ -2,7 +2,7 @@
 # scan.tcl : scan flop replacement and chain stitching
 # =============================================================================
 
-# Scan twin of every flop master that synthesis and sizing use
+# Scan twins of flop masters
 set scan_twins {
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
@@ -174,7 +174,7 @@ proc scan_driver {net} {
     return ""
 }
 
-# The net that feeds the first flop of chain index, behind a port buffer
+# Scan input net of a chain
 proc scan_input_net {index} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -222,7 +222,7 @@ proc scan_connect_output {index net} {
     [$buffer findITerm X] connect $port_net
 }
 
-# Removes tie cells left without a load on a net, and the net if it is empty
+# Unloaded tie cell removal
 proc scan_remove_tie {net} {
     if {$net eq "NULL"} return
     set loads [llength [$net getBTerms]]
@@ -309,7 +309,7 @@ proc scan_stitch {} {
             set first [expr {$part * $total / $count}]
             set last  [expr {($part + 1) * $total / $count - 1}]
 
-            # Runs of one branch, each ending on a flop that may end a run
+            # Runs of one branch
             set runs {}
             foreach item [lrange $sequence $first $last] {
                 lassign $item inst branch

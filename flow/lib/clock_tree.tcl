@@ -33,7 +33,7 @@ proc is_diode {inst} {
     return [string match sg13g2_antenna* [[$inst getMaster] getName]]
 }
 
-# The specification's gates, as against those that synthesis adds on enables
+# Regional gates, not synthesis gates
 proc is_regional_gate {inst} {
     return [expr {[is_clock_gate $inst] && [string match u_clock_control/* [plain_name $inst]]}]
 }
@@ -67,8 +67,7 @@ proc clock_region {iterm} {
     return {}
 }
 
-# Clock pins of registers, latches and macros below a net, through buffers,
-# inverters and clock gates
+# Clock sinks below a net
 proc clock_sinks {net} {
     set sinks {}
     set pending [list $net]
@@ -117,8 +116,7 @@ proc mean {values} {
 # =============================================================================
 # Port flops
 # =============================================================================
-# Registers that drive an output port or take an input port, through port
-# buffers
+# Registers at the ports
 proc port_flops {patterns} {
     set block [ord::get_db_block]
     set flops {}
@@ -159,8 +157,7 @@ proc port_flops {patterns} {
 # =============================================================================
 # Report
 # =============================================================================
-# Insertion delay and skew per domain and region, the PCS port flops, and the
-# enable slack of every regional gate, at one corner of the loaded mode
+# Latency, skew and gate enable slack
 proc write_clock_tree_report {path corner mode} {
     set block [ord::get_db_block]
 

@@ -58,8 +58,7 @@ proc chain_step {net} {
     return {end {}}
 }
 
-# The clock port that a register pin traces back to, through buffers,
-# inverters and clock gates
+# Clock port of a register pin
 proc clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {

@@ -51,7 +51,7 @@ proc read_constraints {} {
     }
 }
 
-# A pin or port with a finite slack is timed, by a clock or by set_max_delay
+# Timed pin or port
 proc bounded {name} {
     set pins [get_pins -quiet $name]
     if {![llength $pins]} { set pins [get_ports -quiet $name] }
@@ -101,7 +101,7 @@ proc connect_supplies {} {
 # =============================================================================
 # Queries
 # =============================================================================
-# The instance that plays a role of the macro plan, by master and name
+# Macro of a plan role
 proc find_macro {role} {
     foreach {name master pattern tier column} $::macro_plan {
         if {$name ne $role} continue
@@ -180,8 +180,7 @@ proc report_stage {stage} {
     puts [exec cat $::report_dir/$stage.rpt]
 }
 
-# Setup at the report corner and hold at every corner, as figures, per clock
-# and as the worst paths, then slew, capacitance and fanout violators
+# Stage timing and electrical reports
 proc report_stage_timing {stage} {
     set file $::report_dir/$stage.timing.rpt
     report_checks -scenes $::report_corner -path_delay max -group_path_count 1 -format end > $file
@@ -202,8 +201,7 @@ proc report_stage_timing {stage} {
 # =============================================================================
 # Extraction
 # =============================================================================
-# Extracts the routed layout at the kit's nominal rules into NAME.spef and
-# writes a copy for each corner with its capacitance scale, NAME_CORNER.spef
+# SPEF per corner from nominal rules
 proc extract_corners {name} {
     dict for {layer ohms} $::cut_ohms {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms

@@ -22,8 +22,7 @@ def fail(message):
 # =============================================================================
 # Parsing
 # =============================================================================
-# The least spacing of each layer: a plain SPACING, or the first entry of its
-# parallel run length table
+# Minimum spacing per layer
 def layer_spacing(tech_lef):
     spacing = {}
     layer = None

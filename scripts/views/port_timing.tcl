@@ -3,10 +3,11 @@
 # =============================================================================
 
 # Each figure is taken as write_timing_model takes it, so that a database and
-# the model written from it give the same number for the same path. Inputs:
-# setup = data - capture latency + setup time, hold = capture latency - data
-# + hold time. Outputs: port arrival after the launching edge. Uncertainty is
-# left out on both sides.
+# the model written from it give the same number for the same path. An
+# input's setup figure is the data arrival less the capture latency plus the
+# setup time, and its hold figure is the capture latency less the data arrival
+# plus the hold time. An output's figure is its port arrival after the
+# launching edge. Uncertainty is left out on both sides.
 
 proc port_timing_ns {seconds} {
     return [format %.4f [expr {$seconds * 1e9}]]
