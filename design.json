@@ -115,17 +115,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=express",
+      "+test=express,idle_express,ip5",
       "+test=preempt",
-      "+test=hold",
-      "+test=shaper",
-      "+test=csi",
-      "+test=config",
-      "+test=reset_mac",
-      "+test=reset_csi",
-      "+test=reset_rx",
-      "+test=bank",
-      "+test=underrun"
+      "+test=hold,idle_hold",
+      "+test=shaper,idle_credit",
+      "+test=csi,idle_csi,idle_status",
+      "+test=config,idle_config,ip3",
+      "+test=reset_mac,idle_reset_mac,ip6",
+      "+test=reset_csi,idle_reset_csi",
+      "+test=reset_rx,idle_reset_rx",
+      "+test=bank,ip2",
+      "+test=underrun,ip1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -160,16 +160,16 @@ those cases beyond the findings below, which were all accepted.
 ======  ========  ============================================  =============================================  ==========================
 Case    Severity  Failing case                                  Fix                                            Covered by
 ======  ========  ============================================  =============================================  ==========================
-IP-1    serious   The one-cycle credit update with the new      The product of IDLE_SLOPE and the next gap     pending
-                  IDLE_SLOPE x gap product came to 7.49 ns      is registered one edge ahead, which is exact
-                  against 7.51 required in a trial synthesis    because IDLE_SLOPE changes only at edges that
-                  without wires, about 5 ns for the product     reset the gap
-                  against the plan's 1 ns
-IP-2    serious   A line behind a stream whose waiting head     A head line that has waited longer than a      pending
+IP-1    serious   The one-cycle credit update with the new      The step after a gap is a register, built by   bench ``ip1``, ``idle_credit``
+                  IDLE_SLOPE x gap product came to 7.49 ns      adding one IDLE_SLOPE for each stopped edge,
+                  against 7.51 required in a trial synthesis    so the update has no multiplier; a registered
+                  without wires, about 5 ns for the product     product would be wrong after an IDLE_SLOPE
+                  against the plan's 1 ns                       write
+IP-2    serious   A line behind a stream whose waiting head     A head line that has waited longer than a      bench ``ip2``
                   line has no room (IDLE_SLOPE = 1) left only   configured limit is dropped and counted when
                   after 12.5 ms, past its presentation time,    another stream's line is behind it
                   and kept five gates open through blanking
-IP-3    minor     The proof that a Gray count has settled       Proof restated: the level is high from two     pending
+IP-3    minor     The proof that a Gray count has settled       Proof restated: the level is high from two     bench ``ip3``
                   before its synchronizer's gate closes took    source edges before the change to one after,
                   the activity level as high for two clk_mac    and the tail covers its fall
                   edges, which clk_rx does not give
@@ -177,10 +177,17 @@ IP-4    minor     The idle estimate counted a status-gate       Status row corre
                   saving at full load, although the status      the measured figure is the routed run's        the routed run
                   gate follows the egress wake; it was built
                   on r04, not on r09
-IP-5    minor     Flag groups of five flip-flops on one enable  One shared enable for the small flag groups,   pending
+IP-5    minor     Flag groups of five flip-flops on one enable  One shared enable for the small flag groups,   bench ``ip5``
                   were counted as gated, although synthesis     and flop counts taken after synthesis
                   gates groups of eight or more only
-IP-6    minor     Five sentences contradicted the gate and      Reworded to match the shaper chapter and the   document only
+IP-6    minor     Five sentences contradicted the gate and      Reworded to match the shaper chapter and the   bench ``ip6``
                   reset tables                                  reset table
 ======  ========  ============================================  =============================================  ==========================
 
+The bench runs that cover the change as a whole are ``idle_express``
+(express latency after the egress gate has closed, at most 3 cycles),
+``idle_hold``, ``idle_status``, ``idle_config``, ``idle_csi``,
+``idle_credit`` (frame starts against a credit model written from the
+interface's credit table) and ``idle_reset_mac``, ``idle_reset_csi`` and
+``idle_reset_rx``. They run as further cases of the twelve bench runs, and
+every one passes at commit 371788b.

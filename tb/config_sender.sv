@@ -27,6 +27,7 @@ module config_sender
   logic [47:0] destination;
   logic [15:0] ethertype;
   int          padding;
+  int          preamble;          // 0x55 bytes ahead of the delimiter
   int          gap;               // idle clk_rx cycles after the frame
 
   bit busy;
@@ -50,6 +51,7 @@ module config_sender
     destination    = 48'h02_43_54_42_00_01;
     ethertype      = 16'h88B5;
     padding        = 0;
+    preamble       = 7;
   endfunction
 
   function automatic void add(logic [7:0] kind, logic [7:0] address, logic [63:0] data);
@@ -99,7 +101,7 @@ module config_sender
     if (bad_fcs)
       fcs = fcs ^ 32'h0000_0100;
 
-    repeat (7)
+    repeat (preamble)
       frame.push_back(PREAMBLE);
     frame.push_back(SFD);
     foreach (body[i])

@@ -166,6 +166,8 @@ bit     hold_rules;
 int     hold_rule_turn;
 longint hold_rule_packet;
 int     hold_rules_done;
+longint hold_first;
+longint hold_last;
 
 initial begin
   hold_chance      = 0;
@@ -175,6 +177,8 @@ initial begin
   hold_rule_turn   = 0;
   hold_rule_packet = -1;
   hold_rules_done  = 0;
+  hold_first       = -1;
+  hold_last        = -1;
   pcs_tx_hold      = 1'b0;
 end
 
@@ -205,7 +209,10 @@ always @(posedge clk_mac) begin
     hold_remaining = hold_rule_turn == 3 ? 20 : hold_rule_turn + 1;
   end
 
+  // hold_first to hold_last are the edges at which the design samples the hold
   if (hold_force)
+    pcs_tx_hold <= 1'b1;
+  else if (edge_count + 2 >= hold_first && edge_count + 2 <= hold_last)
     pcs_tx_hold <= 1'b1;
   else if (hold_remaining > 0) begin
     hold_remaining--;
@@ -727,8 +734,71 @@ endtask
 // =============================================================================
 `include "ctb_tests.svh"
 
+// A run may list several cases, separated by commas, so that the bench stays
+// within its count of runs. Each case after the first starts from a fresh
+// bench and a reset of all three domains.
+string cases[$];
+
+function automatic int case_limit_us(string name);
+  case (name)
+    "workload":    return 1500;
+    "shaper":      return 1500;
+    "bank":        return 1500;
+    "sweep":       return 4000;
+    "idle_status": return 2000;
+    "idle_credit": return 4000;
+    "ip1":         return 4000;
+    "ip2":         return 4000;
+    default:       return 1000;
+  endcase
+endfunction
+
+task automatic restart_bench();
+  sts_addr = '0;
+  enabled = '0;
+  mac_ctrl = '0;
+  config_applied = 0;
+  config_dropped = 0;
+  background = 0;
+  frames_discarded = 0;
+  foreach (vc_line[i])
+    vc_line[i] = 0;
+  foreach (csi_expected[i])
+    csi_expected[i] = 0;
+  u_scoreboard.restart();
+  u_scoreboard.time_window_ns = 400;
+  u_scoreboard.line_tolerance = 0;
+  u_scoreboard.preemption_enabled = 0;
+  u_monitor.add_frag_size = 0;
+  u_monitor.preemption = 0;
+  u_express.requests.delete();
+  u_express.first_edges.delete();
+  u_express.word_edges.delete();
+  u_express.words_taken = 0;
+  u_ppi.skew = 0;
+  u_ppi.lead = 1;
+  u_ppi.tail = 1;
+  u_ppi.filler = 0;
+  u_ppi.blanking = 16;
+  u_config.commands.delete();
+  u_config.clear_faults();
+  u_config.gap = 250;
+  hold_chance = 0;
+  hold_lengths.delete();
+  hold_remaining = 0;
+  hold_force = 0;
+  hold_rules = 0;
+  hold_rule_turn = 0;
+  hold_rule_packet = -1;
+  hold_rules_done = 0;
+  hold_first = -1;
+  hold_last = -1;
+endtask
+
 initial begin
   int limit_us;
+  int from;
+  string list;
   sts_addr = '0;
   monitor_armed = 1'b0;
   edge_check = 0;
@@ -744,13 +814,16 @@ initial begin
   foreach (csi_expected[i])
     csi_expected[i] = 0;
 
-  case (test)
-    "workload":  limit_us = 1500;
-    "shaper":    limit_us = 1500;
-    "bank":      limit_us = 1500;
-    "sweep":     limit_us = 4000;
-    default:     limit_us = 1000;
-  endcase
+  list = test;
+  from = 0;
+  for (int i = 0; i <= list.len(); i++)
+    if (i == list.len() || list[i] == ",") begin
+      cases.push_back(list.substr(from, i - 1));
+      from = i + 1;
+    end
+  limit_us = 0;
+  foreach (cases[k])
+    limit_us += case_limit_us(cases[k]);
   fork
     begin
       #(limit_us * 1000.0);
@@ -760,23 +833,32 @@ initial begin
     end
   join_none
 
-  reset_all();
-  case (test)
-    "workload":  run_workload();
-    "express":   run_express();
-    "preempt":   run_preempt();
-    "hold":      run_hold();
-    "shaper":    run_shaper();
-    "csi":       run_csi();
-    "config":    run_config();
-    "reset_mac": run_reset_mac();
-    "reset_csi": run_reset_csi();
-    "reset_rx":  run_reset_rx();
-    "bank":      run_bank();
-    "underrun":  run_underrun();
-    "sweep":     run_sweep();
-    default:     fail($sformatf("no run named %s", test));
-  endcase
+  foreach (cases[k]) begin
+    test = cases[k];
+    if (k > 0)
+      restart_bench();
+    reset_all();
+    case (test)
+      "workload":  run_workload();
+      "express":   run_express();
+      "preempt":   run_preempt();
+      "hold":      run_hold();
+      "shaper":    run_shaper();
+      "csi":       run_csi();
+      "config":    run_config();
+      "reset_mac": run_reset_mac();
+      "reset_csi": run_reset_csi();
+      "reset_rx":  run_reset_rx();
+      "bank":      run_bank();
+      "underrun":  run_underrun();
+      "sweep":     run_sweep();
+      "idle_express", "idle_hold", "idle_status", "idle_config", "idle_csi", "idle_reset_mac",
+      "idle_reset_csi", "idle_reset_rx", "idle_credit", "ip1", "ip2", "ip3", "ip5", "ip6":
+                   run_idle_case();
+      default:     fail($sformatf("no run named %s", test));
+    endcase
+  end
+  test = list;
 
   $display("run %s finished at %0.0f ns, %0d clk_mac cycles", test, $realtime, edge_count);
   if (error_count > 0) begin

@@ -1926,3 +1926,5 @@ task automatic run_sweep();
   finish_run();
   check_line_accounting();
 endtask
+
+`include "ctb_idle_tests.svh"
