@@ -1002,13 +1002,21 @@ endtask
 // is zero when it becomes queued. Frame B of the same stream is queued while
 // A's credit is still below zero, from during A to many cycles after the
 // egress clock has stopped, at every phase of the credit gate's recovery
-// edges. The credit before A's first byte is the slope times the q cycles A
-// was queued, A's bytes count at the edges where the lane shows them, and an
-// IDLE_SLOPE write seen at edge w is used from edge w + d. B becomes eligible
-// at the first edge at which the credit is zero or more, and its first byte
-// is on the lane a fixed number of cycles later. q, d and that delay are set
-// by the pick and lane pipeline, which the specification leaves open, so the
-// model must fit every case with one value of each.
+// edges. A's bytes count at the edges where the lane shows them, and B
+// becomes eligible at the first edge at which the credit is zero or more.
+//
+// The pick and lane timing fix every other cycle, so each case is checked
+// to the cycle. A frame queued after edge j with the egress clock stopped is
+// picked at j + 2, taken at j + 3 and started at j + 4, so its first byte is
+// on the lane after edge j + 5 and its credit has gained four slopes by then.
+// B, queued with the egress clock running, is picked at the edge that brings
+// its credit to zero or more and is on the lane three edges later. An IDLE_SLOPE
+// value that the status port shows after edge w + 1 was written at edge w
+// and counts from edge w + 1.
+localparam int CREDIT_QUEUED_EDGES = 4;
+localparam int CREDIT_SLOPE_DELAY  = 1;
+localparam int CREDIT_PICK_TO_LANE = 3;
+
 typedef struct {
   string  name;
   int     slope_a;
@@ -1039,42 +1047,23 @@ function automatic longint credit_eligible(credit_case_t c, int queued, int dela
   return c.slope_b == 0 ? -1 : change - 1 + ceil_div(-credit, c.slope_b);
 endfunction
 
-// Checks every case against the model and reports the fit
-function automatic void fit_credit_cases(string what, int first = 0);
-  longint lag;
-  int fits;
-  bit consistent;
-  string found;
-  fits = 0;
-  found = "";
-  for (int queued = 0; queued <= 16 * sweep_scale; queued++)
-    for (int delay = -8; delay <= 16 * sweep_scale; delay++) begin
-      consistent = 1;
-      lag = -1;
-      for (int i = first; i < credit_cases.size() && consistent; i++) begin
-        if (i == first)
-          lag = credit_cases[i].start_b - credit_eligible(credit_cases[i], queued, delay);
-        else if (credit_cases[i].start_b - credit_eligible(credit_cases[i], queued, delay) != lag)
-          consistent = 0;
-      end
-      if (consistent) begin
-        fits++;
-        if (fits <= 3)
-          found = {found, $sformatf(" q=%0d d=%0d lag=%0d", queued, delay, lag)};
-      end
+// Every case against the model, to the cycle
+function automatic void check_credit_cases(string what, int first = 0);
+  longint expected;
+  int wrong;
+  wrong = 0;
+  for (int i = first; i < credit_cases.size(); i++) begin
+    expected = credit_eligible(credit_cases[i], CREDIT_QUEUED_EDGES, CREDIT_SLOPE_DELAY) + CREDIT_PICK_TO_LANE;
+    if (credit_cases[i].start_b != expected) begin
+      wrong++;
+      fail($sformatf("%s, %s: B started at edge %0d, %0d cycles off the credit model (A on the lane %0d to %0d, slope %0d then %0d from edge %0d)",
+                     what, credit_cases[i].name, credit_cases[i].start_b, credit_cases[i].start_b - expected,
+                     credit_cases[i].start_a, credit_cases[i].end_a, credit_cases[i].slope_a,
+                     credit_cases[i].slope_b, credit_cases[i].write_edge));
     end
-  if (fits == 0) begin
-    fail($sformatf("%s: no single pipeline delay fits the credit model to the cycle in all %0d cases", what,
-                   credit_cases.size() - first));
-    for (int i = first; i < credit_cases.size(); i++)
-      $display("  %s: A on the lane %0d to %0d, slope %0d then %0d from edge %0d, B starts at %0d, %0d cycles after the model's eligible edge with q=4 d=0",
-               credit_cases[i].name, credit_cases[i].start_a, credit_cases[i].end_a, credit_cases[i].slope_a,
-               credit_cases[i].slope_b, credit_cases[i].write_edge, credit_cases[i].start_b,
-               credit_cases[i].start_b - credit_eligible(credit_cases[i], 4, 0));
   end
-  else
-    $display("%s: %0d cases fit the credit model to the cycle (%0d fits:%s)", what, credit_cases.size() - first,
-             fits, found);
+  $display("%s: %0d of %0d cases start at the credit model's edge", what, credit_cases.size() - first - wrong,
+           credit_cases.size() - first);
 endfunction
 
 // Frame A, then line B handed to the PPI after_csi clk_csi cycles after A's
@@ -1231,7 +1220,7 @@ task automatic run_idle_credit();
   wait_mac(3000);
   for (int offset = 0; offset < 20 * sweep_scale; offset += 4)
     credit_case("stream 3 at 40", 3, library_line(GROUP_SHORT, 3, 4), library_line(GROUP_SHORT, 3, 2), offset);
-  fit_credit_cases("idle_credit");
+  check_credit_cases("idle_credit");
 
   // A frame queued after the credit is back at zero starts as after a long
   // idle period
@@ -1265,7 +1254,7 @@ task automatic run_idle_credit();
   wait_mac(40);
   credit_case("C and D after a positive credit", 3, library_line(GROUP_FORMAT, 3, 2),
               library_line(GROUP_FORMAT, 3, 3), -10);
-  fit_credit_cases("positive credit at a stop", first);
+  check_credit_cases("positive credit at a stop", first);
 
   finish_run();
   check_line_accounting();
@@ -1300,7 +1289,7 @@ task automatic run_ip1();
   for (int phase = 0; phase < 15 * sweep_scale; phase += 5)
     credit_case($sformatf("slope 100 to 60, written %0d clk_rx cycles after A", 300 + phase), 0,
                 library_line(GROUP_FORMAT, 0, 0), line_b, 600, 60, 300 + phase);
-  fit_credit_cases("ip1");
+  check_credit_cases("ip1");
 
   finish_run();
   check_line_accounting();

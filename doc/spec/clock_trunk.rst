@@ -394,8 +394,16 @@ The items below are open.
   clknet_trunk_clk_mac_2 (runs r07 to r09). On r09 the trunk report's
   routing check finds that net with 288.56 um less Metal5, 49.98 um less
   TopMetal1, 50.83 um more Metal4, 11 more vias and an antenna diode added,
-  and the clock_trunk rule gone from all nine trunk and branch nets. Six of
-  the others differ by 0.2 to 7.8 um on Metal5 and TopMetal1 with the same
-  pins and vias, which was not looked into further.
-- Clock pins of 45 sinks exceed 150 ps of slew at the typical corner, on
-  leaves of five sinks spread over up to 264 um.
+  and the clock_trunk rule gone from all nine trunk and branch nets. In r10
+  it left two branch nets open, with shapes under the minimum width and
+  area. Two ways of holding the nets failed on r10's routed database
+  (special nets with blockages of their shapes lost the port nets' guides,
+  DRT-0218, and special nets with their shapes as special wires stopped the
+  router, DRT-0053). The stage now routes every trunk or branch net whose
+  shapes changed again on its own with the rule, which keeps them whole and
+  ruled but not as routed, so the routing check still fails where the
+  router reworked a net. Holding the nets through a DEF in a scratch
+  session has not been tried.
+- Clock pins of 45 sinks exceed 150 ps of slew at the typical corner in
+  r09 (56 in r10), on leaves whose driver the tree builder left up to
+  280 um away. The clock stage now moves such drivers to their sinks.
