@@ -140,6 +140,12 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open (r09: 2.56 to 3.67 ns
         regional gates' drive buffers ended up to     must keep the trunk's routing, and the
         300 um from their gates                       latest region still sets the others through
                                                       the balancing pads
+W-10    Mutants on 1e265a2: the credit gate's wake    Open. Neither changes a port: the first only   ``signoff`` mutants;
+        stuck at 1, and one bit of the gap compare    keeps the credit clock running, and the        ``make idle-power``
+        that loads the credit step, survive the       second only reloads the step of streams whose  sees the first as power
+        bench                                         credit or slope is zero. The bench may not
+                                                      look inside the design, so gate activity is
+                                                      judged by the idle-power check alone
 ======  ============================================  =============================================  ==========================
 
 4. Review of the idle-power change

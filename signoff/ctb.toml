@@ -76,7 +76,7 @@ from   = ["u_line_buffer.read_pair_gray[*]_reg", "u_line_buffer.desc_write_gray[
           "u_command_fifo.read_gray[*]_reg", "u_command_fifo.commit_request_reg", "u_command_fifo.commit_ack_reg",
           "u_config_registers.u_map_handshake.request_reg", "u_config_registers.u_map_handshake.ack_reg",
           "u_config_registers.map_valid_reg", "u_status_port.csi_gray[*]_reg", "u_status_port.dropped_gray[*]_reg",
-          "u_clock_control.unpacker_enable_reg", "u_clock_control.receiver_enable_reg", "u_clock_control.read_active_reg"]
+          "u_clock_control.u_gate_unpacker.enable_reg", "u_clock_control.receiver_enable_reg", "u_clock_control.read_active_reg"]
 reason = "Gray pointers and counters, the line-start toggle, handshake requests and acknowledges, two level flags and three gate activity levels, each bit into a two-stage synchronizer"
 
 [[crossing]]

@@ -195,6 +195,9 @@ if {[llength $reworked]} {
     global_route -end_incremental
     set_trunk_rules 1
     detailed_route {*}$route_args
+    if {[check_antennas -report_file $report_dir/eco_antenna.rpt]} {
+        repair_antenna_round eco $route_args
+    }
 }
 set_trunk_rules 1
 
