@@ -22,6 +22,7 @@ r07     709d8ef  finish    -0.054   -0.089    0.044     0         0       958,74
 r08     d5757c4  finish    -        -         -         0         0       958,747      r08_eco.rst
 r09     6b45b53  finish    -0.055   -0.091    0.040     0         0       958,731      r09_eco.rst
 r10     4e9937c  signoff   0.197    0.000     0.036     0         0       960,266      r10_signoff.rst
+r11     6f8eb77  signoff   0.029    0.000     0.042     0         0       987,739      r11_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off

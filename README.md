@@ -9,65 +9,64 @@ control processor by IEEE 802.3br frame preemption, and drives the
 1000BASE-T1 PCS one byte per 125 MHz clock. It is one flat block, `ctb`, in
 IHP SG13G2, with eight SRAM macros and a gated clk_mac trunk.
 
-![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r09_route.png)
+![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r11_route.png)
 
-*Routed run r09 (RTL frozen at 7fee403, flow at 6b45b53), 2,340 x 1,569 um.*
+*Run r11 (RTL 371788b, flow 6f8eb77), 2,376 x 1,584 um, from `make signoff` on a clean checkout.*
 
-**Status: not signed off.** The full-size design is routed, repaired on
-its extracted parasitics and streamed, and every check of the sign-off
-command has been run on it in both modes (run r09; DRC in a run of its
-own). Hold is met at all three corners and setup misses by 55 ps on two
-paths. The clock tree is 0.3 to 1 ns later than its target, some nets miss
-the slew limit, and idle power is far above its limit. The RTL is frozen
-at commit 7fee403 (plan, section 9).
+**Status: not signed off, and release 1.0 is not declared.** Run r11 took
+the RTL of the idle-power change through every stage to GDS and through
+`signoff run` in both modes from a clean checkout. Setup and hold are met
+at every corner, the bench and its netlist runs pass, and idle power fell
+from 70.5% to 24.5% of full load. What is open: the clock tree is up to
+1.3 ns later than its target, the eco stage's router reworks the trunk nets
+and their second routing leaves spacing breaks, ten nets miss the slew
+limit and 23 clock pins the clock slew limit, and idle power is still over
+18%. The RTL is frozen at commit 371788b (specification, section 9).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. Runs are
-recorded under `runs/`, and every open item stands in `signoff/pending`
-with its figure and cause.
+The figures below come from the runs named in the last column, each at the
+commit given in the runs table. Runs are recorded under `runs/`, and every
+open item stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
-| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload` on r09's RTL |
-| Express latency on an idle link | at most 6 cycles | 3 | met | bench `express` on r09's RTL |
-| Bench runs, RTL | all pass | 12 of 12 (17 of 17 items) | met | signoff r09 |
-| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r09 |
-| Coverage | 90% of lines and branches | 100% lines, 99.9% branches | met | signoff r09 |
-| Mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | met | signoff r09 |
-| Equivalence, structure, crossings | pass | pass | met | signoff r09 |
-| RTL match of the final netlist | pass | pass | met | signoff r09 |
-| Setup, func, slow corner | at least 0 | -0.055 ns, 2 of 18,276 endpoints | open | signoff r09 |
-| Hold, func and shift, all corners | at least 0 | met, worst 0.040 ns (fast) | met | signoff r09 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 61 pins over the slew limit at slow | open | signoff r09 |
-| Clock slew | at most 150 ps at typical | 320.2 ps, 45 of 8,755 pins | open | signoff r09 |
-| Placement, grid, antenna, parasitics | clean | clean | met | signoff r09 |
-| Routing | no marker, open or short | clean | met | signoff r09 |
-| LVS | clean | clean | met | signoff r09 |
-| DRC | clean | clean (76 minutes) | met | signoff r09 (own run) |
-| Static IR drop per rail | at most 3% | 0.35% (4.24 mV) at 22.5 mW | met | signoff r09 |
-| Synthesized cells (planned 31,000) | at most 62,000 | 30,254 logic cells | met | signoff r09 |
-| Utilization after routing | 53% | 54.7% | met | r09 |
-| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.665 ns; clk_csi 2.084; clk_rx 1.826 | open | trunk report r09 |
-| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 1.103 ns; clk_csi 0.348; clk_rx 0.432 | open | trunk report r09 |
-| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.890 to 2.987 ns | open | trunk report r09 |
-| Gate enable slack, both modes and corners | at least 0 | setup 4.57 ns, hold 0.74 ns at worst | met | trunk report r09 |
-| Idle standard-cell power in blanking | at most 18% of full load | 70.5% (15.57 of 22.08 mW) | open | `make idle-power` r09 |
-| Scan shift through every chain | every chain | 8 chains, 8,748 flops, exact lengths | met | `make scan-shift` r09 |
-| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state`, b1f3001 |
+| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload`, r11 |
+| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | met | bench `express`, `idle_express`, r11 |
+| Bench runs, RTL | all pass | 12 of 12, with 14 cases of the idle-power change | met | signoff r11 |
+| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r11 |
+| Coverage | 90% of lines and branches | 100% lines, 99.87% branches | met | signoff r11 |
+| Mutants caught, all and control logic | 85% and 70% | 27 of 30, 18 of 20 (survivors in W-10) | met | CI at 1e265a2 |
+| Equivalence, structure | pass | pass | met | signoff r11 |
+| Crossings | every crossing listed | one unlisted (entry renamed at 2324ff1, not rerun) | open | signoff r11 |
+| Setup, func, slow corner | at least 0 | 0.029 ns | met | signoff r11 |
+| Hold, func and shift, all corners | at least 0 | 0.042 ns at worst (fast) | met | signoff r11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 10 pins over the slew limit at slow, worst 1.192 ns | open | signoff r11 |
+| Clock slew | at most 150 ps at typical | 286.7 ps, 23 of 8,942 pins | open | signoff r11 |
+| Antenna | no violation | one trunk net, ratio 543.68 (fixed at 2324ff1, not rerun) | open | signoff r11 |
+| Routing | no marker, open or short | 26 Metal5 and 3 TopMetal1 spacing breaks at the rerouted trunk | open | signoff r11 |
+| Placement, grid, parasitics | clean | clean | met | signoff r11 |
+| LVS, DRC | clean | r10: LVS and DRC failed only on two open trunk nets; r11 not finished when this landed | open | signoff r10 |
+| Static IR drop per rail | at most 3% | r09: 0.35% (4.24 mV) | met | signoff r09 |
+| Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,365 um2, 3:2 within a site | met | floorplan check, r11 |
+| Utilization after routing | 53% | 54.1% | met | r11 |
+| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.704 ns, clk_csi 2.467, clk_rx 2.697 | open | trunk report r11 |
+| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 1.212 ns, clk_csi 0.414, clk_rx 0.787 | open | trunk report r11 |
+| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.654 to 2.710 ns | open | trunk report r11 |
+| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.066 ns, hold 0.501 ns at worst | met | trunk report r11 |
+| Idle standard-cell power in blanking | at most 18% of full load | 24.5% (5.21 of 21.24 mW) | open | `make idle-power` r11 |
+| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` r11 |
+| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state`, CI at 1e265a2 |
 | Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
 | Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
-What is open: the clock tree misses its insertion, skew and PCS window
-targets. Its regional gates' drive buffers were moved away from the gates
-by late legalizing (fixed in the clock stage, tried only there), and the
-eco stage reroutes part of the trunk without its rule. Setup misses by 55
-ps on the packetizer's stream select, and 61 nets miss the slew limit,
-which the next eco round must take. Idle power needs the architecture change
-listed as W-8 in `doc/design_review.rst`, which goes through the design
-review first. Run r09's eco stage and finish were run by hand in their own
-folder on r07's routed database, with the scripts of commit 6b45b53; `make
-signoff` has not yet been run from a clean checkout in one piece.
+What is open, in order of the work that follows: the clock tree, whose
+control region (1,164 sinks spread over the block on one local tree) sets
+every other region's latency through balancing pads; the eco stage, whose
+router reworks the trunk nets (r10 left two open, r11's second routing of
+them left 29 spacing breaks); slew and clock slew; and the rest of the idle
+power. `make signoff` runs in one piece from a clean checkout (r10 in
+2 h 30 min, r11's flow in 96 minutes to the views).
 
 ## Documents
 
