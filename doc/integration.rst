@@ -5,14 +5,16 @@ Cadair-CTB integration notes
 ``ctb`` is one flat hard block with its own clock trees, reset synchronizers
 and power grid, routed on Metal2 to TopMetal1. TopMetal2 is left to the chip,
 which feeds the block's supplies from it. Ports and registers are specified
-in the interface specification. The figures below come from run r09, the
-latest routed database. The final run has not been made, so the outline and
-pin positions can still move by a routing track or two.
+in the interface specification. The outline is fixed by the specification's
+limits. The other figures come from the run named with each, r09 or r11
+(the latest, with the RTL of the idle-power change). The release run has
+not been made, so pin positions can still move by a routing track or two.
 
 1. Outline and pins
 ===================
 
-The block is 2,339.52 x 1,568.70 um (r09). Every signal pin is a
+The block is 2,375.52 x 1,583.82 um (r11, and every run from commit 0cea417
+on; r09 was 2,339.52 x 1,568.70 um). Every signal pin is a
 0.20 x 0.72 um rectangle on the block's edge, on Metal3 on the east and west
 edges and on Metal4 on the north and south edges. The pin groups of r09 are
 listed below, with their position along the edge counted from the south-west
@@ -238,11 +240,12 @@ to the flow's reports as ``liberty_check.rpt``.
 ================
 
 Sign-off gave 22.5 mW for r09 at the typical corner, in the full-load window
-of the bench's sustained workload (``+test=workload``).
-Standard-cell power in vertical blanking was 70.5% of full load (15.57 of
-22.08 mW) on r09, against the specification's 18%. The blanking window covers
-2,500 clk_mac cycles after the link has gone quiet. This is open and needs
-the architecture change of the design review's item W-8.
+of the bench's sustained workload (``+test=workload``). On r11, with the RTL
+of the idle-power change, the project's idle-power check measured 21.24 mW
+of standard-cell power in that window and 5.21 mW in vertical blanking, a
+share of 24.5% against the specification's 18% (70.5% on r09). The blanking
+window covers 2,500 clk_mac cycles after the link has gone quiet. The share
+is open.
 
 7. Views
 ========
@@ -286,24 +289,25 @@ MAC on clk_rx with the destination address 02-43-54-42-00-01 and EtherType
 9. Open items
 =============
 
-The block is not signed off. Its open items on r09 are listed below.
+The block is not signed off. Its open items on r11 are listed below.
 
 =============================  ====================================================
-Item                           State on r09
+Item                           State on r11
 =============================  ====================================================
-Setup, functional, slow        -0.055 ns on 2 of 18,276 endpoints in the
-                               packetizer's stream select
-Slew                           61 pins over the 1 ns limit at slow. Bank 3's
-                               A_ADDR and the express queue's A_DIN over their own
-                               pin limits at typical and fast
-Clock slew at typical          320.2 ps against 150 ps on 45 clock pins
-clk_mac insertion and skew     3.665 ns against 2.7 ns, skew 1.103 ns against
-(slow)                         0.6 ns
-PCS port flip-flops (slow)     2.890 to 2.987 ns after the pin, against 2.2 to
+Slew                           10 pins over the 1 ns limit at slow, worst 1.192 ns
+Clock slew at typical          286.7 ps against 150 ps on 23 clock pins
+clk_mac insertion and skew     3.704 ns against 2.7 ns, skew 1.212 ns against
+(slow)                         0.6 ns. clk_rx skew 0.787 ns
+PCS port flip-flops (slow)     2.654 to 2.710 ns after the pin, against 2.2 to
                                2.6 ns
-Idle power                     70.5% of full load against 18% (section 6)
+Trunk routing                  The eco stage's router reworks trunk nets. Routed
+                               again with their rule they leave 29 spacing breaks
+                               and one antenna ratio of 543.68
+Crossings                      One gate enable unlisted (entry renamed since, not
+                               yet run)
+Idle power                     24.5% of full load against 18% (section 6)
 Liberty views                  Setup and hold arcs without derate, and a single
                                clock-to-output arc per output (section 5.3)
-Full run                       ``make signoff`` not yet run from a clean checkout
-                               in one piece
+LVS, DRC, IR drop              Not finished on r11 when these notes were written.
+                               r10 failed LVS and DRC only on two open trunk nets
 =============================  ====================================================
