@@ -132,14 +132,15 @@ W-8     Idle power, run r04: 72.9% of full load       Architecture change made a
         counters, control registers, their trees      966 on clk_mac, 805 to 194 on clk_csi and
         and the balancing pads                        1,404 to 15 on clk_rx (synthesis); about 13%
                                                       estimated
-W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open (r09: 2.56 to 3.67 ns). Capture           trunk report
-        against 2.4 plus or minus 0.25. Extracted     registers sit at the macro pins, and the
-        latency runs 0.17 to 0.31 ns over the clock   drive buffers are now held beside their
-        stage's estimate, and the latest region       gates (2.18 to 2.55 ns on the clock stage's
-        (packetizer) sets the balance for all. The    estimate, not yet routed). The eco stage
-        regional gates' drive buffers ended up to     must keep the trunk's routing, and the
-        300 um from their gates                       latest region still sets the others through
-                                                      the balancing pads
+W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open. r10 (drive buffers held beside their     trunk report
+        against 2.4 plus or minus 0.25. Extracted     gates): 2.43 to 3.35 ns. r11 (RTL of the
+        latency runs 0.17 to 0.31 ns over the clock   idle-power change): 2.49 to 3.70 ns, the
+        stage's estimate, and the latest region       control region's 1,164 sinks on one local
+        (packetizer) sets the balance for all. The    tree of 1.21 ns across the block set every
+        regional gates' drive buffers ended up to     region through pads. The eco stage's router
+        300 um from their gates                       reworks trunk nets: r10 left two open, and
+                                                      r11's second routing of them left 29 spacing
+                                                      breaks
 W-10    Mutants on 1e265a2: the credit gate's wake    Open. Neither changes a port: the first only   ``signoff`` mutants;
         stuck at 1, and one bit of the gap compare    keeps the credit clock running, and the        ``make idle-power``
         that loads the credit step, survive the       second only reloads the step of streams whose  sees the first as power
