@@ -308,6 +308,7 @@ Crossings                      One gate enable unlisted (entry renamed since, no
 Idle power                     24.5% of full load against 18% (section 6)
 Liberty views                  Setup and hold arcs without derate, and a single
                                clock-to-output arc per output (section 5.3)
-LVS, DRC, IR drop              Not finished on r11 when these notes were written.
-                               r10 failed LVS and DRC only on two open trunk nets
+DRC                            Not finished on r11 when these notes were written.
+                               r10 failed it only on trunk shapes. LVS and IR drop
+                               (0.11%) pass on r11
 =============================  ====================================================

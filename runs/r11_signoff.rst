@@ -28,7 +28,9 @@ against its 0.1 ns margin, with 35 slew buffers and 144 hold buffers::
 Sign-off's results up to the time of this record::
 
     PASS  bench, coverage, gatesim, equiv, structure, placement, grid,
-          parasitics, corners, constrained, exceptions, sdc, macros, power
+          parasitics, corners, constrained, exceptions, sdc, macros, power,
+          rtl, mutants (27 of 30, 18 of 20), lvs
+    PASS  ir          0.11 % (worst 1.30 mV) with the 248 TopMetal2 feed points
     FAIL  slack       pending/setup/func/slow: nothing fails under the pending row
                       (setup 0.029 ns at slow, hold 0.042 ns at fast)
     OPEN  electrical  slew/func/slow: 10 pins over; worst place21289/A 1.192 ns
@@ -109,5 +111,5 @@ Trunk nets                         2 open                whole, 29 spacing
 Flow to the views                  77 min                96 min
 =================================  ====================  ====================
 
-The layout picture is ``r11_route.png``. DRC, LVS, IR drop, RTL match and
-mutants were still running when this record was written.
+The layout picture is ``r11_route.png``. DRC was still running when this
+record was written, so the run's verdict is not recorded here.

@@ -46,8 +46,9 @@ open item stands in `signoff/pending` with its figure and cause.
 | Antenna | no violation | one trunk net, ratio 543.68 (fixed at 2324ff1, not rerun) | open | signoff r11 |
 | Routing | no marker, open or short | 26 Metal5 and 3 TopMetal1 spacing breaks at the rerouted trunk | open | signoff r11 |
 | Placement, grid, parasitics | clean | clean | met | signoff r11 |
-| LVS, DRC | clean | r10: LVS and DRC failed only on two open trunk nets; r11 not finished when this landed | open | signoff r10 |
-| Static IR drop per rail | at most 3% | r09: 0.35% (4.24 mV) | met | signoff r09 |
+| LVS | clean | clean | met | signoff r11 |
+| DRC | clean | r10: trunk shapes only (4); r11 still running when this landed | open | signoff r10 |
+| Static IR drop per rail | at most 3% | 0.11% (1.30 mV) | met | signoff r11 |
 | Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,365 um2, 3:2 within a site | met | floorplan check, r11 |
 | Utilization after routing | 53% | 54.1% | met | r11 |
 | Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.704 ns, clk_csi 2.467, clk_rx 2.697 | open | trunk report r11 |
