@@ -36,7 +36,7 @@ open item stands in `signoff/pending` with its figure and cause.
 | Bench runs, RTL | all pass | 12 of 12, with 14 cases of the idle-power change | met | signoff r11 |
 | Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r11 |
 | Coverage | 90% of lines and branches | 100% lines, 99.87% branches | met | signoff r11 |
-| Mutants caught, all and control logic | 85% and 70% | 27 of 30, 18 of 20 (survivors in W-10) | met | CI at 1e265a2 |
+| Mutants caught, all and control logic | 85% and 70% | 27 of 30, 18 of 20 (survivors in W-10) | met | signoff r11 |
 | Equivalence, structure | pass | pass | met | signoff r11 |
 | Crossings | every crossing listed | one unlisted (entry renamed at 2324ff1, not rerun) | open | signoff r11 |
 | Setup, func, slow corner | at least 0 | 0.029 ns | met | signoff r11 |
