@@ -56,10 +56,12 @@ The project's checks::
 2. Causes
 =========
 
-Idle power fell from 70.5% (r09) to 24.5% of full load. Where the
-remaining 5.2 mW of blanking goes has not been broken down yet. The
-balancing pads are one candidate, since the clock tree below pads every
-region up to its latest one.
+Idle power fell from 70.5% (r09) to 24.5% of full load. In the blanking
+window the clock network (trunk, branches, taps, pads and the gates' clock
+pins) draws 2.90 of the 5.26 mW that OpenSTA reports, sequential cells
+1.82 mW and combinational cells 0.50 mW (power_idle.log). It has not been
+broken down by tree yet. The balancing pads are one candidate, since the
+clock tree pads every region up to its latest one.
 
 The clock tree's latest region is now the control region (1,164 sinks, 46
 clock gates from synthesis, spread over the whole die): its local tree
