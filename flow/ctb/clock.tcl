@@ -120,8 +120,10 @@ set cts_cluster_size    7
 set cts_cluster_span    60
 set cts_buffer_distance 200
 
-# A leaf driver farther than this from the middle of its sinks moves there
+# A leaf driver farther than this from the middle of its sinks moves there,
+# and a sink farther than this from its leaf mates tries another leaf
 set leaf_driver_reach   40
+set leaf_sink_reach     120
 
 # =============================================================================
 # Floorplan references
@@ -469,14 +471,58 @@ foreach join $joins {
     utl::info FLW 44 "[iterm_name $clock_pin] on leaf [$best getName]"
 }
 
-# Leaf drivers to the middle of their sinks. The tree builder left some
-# 280 um away across a bank, from where five flops saw 320 ps of slew at the
-# typical corner (run r09). A macro counts by its clock pin, not its middle.
+# Sink position. A macro counts by its clock pin, not its middle.
 proc sink_point {iterm} {
     if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] } else { set box [[$iterm getInst] getBBox] }
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# Outlying sinks to a nearer leaf of the same tree. The tree builder's
+# clusters keep a few sinks far from the rest, such as one command FIFO flop
+# 330 um from its four leaf mates, which saw 287 ps of slew at the typical
+# corner (run r11). Such a sink moves to the leaf of its tree whose sinks lie
+# nearest, if that leaf has room under the fanout limit.
+proc leaf_centre {leaf {skip ""}} {
+    set points [lmap iterm [clock_loads $leaf] { if {$iterm eq $skip} continue; sink_point $iterm }]
+    if {![llength $points]} { return "" }
+    return [list [mean [lmap point $points { lindex $point 0 }]] [mean [lmap point $points { lindex $point 1 }]]]
+}
+
+set sink_moves 0
+foreach root $local_nets {
+    set leaves {}
+    foreach leaf [leaf_nets $root] {
+        set driver [clock_driver $leaf]
+        if {$driver ne "" && [string match clkbuf* [[$driver getInst] getName]] && [has_register $leaf]} { lappend leaves $leaf }
+    }
+    if {[llength $leaves] < 2} continue
+    foreach leaf $leaves {
+        foreach iterm [clock_loads $leaf] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [is_clock_gate $inst] || [llength [clock_loads $leaf]] < 2} continue
+            lassign [sink_point $iterm] x y
+            lassign [leaf_centre $leaf $iterm] centre_x centre_y
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$distance < [dbu $leaf_sink_reach]} continue
+            set best ""
+            foreach other $leaves {
+                if {$other eq $leaf || [llength [clock_loads $other]] >= 8} continue
+                lassign [leaf_centre $other] other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $distance} { set distance $other_distance; set best $other }
+            }
+            if {$best eq ""} continue
+            $iterm disconnect
+            $iterm connect $best
+            incr sink_moves
+        }
+    }
+}
+utl::info FLW 49 "$sink_moves outlying sinks moved to a nearer leaf"
+
+# Leaf drivers to the middle of their sinks. The tree builder left some
+# 280 um away across a bank, from where five flops saw 320 ps of slew at the
+# typical corner (run r09).
 set leaf_moves 0
 foreach root $local_nets {
     foreach leaf [leaf_nets $root] {

@@ -25,58 +25,13 @@ foreach corner [dict keys $corners] {
 report_stage_timing eco_before
 
 # =============================================================================
-# Trunk as routed
+# Round procedures
 # =============================================================================
-# The detailed router reworks untouched trunk nets around new wires, with or
-# without their rule, and left two branch nets open in run r10. Their shapes
-# are kept here, and a trunk or branch net whose shapes differ after the
-# eco's routing is routed again on its own with the rule.
-proc wire_shapes {wire} {
-    set shapes {}
-    if {$wire eq "NULL"} { return $shapes }
-    set paths [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set item [odb::new_dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $item]} {
-            set shape [odb::dbWirePathShape_shape_get $item]
-            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
-            lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    return [lsort $shapes]
-}
-
-find_trunk_rules
-set routed_trunk {}
-foreach {net rule} $::trunk_rules {
-    dict set routed_trunk [$net getName] [wire_shapes [$net getWire]]
-}
-
-# =============================================================================
-# Repair
-# =============================================================================
-# Cells that were placed keep their place, so only new and resized cells
-# move. The trunk's rule comes off for good: with it, the detailed router
-# reworked part of an untouched trunk net and left it open (runs r07, r08).
-# The trunk's wires stay as routed, at double width, unless the router
-# reworks them, which the trunk report's routing part shows.
-set_trunk_rules 0
-global_route -start_incremental
-
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-repair_design -slew_margin 0 -cap_margin 0
-
 # Slew left over a long wire. repair_design passed over a two-pin net of
 # 241 um at 2.1 ns and over macro address and data pins (run r09), so each
-# violating net gets a buffer: beside a macro pin that it drives, or else
-# beside its driver, which sg13g2_buf_8 replaces where the driver is itself
-# a small buffer. insert_buffer crashed naming its cells itself, so the
+# violating net gets sg13g2_buf_8 in place of a small buffer that drives it,
+# a buffer beside each macro pin that it drives, and otherwise a buffer
+# beside its driver. insert_buffer crashed naming its cells itself, so the
 # names are given.
 proc pin_middle {iterm} {
     set box [$iterm getBBox]
@@ -98,106 +53,214 @@ proc slew_violators {} {
     return $pins
 }
 
-set slew_nets {}
-foreach pin [slew_violators] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    if {$net eq ""} continue
-    dict set slew_nets [get_full_name $net] 1
-}
+# Buffers for the nets with a slew violation, counted on from earlier rounds
 set slew_buffers 0
-foreach name [dict keys $slew_nets] {
-    set db_net [sta::sta_to_db_net [get_nets $name]]
-    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
-    set driver ""
-    set macro_pins {}
-    foreach iterm [$db_net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-        if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+proc buffer_slew_violators {} {
+    set first $::slew_buffers
+    set slew_nets {}
+    foreach pin [slew_violators] {
+        set net [get_nets -of_objects [get_pins $pin]]
+        if {$net eq ""} continue
+        dict set slew_nets [get_full_name $net] 1
     }
-    if {$driver eq ""} continue
-    if {[llength $macro_pins]} {
+    foreach name [dict keys $slew_nets] {
+        set db_net [sta::sta_to_db_net [get_nets $name]]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
+        set driver ""
+        set macro_pins {}
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm }
+        }
+        if {$driver eq ""} continue
+        set small [regexp {^sg13g2_buf_[124]$} [[[$driver getInst] getMaster] getName]]
+        if {$small} {
+            replace_cell [plain_name [$driver getInst]] sg13g2_buf_8
+            incr ::slew_buffers
+        }
         foreach iterm $macro_pins {
             lassign [pin_middle $iterm] x y
-            insert_buffer -buffer_cell $slew_buffer -load_pins [get_pins [pin_name $iterm]] -location [list $x $y] \
-                -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
-            incr slew_buffers
+            insert_buffer -buffer_cell $::slew_buffer -load_pins [get_pins [pin_name $iterm]] -location [list $x $y] \
+                -buffer_name eco_slew_$::slew_buffers -net_name eco_slew_net_$::slew_buffers
+            incr ::slew_buffers
         }
-        continue
+        if {!$small && ![llength $macro_pins]} {
+            lassign [pin_middle $driver] x y
+            insert_buffer -buffer_cell $::slew_buffer -net $name -location [list $x $y] \
+                -buffer_name eco_slew_$::slew_buffers -net_name eco_slew_net_$::slew_buffers
+            incr ::slew_buffers
+        }
     }
-    set master [[$driver getInst] getMaster]
-    if {[regexp {^sg13g2_buf_[124]$} [$master getName]]} {
-        replace_cell [plain_name [$driver getInst]] sg13g2_buf_8
-    } else {
-        lassign [pin_middle $driver] x y
-        insert_buffer -buffer_cell $slew_buffer -net $name -location [list $x $y] \
-            -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    return [expr {$::slew_buffers - $first}]
+}
+
+# Placement and global routes of a round's changes. Cells that were placed
+# keep their place, so only new and resized cells move.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-    incr slew_buffers
+    return $states
 }
-utl::info FLW 52 "$slew_buffers buffers placed or resized for slew"
 
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Resized cells stay free, since a larger cell can overlap its neighbours
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose -report_file_name $report_dir/eco_violations.rpt
-connect_supplies
-
-# Unroute changed nets
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+proc place_changes {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
-}
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::info FLW 50 "[dict size $touched] nets to route again"
-global_route -end_incremental
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose -report_file_name $::report_dir/eco_violations.rpt
+    connect_supplies
 
-# =============================================================================
-# Detailed route of the changed nets
-# =============================================================================
-set route_args [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-if {[check_antennas -report_file $report_dir/eco_antenna.rpt]} {
-    repair_antenna_round eco $route_args
-}
-
-# Reroute reworked trunk nets
-set reworked {}
-foreach {net rule} $::trunk_rules {
-    if {[wire_shapes [$net getWire]] ne [dict get $routed_trunk [$net getName]]} { lappend reworked $net }
-}
-utl::info FLW 53 "[llength $reworked] trunk and branch nets reworked by the router: [lmap net $reworked { $net getName }]"
-if {[llength $reworked]} {
-    global_route -start_incremental
-    foreach net $reworked {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    set_trunk_rules 1
-    detailed_route {*}$route_args
-    if {[check_antennas -report_file $report_dir/eco_antenna.rpt]} {
-        repair_antenna_round eco $route_args
+    utl::info FLW 50 "[dict size $touched] nets to route again"
+    return [dict size $touched]
+}
+
+# Detailed route with the trunk held as routed. The detailed router reworks
+# untouched trunk nets around new wires, with or without their rule, and
+# left them open (r10) or too close to their neighbours (r11). While the eco
+# routes, each trunk and branch net is a special net whose wires are special
+# wires, which the router keeps. Their global routes are cleared, since the
+# router stopped on a special net that still had them (DRT-0053).
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set item [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
+                set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+                lappend shapes [list via $via $x $y]
+            } else {
+                lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
     }
+    return $shapes
+}
+
+proc shape_key {shapes} {
+    return [lsort [lmap shape $shapes {
+        lassign $shape kind object
+        list $kind [$object getName] {*}[lrange $shape 2 end]
+    }]]
+}
+
+proc hold_trunk {} {
+    set held {}
+    foreach {net rule} $::trunk_rules {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { flow_error "trunk net [$net getName] has no wires" }
+        set shapes [wire_shapes $wire]
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+        }
+        $net clearGuides
+        $wire detach
+        $net setSpecial
+        lappend held $net $wire $swire [shape_key $shapes]
+    }
+    utl::info FLW 51 "[expr {[llength $held] / 4}] trunk and branch nets held as routed"
+    return $held
+}
+
+proc release_trunk {held} {
+    set changed {}
+    foreach {net wire swire key} $held {
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        odb::dbWire_attach $wire $net
+        if {[shape_key [wire_shapes [$net getWire]]] ne $key} { lappend changed [$net getName] }
+    }
+    if {[llength $changed]} { flow_error "trunk nets changed while held: $changed" }
+}
+
+# The placement check counts a cell under a held net's special wires as
+# blocked, so the trunk is released while antenna diodes are placed.
+proc route_changes {} {
+    set route_args [list -output_drc $::report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    set held [hold_trunk]
+    detailed_route {*}$route_args
+    release_trunk $held
+
+    if {[check_antennas -report_file $::report_dir/eco_antenna.rpt]} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        check_placement -verbose -report_file_name $::report_dir/eco_violations.rpt
+        connect_supplies
+        set held [hold_trunk]
+        detailed_route {*}$route_args
+        release_trunk $held
+    }
+}
+
+# =============================================================================
+# Round 1: design rules, setup and hold
+# =============================================================================
+# The trunk's rule stays off until the end: with it, the detailed router
+# reworked part of an untouched trunk net and left it open (runs r07, r08).
+find_trunk_rules
+set_trunk_rules 0
+global_route -start_incremental
+set before [cell_states]
+
+repair_design -slew_margin 0 -cap_margin 0
+utl::info FLW 52 "[buffer_slew_violators] buffers placed or resized for slew"
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+set changed_nets [place_changes $before]
+route_changes
+
+# =============================================================================
+# Round 2: slew on the routed changes
+# =============================================================================
+# The first round's new nets had no wires while it worked, so a buffer that
+# repair_timing added could drive 700 um of wire from sg13g2_buf_1 unseen
+# (run r11). Its routed result is extracted and the slew violators buffered.
+save_stage eco_round1
+set ::env(FLOW_EXTRACT_STAGE) eco_round1
+exec openroad -exit -no_init -threads 1 flow/ctb/extract.tcl >@ stdout 2>@ stderr
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build_dir/eco_round1_$corner.spef
+}
+report_stage_timing eco_round1
+
+global_route -start_incremental
+set before [cell_states]
+set buffers [buffer_slew_violators]
+utl::info FLW 54 "$buffers buffers placed or resized for slew after routing"
+if {$buffers} {
+    incr changed_nets [place_changes $before]
+    route_changes
+} else {
+    global_route -end_incremental
 }
 set_trunk_rules 1
 
@@ -210,7 +273,7 @@ if {[file exists $report_dir/eco_drc.rpt]} {
     set markers [regexp -all -line {^violation type} [exec cat $report_dir/eco_drc.rpt]]
 }
 set file [open $report_dir/eco.rpt a]
-puts $file [format "%-24s %d" changed_nets [dict size $touched]]
+puts $file [format "%-24s %d" changed_nets $changed_nets]
 puts $file [format "%-24s %d" router_violations $markers]
 puts $file [format "%-24s %d" antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]]
 close $file
