@@ -479,8 +479,25 @@ def window_power(arguments, window, saif, start_ns, end_ns):
     annotated = re.search(r"^IDLE_POWER annotated (\d+) of (\d+)$", text, re.M)
     if not annotated:
         fail(f"{window}: no count of annotated outputs ({log})")
+    trees = [line.split(" ", 2)[2] for line in text.splitlines() if line.startswith("IDLE_POWER tree ")]
+    if not trees:
+        fail(f"{window}: no clock network by tree ({log})")
+    (arguments.out / f"{window}.clock_trees.tsv").write_text("".join(tree + "\n" for tree in trees))
     cells = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
     return [f"{cells:.6e}", f"{groups['Macro']:.6e}", annotated.group(1), annotated.group(2)]
+
+
+# Clock network power by tree and kind of cell, in both windows
+def print_clock_trees(out):
+    power = {}
+    for window in WINDOWS:
+        for line in (out / f"{window}.clock_trees.tsv").read_text().splitlines():
+            tree, kind, count, watts = line.split("\t")
+            power.setdefault((tree, kind), {"count": int(count)})[window] = float(watts)
+    print(f"{'Tree':<36s} {'Cells':<7s} {'Count':>5s} {'Full mW':>8s} {'Idle mW':>8s}")
+    for (tree, kind), entry in sorted(power.items(), key=lambda item: -item[1].get("idle", 0.0)):
+        print(f"{tree:<36s} {kind:<7s} {entry['count']:>5d} {1e3 * entry.get('full', 0.0):>8.4f} "
+              f"{1e3 * entry.get('idle', 0.0):>8.4f}")
 
 
 def measure(arguments):
@@ -521,6 +538,7 @@ def measure(arguments):
         rows.append([window, str(figures[f"{window}_start_ns"]), str(figures[f"{window}_end_ns"]),
                      *window_power(arguments, window, files[window], figures[f"{window}_start_ns"],
                                    figures[f"{window}_end_ns"])])
+    print_clock_trees(arguments.out)
     measured = arguments.out / "idle_power.tsv"
     measured.write_text("".join("\t".join(row) + "\n" for row in rows))
     return rows

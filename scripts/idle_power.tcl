@@ -104,3 +104,56 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
     }
     puts "IDLE_POWER group $group $total"
 }
+
+# =============================================================================
+# Clock network by tree
+# =============================================================================
+# Clock buffers and gates summed by the region they clock, in watts. Trunk
+# buffers and the pads ahead of a gate are kept apart from the region's tree.
+source flow/lib/stage.tcl
+source flow/lib/clock_tree.tcl
+
+array set no_keys {}
+set scene [sta::parse_scene no_keys]
+set trees {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_buffer $inst] && ![is_clock_gate $inst]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+    }
+    set region [expr {$input eq "" ? {} : [clock_region $input]}]
+    if {![llength $region]} {
+        set tree unknown
+    } elseif {[lindex $region 0] eq [lindex $region 1]} {
+        set tree "[lindex $region 0] always-on"
+    } else {
+        set tree [lindex $region 1]
+    }
+    set name [plain_name $inst]
+    if {[string match clock_trunk* $name]} {
+        set kind trunk
+    } elseif {[string match clock_pad* $name]} {
+        set kind pad
+    } elseif {[is_clock_gate $inst]} {
+        set kind gate
+    } else {
+        set kind buffer
+    }
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $cell] != 1} { error "clock cell $name not found by the timer" }
+    set power [lindex [sta::instance_power $cell $scene] 3]
+    dict update trees [list $tree $kind] entry {
+        lassign [expr {[info exists entry] ? $entry : {0 0.0}}] count sum
+        set entry [list [incr count] [expr {$sum + $power}]]
+    }
+}
+dict for {key entry} $trees {
+    puts "IDLE_POWER tree [join $key \t]\t[join $entry \t]"
+}

@@ -130,6 +130,15 @@ sinks of some small gates' nets from one root buffer, and such a net is
 split west to east into groups of at most 7, each behind a buffer of its
 own.
 
+The builder's clusters can keep a sink far from the rest of its leaf. In
+run r11 one command FIFO flop sat 330 um from its four leaf mates and saw
+287 ps of slew at the typical corner. After the trees are built, a sink that
+lies more than 120 um (Manhattan) from the middle of its leaf mates moves to
+the leaf of the same tree whose sinks lie nearest to it, if that leaf has
+room under the fanout limit. On r11's placement this moved 518 sinks. Each
+leaf driver then moves to the middle of its sinks if it is more than 40 um
+from it.
+
 1.8 clk_csi and clk_rx
 ----------------------
 
