@@ -434,6 +434,7 @@ typedef struct {
   int            length;
   bit            count_override;
   int            word_count;
+  bit            pad;
 } line_request_t;
 
 line_request_t line_requests[$];
@@ -478,6 +479,15 @@ task automatic send_part(int line, int length, int cut = 0, int word_count = -1)
   submit(request);
 endtask
 
+// Library line `line` with its payload extended to length bytes and a CRC
+// to match, so that the whole packet goes out at the lane rate. The
+// scoreboard knows only the library payload, so the line must be oversize.
+task automatic send_long(int line, int length);
+  line_request_t request;
+  request = '{kind: REQUEST_LINE, line: line, allow_a: 1, pad: 1, length: length, default: 0};
+  submit(request);
+endtask
+
 // A library line that the scoreboard does not expect
 task automatic send_unexpected(int line);
   line_request_t request;
@@ -515,6 +525,9 @@ task automatic serve(line_request_t request);
     if (request.part)
       while (payload.size() > request.length)
         void'(payload.pop_back());
+    if (request.pad)
+      while (payload.size() < request.length)
+        payload.push_back(8'(payload.size() * 37 + 11));
     vc      = request.use_override ? request.vc : u_scoreboard.line_vc(request.line);
     dt      = u_scoreboard.line_dt(request.line);
     packet  = u_ppi.long_packet(vc, dt, payload);
@@ -527,7 +540,7 @@ task automatic serve(line_request_t request);
 
   if (request.kind == REQUEST_LINE) begin
     check = u_scoreboard.line_check(request.line);
-    if (!request.use_override && !request.part &&
+    if (!request.use_override && !request.part && !request.pad &&
         (packet[3][5:0] != check[21:16] ||
          {packet[packet.size() - 1], packet[packet.size() - 2]} != check[15:0]))
       fail($sformatf("bench and model disagree on the ECC or CRC of line %0d", request.line));
@@ -560,6 +573,9 @@ task automatic serve(line_request_t request);
       else
         accepted = 1;
     end
+
+    if (request.pad && accepted)
+      fail($sformatf("a line extended to %0d bytes was taken, the bench can only send it oversize", count));
 
     expected = accepted && !request.corrupt && request.cut == 0;
     if (accepted) begin

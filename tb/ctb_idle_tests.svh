@@ -1491,16 +1491,23 @@ endtask
 // =============================================================================
 // Stream 0 at IDLE_SLOPE 1 sends F0 and then waits about 12.5 ms for credit
 // with F1 committed in its region, so line L2 waits at the head of the line
-// buffer. A short line of stream 3 behind it must leave once L2 has waited
-// WAIT_LIMIT x 1,024 cycles from its descriptor's pop, which comes within a
-// few cycles of L2's last byte, and L2 is counted in LINES_DROPPED[0]. A
-// line of stream 0 behind it instead drops nothing, and WAIT_LIMIT 0 turns
-// the limit off until a new value is written, which applies to the line
-// that already waits.
+// buffer. With a short line of stream 3 behind it, L2 must be counted in
+// LINES_DROPPED[0] once it has waited WAIT_LIMIT x 1,024 cycles from its
+// descriptor's pop, and the line behind must then leave. A line of stream 0
+// behind it instead drops nothing, and WAIT_LIMIT 0 turns the limit off
+// until a new value is written, which applies to the line that already waits.
 int starve_round;
 
+// Last clk_mac edge that saw a byte on either lane, counted as edge_count
+// reads after that edge
+longint lane_byte_edge;
+
+always @(posedge clk_mac)
+  if (|ppi_valid)
+    lane_byte_edge <= edge_count + 1;
+
 // F0 sent, F1 committed, L2 waiting, then the line behind it. Returns the
-// edge at which L2's burst ended.
+// last edge that saw a byte of L2.
 task automatic starve_stream_0(int behind, output longint waiting);
   int mark;
   int record;
@@ -1514,9 +1521,70 @@ task automatic starve_stream_0(int behind, output longint waiting);
   wait_record(mark, 0, record);
   send_line(library_line(GROUP_WORKLOAD, 0, k + 1));
   send_line(library_line(GROUP_WORKLOAD, 0, k + 2));
-  waiting = edge_count;
+  waiting = lane_byte_edge;
   send_line(behind);
   starve_round++;
+endtask
+
+// Drop window, in clk_mac edges after the last edge that saw a byte of the
+// waiting line. The pop cannot be seen at the ports. It comes at least six
+// edges after that byte, five to desc_valid after the commit and one to take
+// the descriptor, and the count at least WAIT_LIMIT x 1,024 cycles after the
+// pop. The latest count adds the unpacker's tail to wr_end (under 16 clk_csi
+// cycles, 20 edges), desc_valid with a late synchronizer and the pop (7), one
+// decision period and the registered compare (8) and the event (2), 37 edges.
+localparam int DROP_EARLIEST = 6;
+localparam int DROP_LATEST   = 40;
+
+// Edge at which LINES_DROPPED[0] counts, or -1 after limit cycles
+task automatic watch_dropped(int limit, output longint counted);
+  logic [31:0] previous;
+  @(posedge clk_mac);
+  #1;
+  sts_addr = STS_LINES_DROPPED;
+  wait_mac(2);
+  #1;
+  previous = sts_rdata;
+  counted = -1;
+  for (int n = 0; n < limit && counted < 0; n++) begin
+    @(posedge clk_mac);
+    #1;
+    if (sts_rdata !== previous)
+      counted = edge_count - 1;
+  end
+endtask
+
+// L2 waits with a line of stream 3 behind it. LINES_DROPPED[0] must count
+// inside the drop window, and the line behind must leave after the count.
+task automatic limit_case(int units, int k, string what);
+  longint waiting;
+  longint counted;
+  longint earliest;
+  longint latest;
+  int mark;
+  int record;
+
+  mark = u_scoreboard.received.size();
+  starve_stream_0(library_line(GROUP_SHORT, 3, k), waiting);
+  earliest = waiting + longint'(units) * 1024 + DROP_EARLIEST;
+  latest   = waiting + longint'(units) * 1024 + DROP_LATEST;
+  watch_dropped(units * 1024 + 2000, counted);
+  $display("ip2: %s, LINES_DROPPED[0] counted %0d edges after the waiting line's last byte",
+           what, counted - waiting);
+  if (counted < 0)
+    fail($sformatf("%s: the waiting line was not dropped", what));
+  else if (counted < earliest || counted > latest)
+    fail($sformatf("%s: the waiting line was counted %0d edges after its last byte, the window is %0d to %0d",
+                   what, counted - waiting, earliest - waiting, latest - waiting));
+
+  wait_record(mark, 3, record, 3000);
+  if (record >= 0 && counted >= 0 &&
+      (u_scoreboard.received[record].start_edge < counted || u_scoreboard.received[record].start_edge > counted + 600))
+    fail($sformatf("%s: the line behind the waiting line left %0d edges after the drop was counted",
+                   what, u_scoreboard.received[record].start_edge - counted));
+  lines_dropped_expected[0]++;
+  check_dropped(lines_dropped_expected[0], what);
+  release_stream_0();
 endtask
 
 // Lets stream 0 recover and send what it holds
@@ -1550,7 +1618,6 @@ task automatic run_ip2();
   logic [31:0] early;
   longint waiting;
   longint changed;
-  longint limit_edges;
   int mark;
   int record;
   int frames;
@@ -1562,20 +1629,7 @@ task automatic run_ip2();
   if (value !== 32'd16)
     fail($sformatf("WAIT_LIMIT reads %0d after reset, expected 16", value));
 
-  // Default limit, 16,384 cycles
-  mark = u_scoreboard.received.size();
-  starve_stream_0(library_line(GROUP_SHORT, 3, 6), waiting);
-  wait_record(mark, 3, record, 30000);
-  if (record >= 0) begin
-    limit_edges = u_scoreboard.received[record].start_edge - waiting;
-    $display("ip2: the line behind the waiting line left %0d cycles after that line had been sent", limit_edges);
-    if (limit_edges < 16384 - 40 || limit_edges > 16384 + 600)
-      fail($sformatf("the line of stream 3 behind the waiting line left %0d cycles after it, the limit is 16,384",
-                     limit_edges));
-  end
-  lines_dropped_expected[0]++;
-  check_dropped(lines_dropped_expected[0], "default limit");
-  release_stream_0();
+  limit_case(16, 6, "default limit");
 
   // A line of the same stream behind drops nothing
   write_wait_limit(32'd1);
@@ -1589,18 +1643,13 @@ task automatic run_ip2();
     fail($sformatf("with a line of the same stream behind, stream 0 sent %0d of 5 lines",
                    u_scoreboard.frames_matched[0] - frames));
 
-  // Limit of 1,024 cycles
-  mark = u_scoreboard.received.size();
-  starve_stream_0(library_line(GROUP_SHORT, 3, 7), waiting);
-  wait_record(mark, 3, record, 30000);
-  if (record >= 0) begin
-    limit_edges = u_scoreboard.received[record].start_edge - waiting;
-    if (limit_edges < 1024 - 40 || limit_edges > 1024 + 600)
-      fail($sformatf("with WAIT_LIMIT 1 the line behind the waiting line left %0d cycles after it", limit_edges));
-  end
-  lines_dropped_expected[0]++;
-  check_dropped(lines_dropped_expected[0], "limit of 1,024 cycles");
-  release_stream_0();
+  limit_case(1, 7, "limit of 1,024 cycles");
+
+  // A unit count that ran at twice its rate would drop here after 2,048 to
+  // 3,072 cycles, well before the window opens
+  write_wait_limit(32'd4);
+  wait_config();
+  limit_case(4, 4, "limit of 4,096 cycles");
 
   // No limit, then a limit written while the line waits
   write_wait_limit(32'd0);

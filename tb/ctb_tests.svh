@@ -1012,6 +1012,20 @@ task automatic empty_line_cases();
   send_line(library_line(GROUP_SHORT, 3, 6));
 endtask
 
+// A packet of 16,385 bytes, with bit 14 of its word count set, goes out whole
+// at the lane rate between good lines of the same VC. It must be dropped at
+// its header and counted once in OVERSIZE_LINES, with no other CSI counter
+// moving, no line number used and the lines after it whole.
+task automatic long_oversize_cases();
+  send_line(library_line(GROUP_SHORT, 3, 3));
+  send_long(library_line(GROUP_SHORT, 3, 4), 16385);
+  send_line(library_line(GROUP_SHORT, 3, 5));
+  send_line(library_line(GROUP_SHORT, 4, 5));
+  wait_quiet(200);
+  check_csi_counters();
+  expect_status(STS_LINE_BUFFER_FULL, 32'd0, "LINE_BUFFER_FULL after the long oversize packet");
+endtask
+
 // ppi_active stays high for up to 9 cycles after the last byte, which is
 // longer than the unpacker needs for the packet, and the next burst raises
 // active, valid and sync together or one cycle apart. Every packet must be
@@ -1111,6 +1125,7 @@ task automatic run_csi();
   send_line(library_line(GROUP_SHORT, 1, 7));
 
   empty_line_cases();
+  long_oversize_cases();
   burst_tail_cases();
 
   wait_quiet(200);

@@ -400,19 +400,16 @@ The items below are open.
   pads, so the stage's target of 2.15 ns is not reached.
 - The eco stage must keep the trunk's routing as routed. With the rule on
   or off for its incremental route, the detailed router reworked part of
-  clknet_trunk_clk_mac_2 (runs r07 to r09). On r09 the trunk report's
-  routing check finds that net with 288.56 um less Metal5, 49.98 um less
-  TopMetal1, 50.83 um more Metal4, 11 more vias and an antenna diode added,
-  and the clock_trunk rule gone from all nine trunk and branch nets. In r10
-  it left two branch nets open, with shapes under the minimum width and
-  area. Two ways of holding the nets failed on r10's routed database
-  (special nets with blockages of their shapes lost the port nets' guides,
-  DRT-0218, and special nets with their shapes as special wires stopped the
-  router, DRT-0053). The stage now routes every trunk or branch net whose
-  shapes changed again on its own with the rule, which keeps them whole and
-  ruled but not as routed, so the routing check still fails where the
-  router reworked a net. Holding the nets through a DEF in a scratch
-  session has not been tried.
+  clknet_trunk_clk_mac_2 (runs r07 to r09), left two branch nets open in
+  r10, and the second routing of reworked nets left 29 spacing breaks and
+  one antenna ratio of 543.68 in r11. Special nets with blockages of their
+  shapes lost the port nets' guides (DRT-0218). The stage now turns every
+  trunk and branch net into a special net whose wires are special wires
+  while the router works, clears its global routes (with them the router
+  stopped, DRT-0053), and gives the net its own wires back afterwards. The
+  stage stops if a held net's shapes changed. On r11's routed database
+  this routed 807 changed nets with no router or antenna violation and the
+  12 nets unchanged.
 - Clock pins of 45 sinks exceed 150 ps of slew at the typical corner in
   r09 (56 in r10), on leaves whose driver the tree builder left up to
   280 um away. The clock stage now moves such drivers to their sinks.

@@ -37,11 +37,14 @@ proc move_loads {iterms net} {
 }
 
 # Pin centroid in database units
+# A macro counts by its pin. Pads ahead of a line buffer's clock pin were
+# placed at the macro's middle, and legalizing put them by turns above and
+# below it, 280 um apart, which made the pin 1.8 ns late (run r13).
 proc pin_centroid {iterms} {
     set xs {}
     set ys {}
     foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
+        set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
     }
