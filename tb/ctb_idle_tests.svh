@@ -1536,20 +1536,18 @@ endtask
 localparam int DROP_EARLIEST = 6;
 localparam int DROP_LATEST   = 40;
 
-// Edge at which LINES_DROPPED[0] counts, or -1 after limit cycles
-task automatic watch_dropped(int limit, output longint counted);
-  logic [31:0] previous;
+// Edge at which LINES_DROPPED[0] moves from previous, or -1 after limit
+// cycles. A count that moved before the watch starts gives its first edge.
+task automatic watch_dropped(int previous, int limit, output longint counted);
   @(posedge clk_mac);
   #1;
   sts_addr = STS_LINES_DROPPED;
-  wait_mac(2);
-  #1;
-  previous = sts_rdata;
+  wait_mac(1);
   counted = -1;
   for (int n = 0; n < limit && counted < 0; n++) begin
     @(posedge clk_mac);
     #1;
-    if (sts_rdata !== previous)
+    if (sts_rdata !== 32'(previous))
       counted = edge_count - 1;
   end
 endtask
@@ -1568,7 +1566,7 @@ task automatic limit_case(int units, int k, string what);
   starve_stream_0(library_line(GROUP_SHORT, 3, k), waiting);
   earliest = waiting + longint'(units) * 1024 + DROP_EARLIEST;
   latest   = waiting + longint'(units) * 1024 + DROP_LATEST;
-  watch_dropped(units * 1024 + 2000, counted);
+  watch_dropped(lines_dropped_expected[0], units * 1024 + 2000, counted);
   $display("ip2: %s, LINES_DROPPED[0] counted %0d edges after the waiting line's last byte",
            what, counted - waiting);
   if (counted < 0)
