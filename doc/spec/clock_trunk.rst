@@ -202,8 +202,11 @@ Latency is measured at the slow corner with placement parasitics, as the
 arrival of the rising edge midway between early and late, which is how
 sign-off takes it. A tree is raised by sg13g2_buf_4 pad buffers ahead of its
 input, one for each 0.15 ns of shortfall, and a shortfall under 0.075 ns is
-left. Balancing runs in three steps, each in rounds that stop when nothing
-needs a pad.
+left. Pads are placed at the pins that they take over, and a macro counts by
+its clock pin. Placed at the macro's middle, the five pads ahead of a line
+buffer's read clock were legalized by turns above and below the macro, 280
+um apart, and made the pin 1.8 ns late on run r13. Balancing runs in three
+steps, each in rounds that stop when nothing needs a pad.
 
 - Within every local tree, the branches below each net (buffers, clock gates
   and sinks) are brought to the latest of them, from the leaves up, in at

@@ -165,6 +165,25 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
+# Patches of minimum area, which the path iterator leaves out, read from a
+# DEF of the trunk nets. Held without them, the trunk let the router pass a
+# signal 0.2 um from a Metal4 patch (run r13).
+proc trunk_patches {path names} {
+    set patches {}
+    set net ""
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*- (\S+)} $line -> name]} { set net $name }
+        if {$net ni $names || ![string match "* RECT *" $line]} continue
+        if {![regexp {(?:ROUTED|NEW) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+            flow_error "unparsed patch of $net: $line"
+        }
+        dict lappend patches $net [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+    close $file
+    return $patches
+}
+
 proc shape_key {shapes} {
     return [lsort [lmap shape $shapes {
         lassign $shape kind object
@@ -181,6 +200,12 @@ proc hold_trunk {} {
         set swire [odb::dbSWire_create $net ROUTED]
         foreach shape $shapes {
             odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+        }
+        if {[dict exists $::trunk_patches [$net getName]]} {
+            foreach patch [dict get $::trunk_patches [$net getName]] {
+                lassign $patch layer x1 y1 x2 y2
+                odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+            }
         }
         $net clearGuides
         $wire detach
@@ -226,6 +251,9 @@ proc route_changes {} {
 # The trunk's rule stays off until the end: with it, the detailed router
 # reworked part of an untouched trunk net and left it open (runs r07, r08).
 find_trunk_rules
+write_def -version 5.8 $build_dir/eco_trunk.def
+set trunk_patches [trunk_patches $build_dir/eco_trunk.def [lmap {net rule} $trunk_rules { $net getName }]]
+utl::info FLW 55 "[llength [concat {*}[dict values $trunk_patches]]] patches on trunk nets"
 set_trunk_rules 0
 global_route -start_incremental
 set before [cell_states]
