@@ -193,7 +193,7 @@ proc shape_key {shapes} {
 
 proc hold_trunk {} {
     set held {}
-    foreach {net rule} $::trunk_rules {
+    foreach net $::held_nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} { flow_error "trunk net [$net getName] has no wires" }
         set shapes [wire_shapes $wire]
@@ -254,8 +254,35 @@ find_trunk_rules
 write_def -version 5.8 $build_dir/eco_trunk.def
 set trunk_patches [trunk_patches $build_dir/eco_trunk.def [lmap {net rule} $trunk_rules { $net getName }]]
 utl::info FLW 55 "[llength [concat {*}[dict values $trunk_patches]]] patches on trunk nets"
+# A trunk port net whose wide end passes the die edge goes back to the
+# router without its rule. The route stage ran clk_rx up to TopMetal1 0.84 um
+# from the north edge, and the rule's 1.64 um end reached beyond the die
+# (run r13), which stopped the hand-off LEF.
+set die [[ord::get_db_block] getDieArea]
+set held_nets {}
+set outside {}
+foreach {net rule} $trunk_rules {
+    set beyond 0
+    if {[llength [$net getBTerms]]} {
+        foreach shape [wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] ne "box"} continue
+            lassign $shape kind layer x1 y1 x2 y2
+            if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} { set beyond 1 }
+        }
+    }
+    if {$beyond} { lappend outside $net } else { lappend held_nets $net }
+}
+utl::info FLW 56 "[llength $outside] trunk port nets beyond the die to route again: [lmap net $outside { $net getName }]"
+
 set_trunk_rules 0
 global_route -start_incremental
+foreach net $outside {
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 set before [cell_states]
 
 repair_design -slew_margin 0 -cap_margin 0
@@ -291,6 +318,9 @@ if {$buffers} {
     global_route -end_incremental
 }
 set_trunk_rules 1
+foreach net $outside {
+    $net setNonDefaultRule NULL
+}
 
 # =============================================================================
 # Result
