@@ -48,8 +48,8 @@ DR-10   serious   A bank asked for 1.125 accesses a cycle       The write buffer
                   overflowed its write buffer                   packetizer; reads keep priority
 DR-11   serious   The fast-corner PCS input budget failed the   Maximum delays stand at every corner; only     signoff timing, both
                   locked 7.6 ns                                 the hold sides follow the corner               corners
-DR-12   minor     Port outputs fell asynchronously on           Every domain's reset is asserted synchronously bench ``reset_mac``
-                  rst_mac_n                                     to its clock
+DR-12   minor     Port outputs fell asynchronously on           Every domain's reset is asserted               bench ``reset_mac``
+                  rst_mac_n                                     synchronously to its clock
 DR-13   minor     An express word lost a race with a            A preemptable start is confirmed one cycle     bench ``express``
                   preemptable start                             after the pick
 DR-14   minor     The presentation time was taken at the        Line-start event by toggle synchronizer;       bench ``workload``
@@ -72,7 +72,8 @@ Case    Severity  Failing case                                  Fix             
 R2-1    serious   The committed command pointer moves by        The committed pointer crosses as a held        bench ``config``,
                   several entries at a commit, so its Gray      binary value by request and acknowledge. The   ``reset_rx``
                   code changes several bits and clk_mac can     line buffer's read pointer counts pairs and
-                  read an entry that was never committed        moves by one per cycle, also for skipped lines
+                  read an entry that was never committed        moves by one per cycle, also for skipped
+                                                                lines
 R2-2    serious   An asynchronous reset assertion changed the   Every domain's reset is asserted and released  bench ``reset_csi``,
                   inputs of logic that keeps running (the       on its own clock. rst_csi_n alone no longer    ``reset_rx``
                   packetizer's pointers under rst_csi_n, the    touches clk_mac logic, and the committed
@@ -141,12 +142,16 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open. r10 (drive buffers h
         300 um from their gates                       reworks trunk nets: r10 left two open, and
                                                       r11's second routing of them left 29 spacing
                                                       breaks
-W-10    Mutants on 1e265a2: the credit gate's wake    Open. Neither changes a port: the first only   ``signoff`` mutants;
-        stuck at 1, and one bit of the gap compare    keeps the credit clock running, and the        ``make idle-power``
-        that loads the credit step, survive the       second only reloads the step of streams whose  sees the first as power
-        bench                                         credit or slope is zero. The bench may not
-                                                      look inside the design, so gate activity is
-                                                      judged by the idle-power check alone
+W-10    Mutants on 1e265a2 and later: the credit      Open. None changes a port: the first only      ``signoff`` mutants;
+        gate's wake stuck at 1, one bit of the gap    keeps the credit clock running, the second     ``make idle-power``
+        compare that loads the credit step, bit 14    only reloads the step of streams whose credit  sees the first as power;
+        of the unpacker's payload count, and two      or slope is zero, the third ends a packet one  bench ``csi`` (16,385-byte
+        write buffer commit terms survive the bench   or two cycles before its oversize drop ends    packet) and ``ip2``
+                                                      it anyway, and the last two shift only a       (WAIT_LIMIT bounds at 1,
+                                                      line's start, which the specification leaves   4 and 16 units) were
+                                                      free. The bench may not look inside the        added; ip2's bounds catch
+                                                      design, so gate activity is judged by the      the wait count's low bit
+                                                      idle-power check alone
 ======  ============================================  =============================================  ==========================
 
 4. Review of the idle-power change
