@@ -24,7 +24,7 @@ r09     6b45b53  finish    -0.055   -0.091    0.040     0         0       958,73
 r10     4e9937c  signoff   0.197    0.000     0.036     0         0       960,266      r10_signoff.rst
 r11     6f8eb77  signoff   0.029    0.000     0.042     0         0       987,739      r11_signoff.rst
 r12     2d59d99  route     stopped  -         -         -         -       -            none: stopped for r13
-r13     37d9736  finish    -1.106   -35.0     0.007     0         0       987,894      r13_signoff.rst
+r13     37d9736  finish    -1.106   -35.0     0.007     0         1       987,894      r13_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off

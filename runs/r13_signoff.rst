@@ -44,6 +44,8 @@ Sign-off on the finished database::
                       u_line_buffer/rd_data[10]_reg/D; 32 of 18656 endpoints
     OPEN  routing     rules/Metal_Spacing/Metal4: 1, clknet_trunk_clk_rx_0 and
                       ptp_time[31] at 964.800 1554.605 um
+    FAIL  drc         rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch:
+                      0.21 um.' at (964.74, 1554.61), 4,558 s
 
 2. Causes
 =========
@@ -51,7 +53,8 @@ Sign-off on the finished database::
 Every fault of r11 that sign-off had found in antennas, crossings, slew and
 clock slew is gone, so those rows of the pending list had nothing under
 them. The trunk nets held as special wires came through the eco stage
-unchanged, and the routing check found no spacing break at the trunk but one.
+unchanged, and the routing check and DRC found one spacing break, the same
+in both, and nothing else.
 
 That one is a minimum-area patch of the held clknet_trunk_clk_rx_0 (a
 Metal4 rectangle at its root buffer's pin). The odb path iterator that
@@ -97,7 +100,8 @@ Antenna                            1 net                 0
 Routing faults                     29 (trunk rerouted)   1 (trunk patch)
 Trunk nets after the eco stage     10 of 12 reworked     12 of 12 as routed
 LVS                                clean                 clean
+DRC                                not finished          1 (the trunk patch)
 =================================  ====================  ====================
 
-The layout picture is ``r13_route.png``. DRC, bench, gatesim, equivalence,
+The layout picture is ``r13_route.png``. Bench, gatesim, equivalence,
 mutants, power, IR drop and the project's checks were not run on r13.
