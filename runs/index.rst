@@ -6,8 +6,9 @@ Each run of the flow that decided something is listed below, with its stage
 reached and its main figures. Timing is at the slow corner with 5% derates
 and 3% uncertainty, from sign-off on extracted parasitics for a finished
 run and from the flow's estimate at the last stage reached otherwise; hold
-is the worst of all corners. DRC counts the detailed router's markers. A
-dash means that the stage does not give the figure.
+is the worst of all corners. DRC counts the detailed router's markers,
+and from r13 on the sign-off DRC's results. A dash means that the stage
+does not give the figure.
 
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 Run     Commit   Stage     WNS ns   TNS ns    Hold ns   Overflow  DRC     Cell µm²     Record
