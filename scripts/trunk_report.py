@@ -21,12 +21,19 @@ REGIONS = {
     "bank_2":            "clk_mac",
     "bank_3":            "clk_mac",
     "egress":            "clk_mac",
+    "credit":            "clk_mac",
+    "queue":             "clk_mac",
+    "control":           "clk_mac",
+    "status":            "clk_mac",
     "clk_mac always-on": "clk_mac",
     "unpacker":          "clk_csi",
+    "line_write":        "clk_csi",
     "clk_csi always-on": "clk_csi",
+    "receiver":          "clk_rx",
     "clk_rx always-on":  "clk_rx",
 }
-GATES = ("packetizer", "bank_0", "bank_1", "bank_2", "bank_3", "egress", "unpacker")
+GATES = ("packetizer", "bank_0", "bank_1", "bank_2", "bank_3", "egress", "credit", "queue", "control", "status",
+         "unpacker", "line_write", "receiver")
 PCS_PORTS = [f"pcs_txd[{bit}]" for bit in range(8)] + ["pcs_tx_en", "pcs_tx_er", "pcs_tx_hold"]
 
 # Specification limits, at the slow corner
@@ -254,7 +261,7 @@ def judge_levels(ended, levels, pads):
                 faults.append(f"{mode} {corner}: the scene did not finish, so it has no tree levels")
                 continue
             trees = {tree: clock for (m, c, tree, _), (clock, *_) in levels.items() if (m, c) == (mode, corner)}
-            for tree in [*GATES, "clk_rx"]:
+            for tree in GATES:
                 if tree not in trees:
                     faults.append(f"{mode} {corner}: tree {tree} has no levels")
             for tree, clock in sorted(trees.items()):
