@@ -133,15 +133,18 @@ W-8     Idle power, run r04: 72.9% of full load       Architecture change made a
         counters, control registers, their trees      966 on clk_mac, 805 to 194 on clk_csi and
         and the balancing pads                        1,404 to 15 on clk_rx (synthesis); about 13%
                                                       estimated
-W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open. r10 (drive buffers held beside their     trunk report
-        against 2.4 plus or minus 0.25. Extracted     gates): 2.43 to 3.35 ns. r11 (RTL of the
-        latency runs 0.17 to 0.31 ns over the clock   idle-power change): 2.49 to 3.70 ns, the
-        stage's estimate, and the latest region       control region's 1,164 sinks on one local
-        (packetizer) sets the balance for all. The    tree of 1.21 ns across the block set every
-        regional gates' drive buffers ended up to     region through pads. The eco stage's router
-        300 um from their gates                       reworks trunk nets: r10 left two open, and
-                                                      r11's second routing of them left 29 spacing
-                                                      breaks
+W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open after three attempts. r10 (drive buffers  trunk report
+        against 2.4 plus or minus 0.25. Extracted     held beside their gates): 2.43 to 3.35 ns.
+        latency runs 0.17 to 0.31 ns over the clock   r11 (RTL of the idle-power change, leaf
+        stage's estimate, and the latest region       drivers at their sinks): 2.49 to 3.70 ns. r14
+        (packetizer) sets the balance for all. The    (outlying sinks on nearer leaves, pads at a
+        regional gates' drive buffers ended up to     macro's clock pin): 2.40 to 3.61 ns, skew
+        300 um from their gates                       1.21 ns. The large local trees take 1.09 to
+                                                      1.24 ns, and the clock stage's estimate runs
+                                                      0.4 to 0.6 ns under the extracted latency
+                                                      there. The eco stage now holds the trunk as
+                                                      routed (r14: 11 of 12 nets, clk_rx routed
+                                                      again without its rule)
 W-10    Mutants on 1e265a2 and later: the credit      Open. None changes a port: the first only      ``signoff`` mutants;
         gate's wake stuck at 1, one bit of the gap    keeps the credit clock running, the second     ``make idle-power``
         compare that loads the credit step, bit 14    only reloads the step of streams whose credit  sees the first as power;

@@ -362,33 +362,35 @@ slack and 0.59 to 0.98 ns of hold slack.
 5.2 Routed runs
 ---------------
 
-Runs r04 and r09 were routed, extracted and reported by the trunk report in
-both modes at both corners. Their figures at the slow corner in func mode
-are given below.
+Runs r04, r09 and r14 were routed, extracted and reported by the trunk
+report in both modes at both corners. Their figures at the slow corner in
+func mode are given below. r14 carries the RTL of the idle-power change,
+whose control region did not exist before.
 
-=================================  ===================  ===================
-Region (mean, max in ns)           r04                  r09
-=================================  ===================  ===================
-clk_mac always-on                  2.792, 3.195         3.000, 3.665
-clk_mac banks 0 to 2 (latest)      2.738, 2.767         2.842, 2.896
-clk_mac bank 3                     3.155, 3.283         3.333, 3.421
-clk_mac egress                     2.759, 2.887         2.943, 3.023
-clk_mac packetizer                 2.959, 3.131         3.101, 3.269
-clk_mac skew, all sinks            0.738                1.103
-PCS port flip-flops                2.660 to 2.709       2.890 to 2.987
-clk_csi, clk_rx max                2.132, 1.741         2.084, 1.826
-Enable slack, worst setup, hold    4.73, 0.61           4.57, 0.74
-=================================  ===================  ===================
+=================================  ===============  ===============  ===============
+Region (mean, max in ns)           r04              r09              r14
+=================================  ===============  ===============  ===============
+clk_mac always-on                  2.792, 3.195     3.000, 3.665     2.900, 3.168
+clk_mac banks 0 to 2 (latest)      2.738, 2.767     2.842, 2.896     2.748, 2.802
+clk_mac bank 3                     3.155, 3.283     3.333, 3.421     2.888, 3.018
+clk_mac egress                     2.759, 2.887     2.943, 3.023     2.505, 2.587
+clk_mac packetizer                 2.959, 3.131     3.101, 3.269     2.770, 2.952
+clk_mac control                    none             none             2.975, 3.611
+clk_mac skew, all sinks            0.738            1.103            1.211
+PCS port flip-flops                2.660 to 2.709   2.890 to 2.987   2.533 to 2.698
+clk_csi, clk_rx max                2.132, 1.741     2.084, 1.826     2.415, 2.673
+Enable slack, worst setup, hold    4.73, 0.61       4.57, 0.74       4.00, 0.50
+=================================  ===============  ===============  ===============
 
-In both runs bank 3's and the packetizer's drive buffers ended 300 and
-about 160 um from their gates. The buffer is placed beside its gate, but
-the legalizing that follows the local trees moved it while it was still
-free. In r09 the eco stage also rerouted part of the trunk without its
-rule, which put the gates 0.2 ns later than in r07. The stage now holds
-each drive buffer once it is legalized beside its gate. On the clock stage
-of r06's placement that gave clk_mac 2.175 to 2.548 ns (estimate, mean
-2.397) against 2.275 to 2.665 ns, with every buffer beside its gate. That
-placement has not been routed yet.
+In r04 and r09 bank 3's and the packetizer's drive buffers ended 300 and
+about 160 um from their gates, because the legalizing after the local trees
+moved them while they were still free. The stage now holds each drive buffer
+once it is legalized beside its gate. In r14 the latest sinks are the
+control region's, whose local tree takes 1.24 ns below its drive buffer,
+and the extracted latency of the large regions runs 0.40 to 0.60 ns over the
+stage's estimate in the mean and up to 1.15 ns at the latest sink. The eco
+stage of r14 kept 11 of the 12 trunk and branch nets as routed; clk_rx was
+routed again without its rule (section 5.3).
 
 5.3 Open items
 --------------
@@ -396,23 +398,25 @@ placement has not been routed yet.
 The items below are open.
 
 - The targets of section 3.1 are not met with extracted parasitics
-  (section 5.2), and extracted latency runs 0.2 to 0.3 ns over the
-  estimate outside the two regions with distant drive buffers.
-- The latest region before balancing (the packetizer, 2.42 to 2.49 ns on
-  the estimate) sets every other region's latency through the balancing
-  pads, so the stage's target of 2.15 ns is not reached.
-- The eco stage must keep the trunk's routing as routed. With the rule on
-  or off for its incremental route, the detailed router reworked part of
-  clknet_trunk_clk_mac_2 (runs r07 to r09), left two branch nets open in
-  r10, and the second routing of reworked nets left 29 spacing breaks and
-  one antenna ratio of 543.68 in r11. Special nets with blockages of their
-  shapes lost the port nets' guides (DRT-0218). The stage now turns every
-  trunk and branch net into a special net whose wires are special wires
-  while the router works, clears its global routes (with them the router
-  stopped, DRT-0053), and gives the net its own wires back afterwards. The
-  stage stops if a held net's shapes changed. On r11's routed database
-  this routed 807 changed nets with no router or antenna violation and the
-  12 nets unchanged.
-- Clock pins of 45 sinks exceed 150 ps of slew at the typical corner in
-  r09 (56 in r10), on leaves whose driver the tree builder left up to
-  280 um away. The clock stage now moves such drivers to their sinks.
+  (section 5.2). The large local trees (control, packetizer, status and the
+  first clk_mac tap) take 1.09 to 1.24 ns against the budget's 0.58 ns, and
+  the stage balances on an estimate that uses Metal5's resistance and
+  capacitance for every clock net, which runs 0.4 to 0.6 ns under the
+  extracted latency of those trees. Every other region is then padded up to
+  the latest, and each of the 600 pads costs idle power.
+- The pcs_tx_hold register hangs on a leaf of the always-on tap and comes
+  0.15 ns after the PCS output flip-flops (2.698 ns on r14).
+- The route stage ran clk_rx, a port net with the double-width rule, up to
+  TopMetal1 0.84 um below the north edge, where the rule's 1.64 um wire end
+  reached 0.8 um beyond the die (r13, r14). The eco stage routes such a net
+  again at the default width and leaves it without the rule, so the trunk
+  report's routing part shows it. Taking the rule off the port nets in the
+  clock stage would avoid it and has not been run.
+
+The eco stage holds the trunk as routed. While it routes, every trunk and
+branch net is a special net whose wires and minimum-area patches are special
+wires, with its global routes cleared (with them the router stopped,
+DRT-0053), and it gets its own wires back afterwards. The stage stops if a
+held net's shapes changed. The patches are read from a DEF of the routed
+database, because the odb path iterator leaves them out, and without them
+the router passed a signal 0.2 um from a Metal4 patch (r13).
