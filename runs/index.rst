@@ -8,7 +8,8 @@ and 3% uncertainty, from sign-off on extracted parasitics for a finished
 run and from the flow's estimate at the last stage reached otherwise; hold
 is the worst of all corners. DRC counts the detailed router's markers,
 and from r13 on the sign-off DRC's results. A dash means that the stage
-does not give the figure.
+does not give the figure, and "lost" that the run's folder was lost
+before the figure was read.
 
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 Run     Commit   Stage     WNS ns   TNS ns    Hold ns   Overflow  DRC     Cell µm²     Record
@@ -26,6 +27,7 @@ r10     4e9937c  signoff   0.197    0.000     0.036     0         0       960,26
 r11     6f8eb77  signoff   0.029    0.000     0.042     0         0       987,739      r11_signoff.rst
 r12     2d59d99  route     stopped  -         -         -         -       -            none: stopped for r13
 r13     37d9736  finish    -1.106   -35.0     0.007     0         1       987,894      r13_signoff.rst
+r14     903f462  signoff   0.107    0.000     0.035     0         lost    988,325      r14_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
