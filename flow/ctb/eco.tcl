@@ -15,13 +15,25 @@ read_constraints
 # =============================================================================
 # Parasitics of the routed layout
 # =============================================================================
+# The port budgets' mean clock arrival is a number taken when the SDC is
+# read. Read before the SPEF, it came 0.82 ns early, and hold repair put
+# 2.2 ns of delay cells on every PCS output, which then missed setup by
+# 0.50 ns (run r15). The SDC is read again once the SPEF is in, and the SPEF
+# after it, since a load that the SDC sets is timed wrongly until then.
+proc read_extracted {stage} {
+    foreach pass {1 2} {
+        foreach corner [dict keys $::corners] {
+            read_spef -corner $corner $::build_dir/${stage}_$corner.spef
+        }
+        if {$pass == 1} { read_constraints }
+    }
+}
+
 # Extracted as the finish stage and sign-off extract them, one file a corner,
 # in a session of its own
 set ::env(FLOW_EXTRACT_STAGE) route
 exec openroad -exit -no_init -threads 1 flow/ctb/extract.tcl >@ stdout 2>@ stderr
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build_dir/route_$corner.spef
-}
+read_extracted route
 report_stage_timing eco_before
 
 # =============================================================================
@@ -302,9 +314,7 @@ route_changes
 save_stage eco_round1
 set ::env(FLOW_EXTRACT_STAGE) eco_round1
 exec openroad -exit -no_init -threads 1 flow/ctb/extract.tcl >@ stdout 2>@ stderr
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build_dir/eco_round1_$corner.spef
-}
+read_extracted eco_round1
 report_stage_timing eco_round1
 
 global_route -start_incremental

@@ -172,9 +172,11 @@ set spef_scale          {slow 1.12 fast 0.88}
 set cut_ohms            {Via1 2.0 Via2 2.0 Via3 2.0 Via4 2.0 TopVia1 0.4 TopVia2 0.22}
 
 # Sign-off read setup 0.08 ns worse than the eco stage's own extraction on
-# r09, so the stage repairs to 0.1 ns
+# r09, so the stage repairs to 0.1 ns. Hold repaired to 0.03 ns came out at
+# 0.035 ns in r14, since the routing of the changes is not timed again for
+# hold, so the stage repairs hold to 0.05 ns.
 set eco_setup_margin    0.10
-set eco_hold_margin     0.03
+set eco_hold_margin     0.05
 
 # Buffer for nets that keep a slew miss after repair_design
 set slew_buffer         sg13g2_buf_4
