@@ -28,6 +28,7 @@ r11     6f8eb77  signoff   0.029    0.000     0.042     0         0       987,73
 r12     2d59d99  route     stopped  -         -         -         -       -            none: stopped for r13
 r13     37d9736  finish    -1.106   -35.0     0.007     0         1       987,894      r13_signoff.rst
 r14     903f462  signoff   0.107    0.000     0.035     0         lost    988,325      r14_signoff.rst
+r15     88c9ae4  signoff   -0.498   -2.659    -0.040    0         0       988,384      r15_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
