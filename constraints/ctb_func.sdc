@@ -49,9 +49,11 @@ set_timing_derate -late  1.05
 # =============================================================================
 # The PCS delays are taken against the pin. The PCS clocks its flops 2.4 ns
 # after the pin at the slow corner and at the port flops' mean arrival at the
-# fast corner, and both hold sides are taken from that edge. An output must
-# not change before it, so its minimum delay is the edge's time, never later
-# than the pin.
+# fast and typical corners, and both hold sides are taken from that edge. An
+# output must not change before it, so its minimum delay is the edge's time,
+# never later than the pin. The typical corner once fell to the flow's branch
+# below, which put its edge at 2.29 ns, 0.69 ns after the port flops
+# (run r16).
 set pcs_inputs  [get_ports pcs_tx_hold]
 set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 
@@ -63,8 +65,8 @@ if {$corner_role eq "slow"} {
     set_input_delay  -clock clk_mac -min 2.4 $pcs_inputs
     set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
     set_output_delay -clock clk_mac -min [expr {-$pcs_slow_edge}] $pcs_outputs
-} elseif {$corner_role eq "fast"} {
-    set pcs_edge [expr {max(0.0, min(2.4, [mean_clock_arrival clk_mac fast]))}]
+} elseif {$corner_role in {fast typical}} {
+    set pcs_edge [expr {max(0.0, min(2.4, [mean_clock_arrival clk_mac $corner_role]))}]
     set_input_delay  -clock clk_mac -max 7.6 $pcs_inputs
     set_input_delay  -clock clk_mac -min $pcs_edge $pcs_inputs
     set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
