@@ -285,10 +285,10 @@ scan_in[7], scan_out[7]                            clk_rx    mean      2.0, 0.0 
 =================================================  ========  ========  ==============  ==============
 
 Both hold sides of the byte lane are timed against the PCS's clock edge,
-2.4 ns after the pin at the slow corner. At the fast corner the PCS's
-insertion matches that of the port flip-flops, which sit at the tree's mean,
-so the SDC takes the mean arrival of clk_mac there (0 before the tree) and
-never a time after 2.4 ns. The minimum input delay of pcs_tx_hold is that
+2.4 ns after the pin at the slow corner. At the fast and typical corners
+the PCS's insertion matches that of the port flip-flops, which sit at the
+tree's mean, so the SDC takes the mean arrival of clk_mac there (0 before
+the tree) and never a time after 2.4 ns. The minimum input delay of pcs_tx_hold is that
 edge, and the minimum output delay is the edge's time negated, so an output
 must not change before the PCS has clocked it. The flow loads the slow and
 fast corners together and takes every byte lane delay from the port
