@@ -139,11 +139,14 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open after three attempts.
         stage's estimate, and the latest region       drivers at their sinks): 2.49 to 3.70 ns. r14
         (packetizer) sets the balance for all. The    (outlying sinks on nearer leaves, pads at a
         regional gates' drive buffers ended up to     macro's clock pin): 2.40 to 3.61 ns, skew
-        300 um from their gates                       1.21 ns. The large local trees take 1.09 to
-                                                      1.24 ns, and the clock stage's estimate runs
-                                                      0.4 to 0.6 ns under the extracted latency
-                                                      there. The eco stage now holds the trunk as
-                                                      routed (r14: 11 of 12 nets, clk_rx routed
+        300 um from their gates                       1.21 ns. r17: 2.40 to 3.61 ns, skew 1.21 ns.
+                                                      On r15 each level of a local tree was 50 to
+                                                      100% slower extracted than in the clock
+                                                      stage's estimate, so the deepest trees
+                                                      (control: seven levels and a synthesis clock
+                                                      gate below the drive buffer) end up to 1.1 ns
+                                                      later than balanced. The eco stage holds the
+                                                      trunk as routed (11 of 12 nets, clk_rx routed
                                                       again without its rule)
 W-10    Mutants on 1e265a2 and later: the credit      Open. None changes a port: the first only      ``signoff`` mutants;
         gate's wake stuck at 1, one bit of the gap    keeps the credit clock running, the second     ``make idle-power``
@@ -155,6 +158,16 @@ W-10    Mutants on 1e265a2 and later: the credit      Open. None changes a port:
                                                       free. The bench may not look inside the        added; ip2's bounds catch
                                                       design, so gate activity is judged by the      the wait count's low bit
                                                       idle-power check alone
+W-11    Run r15: the eco stage read the SDC before    Fixed: the stage reads the SDC again once the  sign-off slack, r16 and
+        the routed SPEF, so the PCS budgets' mean     SPEF is in (commit 15f2c34)                    r17
+        clock arrival, a number taken at the read,
+        was 0.82 ns early. Hold repair put 2.2 ns of
+        delay cells on the PCS outputs, which missed
+        setup by 0.50 ns
+W-12    Run r16: the SDC's typical corner took the    Fixed: the typical corner takes the PCS edge   sign-off slack, r17
+        flow's PCS branch, with the PCS edge at 2.29  at the port flip-flops' mean arrival, as the
+        ns against port flip-flops at 1.60 ns, and    fast corner does (commit bf9e866)
+        output hold failed at typical by 0.536 ns
 ======  ============================================  =============================================  ==========================
 
 4. Review of the idle-power change

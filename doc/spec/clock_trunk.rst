@@ -362,35 +362,42 @@ slack and 0.59 to 0.98 ns of hold slack.
 5.2 Routed runs
 ---------------
 
-Runs r04, r09 and r14 were routed, extracted and reported by the trunk
+Runs r04, r09, r14 and r17 were routed, extracted and reported by the trunk
 report in both modes at both corners. Their figures at the slow corner in
-func mode are given below. r14 carries the RTL of the idle-power change,
-whose control region did not exist before.
+func mode are given below. r14 and r17 carry the RTL of the idle-power
+change, whose control region did not exist before.
 
-=================================  ===============  ===============  ===============
-Region (mean, max in ns)           r04              r09              r14
-=================================  ===============  ===============  ===============
-clk_mac always-on                  2.792, 3.195     3.000, 3.665     2.900, 3.168
-clk_mac banks 0 to 2 (latest)      2.738, 2.767     2.842, 2.896     2.748, 2.802
-clk_mac bank 3                     3.155, 3.283     3.333, 3.421     2.888, 3.018
-clk_mac egress                     2.759, 2.887     2.943, 3.023     2.505, 2.587
-clk_mac packetizer                 2.959, 3.131     3.101, 3.269     2.770, 2.952
-clk_mac control                    none             none             2.975, 3.611
-clk_mac skew, all sinks            0.738            1.103            1.211
-PCS port flip-flops                2.660 to 2.709   2.890 to 2.987   2.533 to 2.698
-clk_csi, clk_rx max                2.132, 1.741     2.084, 1.826     2.415, 2.673
-Enable slack, worst setup, hold    4.73, 0.61       4.57, 0.74       4.00, 0.50
-=================================  ===============  ===============  ===============
+=================================  ===============  ===============  ===============  ===============
+Region (mean, max in ns)           r04              r09              r14              r17
+=================================  ===============  ===============  ===============  ===============
+clk_mac always-on                  2.792, 3.195     3.000, 3.665     2.900, 3.168     2.898, 3.169
+clk_mac banks 0 to 2 (latest)      2.738, 2.767     2.842, 2.896     2.748, 2.802     2.747, 2.800
+clk_mac bank 3                     3.155, 3.283     3.333, 3.421     2.888, 3.018     2.885, 3.015
+clk_mac egress                     2.759, 2.887     2.943, 3.023     2.505, 2.587     2.505, 2.586
+clk_mac packetizer                 2.959, 3.131     3.101, 3.269     2.770, 2.952     2.768, 2.950
+clk_mac control                    none             none             2.975, 3.611     2.974, 3.609
+clk_mac skew, all sinks            0.738            1.103            1.211            1.209
+PCS port flip-flops                2.660 to 2.709   2.890 to 2.987   2.533 to 2.698   2.532 to 2.696
+clk_csi, clk_rx max                2.132, 1.741     2.084, 1.826     2.415, 2.673     2.415, 2.672
+Enable slack, worst setup, hold    4.73, 0.61       4.57, 0.74       4.00, 0.50       4.00, 0.50
+=================================  ===============  ===============  ===============  ===============
 
 In r04 and r09 bank 3's and the packetizer's drive buffers ended 300 and
 about 160 um from their gates, because the legalizing after the local trees
 moved them while they were still free. The stage now holds each drive buffer
-once it is legalized beside its gate. In r14 the latest sinks are the
-control region's, whose local tree takes 1.24 ns below its drive buffer,
-and the extracted latency of the large regions runs 0.40 to 0.60 ns over the
-stage's estimate in the mean and up to 1.15 ns at the latest sink. The eco
-stage of r14 kept 11 of the 12 trunk and branch nets as routed; clk_rx was
-routed again without its rule (section 5.3).
+once it is legalized beside its gate. In r14 and r17 the latest sinks are
+the control region's. Run r15's databases were used to compare the stage's
+estimate with extraction at every clock pin. Each level of a local tree is
+50 to 100% slower extracted than estimated, so the gap grows with a tree's
+depth. The control region's latest sinks pass seven buffer levels and a
+synthesis clock gate below their drive buffer and end 1.1 ns later than
+estimated, while the egress and credit trees end 0.1 to 0.2 ns later. The
+tree builder's levels there also run back and forth across the region, and
+the synthesis gate hangs 370 um from the leaf that clocks it. A global route
+of the clock stage's database put the control region's latest sink at
+2.98 ns, between the estimate (2.46 ns) and extraction (3.53 ns). The eco
+stage kept 11 of the 12 trunk and branch nets as routed; clk_rx was routed
+again without its rule (section 5.3).
 
 5.3 Open items
 --------------
@@ -398,14 +405,15 @@ routed again without its rule (section 5.3).
 The items below are open.
 
 - The targets of section 3.1 are not met with extracted parasitics
-  (section 5.2). The large local trees (control, packetizer, status and the
-  first clk_mac tap) take 1.09 to 1.24 ns against the budget's 0.58 ns, and
-  the stage balances on an estimate that uses Metal5's resistance and
-  capacitance for every clock net, which runs 0.4 to 0.6 ns under the
-  extracted latency of those trees. Every other region is then padded up to
-  the latest, and each of the 600 pads costs idle power.
+  (section 5.2). The stage balances on a placement estimate that uses
+  Metal5's resistance and capacitance for every clock net and sees the deep
+  local trees up to 1.1 ns earlier than they are. Every other region is then
+  padded up to the latest estimate, and each pad costs idle power. Balancing
+  on a global route of the clock nets and building shallower local trees,
+  with the synthesis gates near the top of their region's tree, are the
+  next attempts. Neither has been run.
 - The pcs_tx_hold register hangs on a leaf of the always-on tap and comes
-  0.15 ns after the PCS output flip-flops (2.698 ns on r14).
+  0.15 ns after the PCS output flip-flops (2.696 ns on r17).
 - The route stage ran clk_rx, a port net with the double-width rule, up to
   TopMetal1 0.84 um below the north edge, where the rule's 1.64 um wire end
   reached 0.8 um beyond the die (r13, r14). The eco stage routes such a net
