@@ -30,8 +30,9 @@ r13     37d9736  finish    -1.106   -35.0     0.007     0         1       987,89
 r14     903f462  signoff   0.107    0.000     0.035     0         lost    988,325      r14_signoff.rst
 r15     88c9ae4  signoff   -0.498   -2.659    -0.040    0         0       988,384      r15_signoff.rst
 r16     15f2c34  signoff   0.112    0.000     -0.536    0         -       991,419      r16_signoff.rst
+r17     bf9e866  signoff   0.061    0.000     0.023     0         0       990,118      r17_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
 run. It is written by ``signoff run --record`` and read by its record
-check; run r09 wrote it.
+check; run r17, the release run, wrote it.

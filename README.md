@@ -9,65 +9,66 @@ control processor by IEEE 802.3br frame preemption, and drives the
 1000BASE-T1 PCS one byte per 125 MHz clock. It is one flat block, `ctb`, in
 IHP SG13G2, with eight SRAM macros and a gated clk_mac trunk.
 
-![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r11_route.png)
+![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r17_route.png)
 
-*Run r11 (RTL 371788b, flow 6f8eb77), 2,376 x 1,584 um, from `make signoff` on a clean checkout.*
+*Run r17 (RTL 371788b, flow and constraints bf9e866), 2,376 x 1,584 um, from `make signoff` on a clean checkout (runs/r17_signoff.rst).*
 
-**Status: not signed off, and release 1.0 is not declared.** Run r11 took
-the RTL of the idle-power change through every stage to GDS and through
-`signoff run` in both modes from a clean checkout. Setup and hold are met
-at every corner, the bench and its netlist runs pass, and idle power fell
-from 70.5% to 24.5% of full load. What is open: the clock tree is up to
-1.3 ns later than its target, the eco stage's router reworks the trunk nets
-and their second routing leaves spacing breaks, ten nets miss the slew
-limit and 23 clock pins the clock slew limit, and idle power is still over
-18%. The RTL is frozen at commit 371788b (specification, section 9).
+**Status: not signed off.** Release 1.0 is commit bf9e866. Its `make
+signoff` from a clean checkout with an empty build folder is run r17, which
+took 5,923 s (1 h 39 min). The sign-off command gave SIGNOFF PASS for ctb in
+both modes: 28 checks passed and six did not apply. Two of the project's own
+checks fail. In the trunk report the latest clk_mac sink is 0.91 ns over the
+insertion limit and the skew is twice its limit, and idle power is 24.7% of
+full load against 18%. Both stand in `signoff/pending` with their figures
+and causes. `make handoff` builds the views from the database of r17. The
+RTL is frozen at commit 371788b (specification, section 9).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, each at the
-commit given in the runs table. Runs are recorded under `runs/`, and every
-open item stands in `signoff/pending` with its figure and cause.
+The figures below come from run r17 at commit bf9e866 unless the last column
+names another run. Runs are recorded under `runs/`, and every open item
+stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
-| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload`, r11 |
-| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | met | bench `express`, `idle_express`, r11 |
-| Bench runs, RTL | all pass | 12 of 12, with 14 cases of the idle-power change | met | signoff r11 |
-| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r11 |
-| Coverage | 90% of lines and branches | 100% lines, 99.87% branches | met | signoff r11 |
-| Mutants caught, all and control logic | 85% and 70% | 27 of 30, 18 of 20 (survivors in W-10) | met | signoff r11 |
-| Equivalence, structure | pass | pass | met | signoff r11 |
-| Crossings | every crossing listed | one unlisted (entry renamed at 2324ff1, not rerun) | open | signoff r11 |
-| Setup, func, slow corner | at least 0 | 0.029 ns | met | signoff r11 |
-| Hold, func and shift, all corners | at least 0 | 0.042 ns at worst (fast) | met | signoff r11 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 10 pins over the slew limit at slow, worst 1.192 ns | open | signoff r11 |
-| Clock slew | at most 150 ps at typical | 286.7 ps, 23 of 8,942 pins | open | signoff r11 |
-| Antenna | no violation | one trunk net, ratio 543.68 (fixed at 2324ff1, not rerun) | open | signoff r11 |
-| Routing | no marker, open or short | 26 Metal5 and 3 TopMetal1 spacing breaks at the rerouted trunk | open | signoff r11 |
-| Placement, grid, parasitics | clean | clean | met | signoff r11 |
-| LVS | clean | clean | met | signoff r11 |
-| DRC | clean | r10: trunk shapes only (4); r11 still running when this landed | open | signoff r10 |
-| Static IR drop per rail | at most 3% | 0.11% (1.30 mV) | met | signoff r11 |
-| Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,365 um2, 3:2 within a site | met | floorplan check, r11 |
-| Utilization after routing | 53% | 54.1% | met | r11 |
-| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.704 ns, clk_csi 2.467, clk_rx 2.697 | open | trunk report r11 |
-| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 1.212 ns, clk_csi 0.414, clk_rx 0.787 | open | trunk report r11 |
-| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.654 to 2.710 ns | open | trunk report r11 |
-| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.066 ns, hold 0.501 ns at worst | met | trunk report r11 |
-| Idle standard-cell power in blanking | at most 18% of full load | 24.5% (5.21 of 21.24 mW) | open | `make idle-power` r11 |
-| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` r11 |
-| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state`, CI at 1e265a2 |
+| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload`, r17 |
+| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | met | bench `express`, `idle_express`, r17 |
+| Bench runs, RTL | all pass | 12 of 12 runs, 17 of 17 items | met | signoff r17 |
+| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r17 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | met | signoff r17 |
+| Mutants caught, all and control logic | 85% and 70% | 90% (27 of 30) and 90% (18 of 20), survivors in W-10 | met | signoff r17 |
+| Equivalence, structure | pass | pass | met | signoff r17 |
+| Crossings | every crossing listed | pass | met | signoff r17 |
+| Setup, func, slow corner | at least 0 | 0.061 ns | met | signoff r17 |
+| Hold, func and shift, all corners | at least 0 | 0.023 ns at worst (func, fast) | met | signoff r17 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | met | signoff r17 |
+| Clock slew | at most 150 ps at typical | 62 ps at worst | met | signoff r17 |
+| Antenna | no violation | pass | met | signoff r17 |
+| Routing | no marker, open or short | pass | met | signoff r17 |
+| Placement, grid, parasitics | clean | clean | met | signoff r17 |
+| LVS | clean | clean | met | signoff r17 |
+| DRC | clean | clean, 862 rules (density not checked) | met | signoff r17 |
+| Static IR drop per rail | at most 3% | 0.23% on VSS, 0.12% on VDD | met | signoff r17 |
+| Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,396 um2, 3:2 within a site | met | floorplan check, r17 |
+| Utilization after routing | 53% | 54.2% | met | r17 |
+| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.609 ns, clk_csi 2.415, clk_rx 2.672 | open | trunk report r17 |
+| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 1.209 ns, clk_csi 0.404, clk_rx 0.763 | open | trunk report r17 |
+| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.532 to 2.545 ns, pcs_tx_hold's 2.696 ns | open | trunk report r17 |
+| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.001 ns, hold 0.497 ns at worst | met | trunk report r17 |
+| Idle standard-cell power in blanking | at most 18% of full load | 24.7% (5.25 of 21.24 mW) | open | `make idle-power` r17 |
+| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` r17 |
+| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state` r17 |
 | Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
 | Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
-What is open, in order of the work that follows: the clock tree, whose
-control region (1,164 sinks spread over the block on one local tree) sets
-every other region's latency through balancing pads; the eco stage, whose
-router reworks the trunk nets (r10 left two open, r11's second routing of
-them left 29 spacing breaks); slew and clock slew; and the rest of the idle
-power. `make signoff` runs in one piece from a clean checkout (r10 in
-2 h 30 min, r11's flow in 96 minutes to the views).
+What is open: the clock tree, whose deep local trees (the control
+region's, seven buffer levels and a synthesis clock gate below its drive
+buffer) end up to 1.1 ns later than the clock stage's estimate, so that
+the stage's balancing pads cannot even them out; and idle power, where the
+ungated trunks and trees draw most of the blanking power. Runs r15 and r16
+found two faults in the constraints' use, both fixed before r17: the eco
+stage read the SDC before the routed parasitics (r15), and the SDC's
+typical corner took the flow's PCS edge (r16).
 
 ## Documents
 
