@@ -61,14 +61,14 @@ stands in `signoff/pending` with its figure and cause.
 | Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
 | Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
-What is open: the clock tree, whose deep local trees (the control
-region's, seven buffer levels and a synthesis clock gate below its drive
-buffer) end up to 1.1 ns later than the clock stage's estimate, so that
-the stage's balancing pads cannot even them out; and idle power, where the
-ungated trunks and trees draw most of the blanking power. Runs r15 and r16
-found two faults in the constraints' use, both fixed before r17: the eco
-stage read the SDC before the routed parasitics (r15), and the SDC's
-typical corner took the flow's PCS edge (r16).
+Two items are open. The first is the clock tree. Its deep local trees (the
+control region's, seven buffer levels and a synthesis clock gate below its
+drive buffer) end up to 1.1 ns later than the clock stage's estimate, so the
+stage's balancing pads cannot even them out. The second is idle power,
+because the ungated trunks and trees draw most of the blanking power. Runs
+r15 and r16 found two faults in the use of the constraints, and both were
+fixed before r17. The eco stage read the SDC before the routed parasitics
+(r15), and the SDC's typical corner took the flow's PCS edge (r16).
 
 ## Documents
 
