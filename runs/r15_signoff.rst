@@ -65,11 +65,11 @@ session on r15's routed database gave these figures::
 The output hold requirement was therefore 0.82 ns too strict, and hold
 repair delayed every PCS output by about 2.2 ns, which then missed the
 output's setup budget. The reference register was chosen from the same
-unannotated timing, so it was another register than sign-off's, which
-explains the input hold that sign-off finds 0.07 ns worse than the stage's
-own figure on ptp_time[63]. The same stage code passed in r14, whose routed
-database came from another machine and whose hold miss before repair was
-smaller (-0.328 ns).
+unannotated timing, so it was another register than sign-off's. That is the
+likely reason why sign-off finds the input hold on ptp_time[63] at -0.040
+ns, while the stage had repaired hold to at least 0.030 ns. The same stage
+code passed in r14, whose routed database came from another machine and
+whose hold miss before repair was smaller (-0.328 ns).
 
 Commit 15f2c34 reads the SDC again once the SPEF is in, and the SPEF after
 it, in both of the eco stage's rounds. With the SDC read again on r15's
