@@ -158,18 +158,19 @@ handshake, the command request synchronizer, the status read address and
 STATUS copy, the gate enables, the credit gap count and the shaper's gap
 steps, the activity synchronizers and tails, the reset synchronizers and the
 pcs_tx_hold port register. On clk_csi it is the PPI input and delay
-registers, the CSI-side map copy, the read activity synchronizer and the
-gate enables, and on clk_rx the cfg_rxd, cfg_rx_dv and cfg_rx_er input
-registers and the gate enable. In the synthesis netlist 966 flip-flops are
-left on the ungated clk_mac (3,542 before the change), 194 on clk_csi (805)
-and 15 on clk_rx (1,404). Of these only 98, 56 and 15 load at every edge,
-and the rest sit behind synthesis clock gates and stop while they hold. The
-clocks and resets chapter, section 2.1, gives the breakdown together with
-the hazards that the new gates raise. The always-on tree and its balancing
-pads must be rebuilt for these sinks, 209 clock loads in the synthesis
-netlist (134 on clk_mac, 59 on clk_csi and 16 on clk_rx, counting
-flip-flops, gate clock pins and the express macro), so that no buffer or
-pad is kept for sinks that have moved behind a gate.
+registers, whose data bytes load only with valid, the CSI-side map copy, the
+read activity synchronizer and the gate enables, and on clk_rx the cfg_rxd,
+cfg_rx_dv and cfg_rx_er input registers and the gate enable. In the
+synthesis netlist 966 flip-flops are left on the ungated clk_mac (3,542
+before the change), 194 on clk_csi (805) and 15 on clk_rx (1,404). Of these
+only 98, 24 and 15 load at every edge, and the rest sit behind synthesis
+clock gates and stop while they hold. The clocks and resets chapter, section
+2.1, gives the breakdown together with the hazards that the new gates raise.
+The always-on tree and its balancing pads must be rebuilt for these sinks,
+181 clock loads in the synthesis netlist (134 on clk_mac, 31 on clk_csi and
+16 on clk_rx, counting flip-flops, gate clock pins and the express macro),
+so that no buffer is kept for sinks that have moved behind a gate, and the
+always-on trees of clk_mac get no balancing pads.
 
 The idle share after the change is estimated below from the power analysis
 of run r04 (17.15 mW idle, 23.53 mW full load). Each row removes the
@@ -202,8 +203,7 @@ change must bring down is r09 (70.5%), whose tree differs, so the tree row
 in particular is uncertain. The figure that counts is the sign-off's
 idle-power result on the routed run of the changed design, not this
 estimate and not a reworking of the r09 analysis. Without the rebuilt tree
-the estimate stays near 19%. Clocking the PPI data and delay registers only
-on lane valid would save about 0.35 mW more and is held in reserve.
+the estimate stays near 19%.
 
 The tree targets at the slow corner with extracted parasitics are: every
 clk_mac sink at 2.4 ns plus or minus 0.25 ns (insertion at most 2.65 ns

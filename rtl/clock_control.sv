@@ -30,6 +30,7 @@ module clock_control (
   // Credit gap count
   output logic [3:0] credit_gap,
   output logic [3:0] credit_gap_next,
+  output logic       credit_wake,
 
   // Gated clocks
   output logic       clk_pkt,
@@ -138,7 +139,6 @@ module clock_control (
   // Wake terms
   // ===========================================================================
   logic control_enable;
-  logic credit_wake;
   logic queue_wake;
   logic control_wake;
   logic status_wake;

@@ -41,9 +41,17 @@ module csi_ppi_input (
     end
   end
 
+  // The aligner takes a byte only with its lane's valid, so the data
+  // registers load only then and stop in blanking.
   always_ff @(posedge clk_csi) begin
-    port_data <= ppi_data;
-    lane_data <= port_data;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (ppi_valid[lane]) begin
+        port_data[lane*8 +: 8] <= ppi_data[lane*8 +: 8];
+      end
+      if (port_valid[lane]) begin
+        lane_data[lane*8 +: 8] <= port_data[lane*8 +: 8];
+      end
+    end
   end
 
   assign any_active = (|port_active) | (|lane_active);

@@ -95,6 +95,7 @@ module ctb
   logic                receiver_wake;
   logic [GAP_BITS-1:0] credit_gap;
   logic [GAP_BITS-1:0] credit_gap_next;
+  logic                credit_wake;
   logic                clk_pkt;
   logic [3:0]          clk_bank;
   logic                clk_egress;
@@ -132,6 +133,7 @@ module ctb
     .receiver_wake   (receiver_wake),
     .credit_gap      (credit_gap),
     .credit_gap_next (credit_gap_next),
+    .credit_wake     (credit_wake),
     .clk_pkt         (clk_pkt),
     .clk_bank        (clk_bank),
     .clk_egress      (clk_egress),
@@ -481,6 +483,7 @@ module ctb
     .idle_slope      (cfg_idle_slope),
     .credit_gap      (credit_gap),
     .credit_gap_next (credit_gap_next),
+    .credit_wake     (credit_wake),
     .tx_valid        (tx_valid),
     .tx_stream       (tx_stream),
     .active_valid    (active_valid),

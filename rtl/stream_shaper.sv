@@ -16,6 +16,7 @@ module stream_shaper
   input  logic [STREAMS-1:0][SLOPE_BITS-1:0]  idle_slope,
   input  logic [GAP_BITS-1:0]                 credit_gap,
   input  logic [GAP_BITS-1:0]                 credit_gap_next,
+  input  logic                                credit_wake,
 
   // Merge
   input  logic                                tx_valid,
@@ -34,24 +35,24 @@ module stream_shaper
   // ===========================================================================
   // Gap steps
   // ===========================================================================
-  // IDLE_SLOPE x (credit_gap + 1), kept one edge ahead so that no multiply
-  // sits on the update. The gap only counts up by one or clears, so each
-  // step is the last plus one slope, starting from two slopes. IDLE_SLOPE
-  // only changes at credit edges, which clear the gap, so every step used
-  // after a gap holds the slope of the skipped edges.
+  // IDLE_SLOPE x (credit_gap + 1), registered at the clk_mac edge ahead of
+  // a credit edge that ends a gap, so that no multiply sits on the update.
+  // Loaded nowhere else, the steps stop with the credit clock in blanking.
+  // IDLE_SLOPE only changes at credit edges, which clear the gap, so the
+  // slope at the load is the slope of the skipped edges.
   logic                                 step_load;
-  logic                                 step_first;
+  logic [GAP_BITS:0]                    step_count;
   logic [STREAMS-1:0][GAP_ROW_BITS-1:0] gap_step;
 
-  assign step_load  = (credit_gap_next != credit_gap) & (credit_gap_next != '0);
-  assign step_first = (credit_gap == '0);
+  assign step_load  = credit_wake & (credit_gap_next != '0);
+  assign step_count = {1'b0, credit_gap_next} + 1'b1;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
       gap_step <= '0;
     end else if (step_load) begin
       for (int s = 0; s < STREAMS; s++) begin
-        gap_step[s] <= (step_first ? GAP_ROW_BITS'(idle_slope[s]) : gap_step[s]) + GAP_ROW_BITS'(idle_slope[s]);
+        gap_step[s] <= GAP_ROW_BITS'(idle_slope[s]) * GAP_ROW_BITS'(step_count);
       end
     end
   end

@@ -173,8 +173,9 @@ clk_mac   3,542 (652)         966 (98)            98: reset synchronizers, gate
                                                   and time pointers, map copy
                                                   handshake, status read address
                                                   and STATUS copy
-clk_csi   805 (120)           194 (56)            56: reset synchronizers, gate
-                                                  enables, PPI input and delay
+clk_csi   805 (120)           194 (24)            24: reset synchronizers, gate
+                                                  enables, valid, active and sync
+                                                  bits of the PPI input and delay
                                                   registers, map copy handshake,
                                                   read activity synchronizer and
                                                   tail
@@ -186,8 +187,9 @@ clk_rx    1,404 (73)          15 (15)             15: reset synchronizers, gate
 The 868 flip-flops behind synthesis gates that stay on clk_mac are the line
 buffer's time FIFO, head register and last start time, the express write
 buffer, descriptors, capture register and return flags, the map snapshot,
-and the shaper's gap steps. Each group loads only on its own event. The
-clk_csi group of 138 is the CSI-side map copy.
+and the shaper's gap steps. Each group loads only on its own event. On
+clk_csi they are the CSI-side map copy (138) and the data bytes of the PPI
+input and delay registers (32), which load only with their lane's valid.
 
 2.2 Enable timing
 -----------------

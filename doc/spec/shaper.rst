@@ -6,12 +6,12 @@ stream_shaper keeps one credit per stream and offers the lowest-numbered
 eligible stream to the preemption merge. The credit rules and the pick order
 are those of section 5.3 of the interface specification. The credit registers
 run on clk_credit, the pick register on clk_egress, which the shaper shares
-with the merge, and the gap steps on the ungated clk_mac. All are reset by
-mac_rst_n. The egress clock stops whenever nothing is queued or in progress,
-also while credits are below zero, and the credit gate then passes only the
-edges that a credit needs (section 4). At every edge that reaches them, the
-credit registers catch up with the edges that did not, so every credit equals
-the credit table whenever it is read.
+with the merge, and the gap steps on clk_mac behind a synthesis clock gate.
+All are reset by mac_rst_n. The egress clock stops whenever nothing is queued
+or in progress, also while credits are below zero, and the credit gate then
+passes only the edges that a credit needs (section 4). At every edge that
+reaches them, the credit registers catch up with the edges that did not, so
+every credit equals the credit table whenever it is read.
 
 1. Ports
 ========
@@ -23,7 +23,7 @@ clock control and the others from the merge.
 ===============  ====  ==============  ==========================================
 Port             Dir   Width           Function
 ===============  ====  ==============  ==========================================
-clk_mac          in    1               Ungated clock of the gap steps
+clk_mac          in    1               Clock of the gap steps
 clk_credit       in    1               Gated credit clock
 clk_egress       in    1               Gated egress clock
 mac_rst_n        in    1               clk_mac domain reset
@@ -31,8 +31,8 @@ frame_ready      in    1 per stream    A committed frame is waiting
 idle_slope       in    10 per stream   IDLE_SLOPE in 1/1024 of the line rate
 credit_gap       in    4               clk_mac edges closed to clk_credit since
                                        its last edge, held at 15
-credit_gap_next  in    4               Value of credit_gap after the next edge,
-                                       which decides when gap_step loads
+credit_gap_next  in    4               Value of credit_gap after the next edge
+credit_wake      in    1               The edge after next reaches the credits
 tx_valid         in    1               A byte of a stream frame goes out
 tx_stream        in    3               Stream of that byte
 active_valid     in    1               A stream frame is started and not finished
@@ -89,18 +89,18 @@ zero at the first idle edge, so that after m idle edges it reads the lesser
 of credit + s x m and zero.
 
 The product s x m is not formed in the update. It is held for each stream
-in a 14-bit register on the ungated clk_mac (gap_step), which keeps
-IDLE_SLOPE x (credit_gap + 1) one edge ahead. The gap count only rises by
-one or clears, so the register needs no multiplier. It loads 2 x s when
-the count leaves zero, adds s at every further rise, and holds while the
-count clears or holds at 15. At an edge after a gap (m of 2 to 16) it
-therefore holds s x m. IDLE_SLOPE changes only at credit edges, and the gap
-count rises at every closed edge, so each load after the last credit edge
-takes the slope that applies to the skipped edges, and the register is
-exact whenever it is used. At an edge without a gap (m = 1) the update
-takes s itself, or s - 1024 when sending, and the register is not used.
-The largest step is 1,023 x 16 = 16,368. While the count holds, the
-register adds no clock load beyond its synthesis clock gate.
+in a 14-bit register on clk_mac (gap_step), which loads only at the edge
+ahead of a credit edge that ends a gap, that is with credit_wake high and
+credit_gap_next not zero. It then takes IDLE_SLOPE x (credit_gap_next + 1),
+a multiply by 2 to 16 of registered values in the cycle before. At the
+credit edge that follows m - 1 closed edges (m of 2 to 16) it therefore
+holds s x m. IDLE_SLOPE changes only at credit edges, and the edge at which
+the register loads is a closed one, so the load takes the slope that applies
+to the skipped edges. At an edge without a gap (m = 1) the update takes s
+itself, or s - 1024 when sending, and the register is not used. The largest
+step is 1,023 x 16 = 16,368. The register loads at most once for each credit
+edge, so in blanking its synthesis clock gate passes one edge in 16 while a
+credit recovers and none once every credit is settled.
 
 The change is thus s or s - 1024 without a gap and gap_step after one, a
 two-way select of registered values. The sum is formed by carry select. The
@@ -212,7 +212,8 @@ credit recovers the credit registers are therefore clocked once in 16
 cycles, and once every credit is zero or its slope is zero they are not
 clocked at all until the next frame or configuration command. clock_control
 also gives credit_gap_next, the value that credit_gap takes at the next
-edge, which decides when the gap steps load (section 2).
+edge, and credit_wake, the D input of the credit enable flip-flop. The two
+decide when the gap steps load (section 2).
 
 When a frame becomes ready after edge j with the egress clock stopped, the
 commit word was taken at edge j - 1 or earlier, so edges j and j + 1 reach the

@@ -275,6 +275,13 @@ aligner, which then finds the first byte in the delay stage. The wake terms
 of the gated region come from its own state, which holds while the clock is
 stopped.
 
+The data bits of the input and delay registers load only with their lane's
+valid bit in the stage before, since the aligner takes a byte only with
+valid. Each of the four bytes then has its own synthesis clock gate and
+stops in blanking, and only the valid, active and sync bits load at every
+edge. The data bits have no reset and read unknown until a lane's first
+valid byte, which the aligner never takes without valid.
+
 clk_unpack also clocks the six CSI event Gray counters of the status port.
 Each event pulse is set at one clk_unpack edge and, being pending, keeps
 unpack_wake high until the next, at which the counter counts it. The

@@ -642,6 +642,13 @@ proc root_input {net} {
     return [expr {[is_clock_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
 }
 
+# A tree that no regional gate stops runs through blanking
+proc always_on {net} {
+    if {[is_clock_gate [[clock_driver $net] getInst]]} { return 0 }
+    set region [clock_region [root_input $net]]
+    return [expr {[llength $region] == 2 && [lindex $region 0] eq [lindex $region 1]}]
+}
+
 proc sink_names {net} {
     return [lmap iterm [clock_sinks $net] { iterm_name $iterm }]
 }
@@ -750,7 +757,10 @@ proc equalize {net latency} {
     return $padded
 }
 
-set roots [lmap net $local_nets { if {$net in $enable_nets} continue; set net }]
+# Always-on trees are left out. Their pads would run at every edge in
+# blanking (101 on clk_mac in run r17, 0.59 mW of idle power), so their
+# ungated sinks stay ahead of the registers behind synthesis gates.
+set roots [lmap net $local_nets { if {$net in $enable_nets || [always_on $net]} continue; set net }]
 for {set round 0} {$round < 4} {incr round} {
     set latency [measure_all]
     set padded 0
@@ -806,7 +816,11 @@ for {set round 0} {$round < 5} {incr round} {
                 [tcl::mathfunc::min {*}[dict values $mine]] [tcl::mathfunc::max {*}[dict values $mine]] [dict get $targets $port]]
         }
     }
+    # clk_mac's always-on trees get no pads either. They end within the PCS
+    # window unpadded, and the clk_csi and clk_rx ones would end 0.8 to 1.2 ns
+    # ahead of their domains' gated trees.
     dict for {net mean} $means {
+        if {[dict get $top_level $net] eq "clk_mac" && [always_on $net]} continue
         set deficit [expr {[dict get $targets [dict get $top_level $net]] - $mean}]
         if {$deficit > $pad_delay / 2} { incr padded [pad_tree $net $deficit] }
     }
