@@ -149,15 +149,14 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open after three attempts.
                                                       trunk as routed (11 of 12 nets, clk_rx routed
                                                       again without its rule)
 W-10    Mutants on 1e265a2 and later: the credit      Open. None changes a port: the first only      ``signoff`` mutants;
-        gate's wake stuck at 1, one bit of the gap    keeps the credit clock running, the second     ``make idle-power``
-        compare that loads the credit step, bit 14    only reloads the step of streams whose credit  sees the first as power;
-        of the unpacker's payload count, and two      or slope is zero, the third ends a packet one  bench ``csi`` (16,385-byte
-        write buffer commit terms survive the bench   or two cycles before its oversize drop ends    packet) and ``ip2``
-                                                      it anyway, and the last two shift only a       (WAIT_LIMIT bounds at 1,
-                                                      line's start, which the specification leaves   4 and 16 units) were
-                                                      free. The bench may not look inside the        added; ip2's bounds catch
-                                                      design, so gate activity is judged by the      the wait count's low bit
-                                                      idle-power check alone
+        gate's wake stuck at 1, bit 14 of the         keeps the credit clock running and the gap     ``make idle-power``
+        unpacker's payload count, and two write       steps loading, the second ends a packet one    sees the first as power;
+        buffer commit terms survive the bench. On     or two cycles before its oversize drop ends    bench ``csi`` (16,385-byte
+        864b144 the gap compare that loaded the       it anyway, and the last two shift only a       packet) and ``ip2``
+        step is gone and 28 of 30 are caught          line's start, which the specification leaves   (WAIT_LIMIT bounds at 1,
+                                                      free. The bench may not look inside the        4 and 16 units) were
+                                                      design, so gate activity is judged by the      added; ip2's bounds catch
+                                                      idle-power check alone                         the wait count's low bit
 W-11    Run r15: the eco stage read the SDC before    Fixed: the stage reads the SDC again once the  sign-off slack, r16 and
         the routed SPEF, so the PCS budgets' mean     SPEF is in (commit 15f2c34)                    r17
         clock arrival, a number taken at the read,
@@ -219,3 +218,53 @@ The bench runs that cover the change as a whole are ``idle_express``
 interface's credit table) and ``idle_reset_mac``, ``idle_reset_csi`` and
 ``idle_reset_rx``. They run as further cases of the twelve bench runs, and
 every one passes at commit 371788b.
+
+5. Review of the second idle-power change
+=========================================
+
+Run r17 measured 24.7% in blanking. The second change loads the shaper's gap
+steps only at the edge ahead of a credit edge that ends a gap, loads the PPI
+data bytes only with their lane's valid, and keeps balancing pads out of the
+always-on trees (specification, section 4). It was reviewed from the
+requirements and the changed chapters alone, apart from the change's writing,
+before its first routed run. The cases below were worked through it cycle by
+cycle: credit after gaps of 0, 1, 2, 14, 15, 16 and more edges, a frame ready
+at every value of the gap count and together with the recovery wake,
+IDLE_SLOPE written at every phase of recovery and in an event wake's cycle,
+mac_rst_n alone with the credit gate closed, back-to-back credit edges, stale
+gap steps after scan shift, PPI lanes skewed by 0 to 3 cycles, a valid gap on
+one lane, a burst starting with active, valid and sync together, rst_csi_n in
+mid-burst with an access in the first cycle after it, and the paths between
+always-on and gated registers. The findings are listed below.
+
+======  ========  ============================================  =============================================  ==========================
+Case    Severity  Failing case                                  Fix                                            Covered by
+======  ========  ============================================  =============================================  ==========================
+R-1     serious   Without the pad chain at the root of the      The chain ahead of each always-on tap stays    trunk report, sign-off
+                  clk_mac always-on tap, its sinks end 0.45 ns  (5 pads on clk_mac at placement). Only the     skew
+                  or more ahead of the domain's earliest, and   pads inside the always-on trees go
+                  the domain's skew grows to 1.48 ns or more
+R-2     serious   pcs_tx_hold's register hangs on the always-   The clock stage pads that one clock pin to     trunk report, PCS port
+                  on tree without a rule that puts it in the    the mean of the output port flip-flops (0.213  flip-flops
+                  2.2 to 2.6 ns window, so it lands 0.1 ns      ns ahead, one pad, at placement)
+                  early or late by accident of the tree
+R-3     minor     The express queue macro and its write-side    The macro group and the tap keep their pad     sign-off hold at fast
+                  registers are no longer brought to one        chains to the domain's target, as for R-1
+                  target, so hold at the macro's inputs cannot
+                  be decided
+R-4     minor     The flip-flop table of the clocks and resets  Table corrected to 194 (24), with the data     ``make synth`` count
+                  chapter still clocked the PPI data bits at    bytes among the gated groups
+                  every edge
+R-5     minor     The registered step is exact only if          Holds: a register write needs a command at     bench ``ip1`` (a write
+                  IDLE_SLOPE never changes at a closed edge.    the head, whose transfer term of the command   at every phase of the
+                  The edge of a write relative to the command   wake is high in the cycle before, so the       recovery edges)
+                  wake was not in the chapters read             credit gate passes every write edge
+======  ========  ============================================  =============================================  ==========================
+
+The first review of the idle-power change (IP-1) turned down a registered
+product, because a product formed in advance would miss an IDLE_SLOPE write.
+The step now forms the product in the cycle before the credit edge that uses
+it, from the slope that has held since the last credit edge, so that case
+does not arise, and the credit update itself keeps its two-way select. The
+bench passes every run at commit 864b144, ``ip1`` and ``idle_credit``
+included.

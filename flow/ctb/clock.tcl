@@ -759,7 +759,8 @@ proc equalize {net latency} {
 
 # Always-on trees are left out. Their pads would run at every edge in
 # blanking (101 on clk_mac in run r17, 0.59 mW of idle power), so their
-# ungated sinks stay ahead of the registers behind synthesis gates.
+# ungated sinks stay ahead of the registers behind synthesis gates. The one
+# chain ahead of each always-on tap, below, costs a few pads.
 set roots [lmap net $local_nets { if {$net in $enable_nets || [always_on $net]} continue; set net }]
 for {set round 0} {$round < 4} {incr round} {
     set latency [measure_all]
@@ -816,11 +817,7 @@ for {set round 0} {$round < 5} {incr round} {
                 [tcl::mathfunc::min {*}[dict values $mine]] [tcl::mathfunc::max {*}[dict values $mine]] [dict get $targets $port]]
         }
     }
-    # clk_mac's always-on trees get no pads either. They end within the PCS
-    # window unpadded, and the clk_csi and clk_rx ones would end 0.8 to 1.2 ns
-    # ahead of their domains' gated trees.
     dict for {net mean} $means {
-        if {[dict get $top_level $net] eq "clk_mac" && [always_on $net]} continue
         set deficit [expr {[dict get $targets [dict get $top_level $net]] - $mean}]
         if {$deficit > $pad_delay / 2} { incr padded [pad_tree $net $deficit] }
     }
@@ -830,6 +827,25 @@ for {set round 0} {$round < 5} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# =============================================================================
+# PCS port flops
+# =============================================================================
+# pcs_tx_hold's register samples at every edge, so it stays on the always-on
+# tree, whose ungated sinks now end ahead of its mean. It is padded alone up
+# to the output port flops, since the PCS window holds for all eleven.
+set output_flops [port_flops {pcs_txd* pcs_tx_en pcs_tx_er}]
+set hold_flops [port_flops {pcs_tx_hold}]
+set latency [clock_latencies [lmap inst [concat $output_flops $hold_flops] { $inst findITerm CLK }] $report_corner]
+set output_mean [mean_of $latency [lmap inst $output_flops { iterm_name [$inst findITerm CLK] }]]
+foreach inst $hold_flops {
+    set clock_pin [$inst findITerm CLK]
+    set early [expr {$output_mean - [dict get $latency [iterm_name $clock_pin]]}]
+    utl::info FLW 61 [format "%s: %.3f ns ahead of the output port flops" [plain_name $inst] $early]
+    if {$early > $pad_delay / 2} { pad_pins [list $clock_pin] $early }
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Balance report
 set latency [measure_trees]
