@@ -45,6 +45,13 @@ spacing (0.21 um on Metal3 and Metal4, 1.64 um on TopMetal1). TopMetal2 has
 no obstruction and no pin. The chip must not route signals over the block
 below TopMetal2.
 
+Each signal pin carries the antenna areas of the cells on its net inside the
+block, summed from the kit's cell LEF: ANTENNAGATEAREA for the gates that an
+input reaches, and ANTENNADIFFAREA for an output's driver and for any antenna
+diode on the net. The block's own wire from the pin to those cells is not
+counted, so the chip's router weighs only its own metal against them.
+exp_tkeep[0] reaches no cell and carries neither figure.
+
 2. Power
 ========
 
@@ -273,9 +280,11 @@ View                Content                                 Checked with
 ==================  ======================================  ========================================
 ``ctb.gds``         Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r17)
                     and SRAM layouts merged, top cell ctb
-``ctb.lef``         Abstract with pins, supply straps and   ``abstract_lef.py`` (r17): outline,
-                    obstructions                            every pin on an edge, supplies on
-                                                            TopMetal1 only, nothing on TopMetal2
+``ctb.lef``         Abstract with pins, supply straps,      ``abstract_lef.py`` (r17): outline,
+                    obstructions and antenna areas          every pin on an edge, supplies on
+                                                            TopMetal1 only, nothing on TopMetal2,
+                                                            every cell on a port net found in the
+                                                            cell LEF
 ``ctb_*.lib``       Functional timing model at slow,        Read back in OpenSTA and compared with
                     typical and fast                        the database (r17, section 5.3)
 ``ctb.v``           Netlist with scan, without fill         Scan shift check (r17). Sign-off's gate

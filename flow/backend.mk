@@ -112,8 +112,9 @@ $(BACKEND_HANDOFF)/ctb.v: $(FLOW_BUILD)/finish.odb
 $(BACKEND_HANDOFF)/ctb_pg.v $(FLOW_BUILD)/ctb_abstract.lef: $(BACKEND_HANDOFF)/ctb.v
 	@test -s $@ || { echo "$@ is missing, the abstract session writes it"; exit 1; }
 
-$(BACKEND_HANDOFF)/ctb.lef: $(FLOW_BUILD)/ctb_abstract.lef scripts/views/abstract_lef.py
+$(BACKEND_HANDOFF)/ctb.lef: $(FLOW_BUILD)/ctb_abstract.lef $(FLOW_BUILD)/finish.odb scripts/views/abstract_lef.py
 	python3 scripts/views/abstract_lef.py $< $@ --tech $(BACKEND_PLATFORM)/lef/sg13g2_tech.lef \
+	    --def $(FLOW_BUILD)/finish.def --cell-lef $(BACKEND_CELLS)/lef/sg13g2_stdcell.lef \
 	    --source $(FLOW_BUILD)/finish.odb
 
 # The functional SDC takes the PCS's edge from the corner, so its copy names
