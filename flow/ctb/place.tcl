@@ -45,7 +45,32 @@ proc output_net {inst} {
     return "NULL"
 }
 
+# Tie cells that serve only a moved register go with it. Left behind, the
+# tie nets of bank 3's registers crossed bank 2 to the spine, and the eco
+# stage's router could not fit them over the macro (run r18).
+proc move_ties {inst location} {
+    set moved 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver ""
+        set others 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            } elseif {[$pin getInst] ne $inst} {
+                incr others
+            }
+        }
+        if {$driver eq "" || $others || [[$driver getMaster] getName] ni [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} continue
+        $driver setLocation {*}$location
+        incr moved
+    }
+    return $moved
+}
+
 set captured 0
+set ties 0
 foreach {role master pattern tier column} $macro_plan {
     set macro [find_macro $role]
     foreach iterm [$macro getITerms] {
@@ -58,6 +83,7 @@ foreach {role master pattern tier column} $macro_plan {
                 if {![$load isInputSignal]} continue
                 set inst [$load getInst]
                 $inst setLocation {*}$location
+                incr ties [move_ties $inst $location]
                 if {[$inst findITerm CLK] ne "NULL"} {
                     incr captured
                 } elseif {[llength [$net getITerms]] == 2} {
@@ -68,7 +94,7 @@ foreach {role master pattern tier column} $macro_plan {
         }
     }
 }
-utl::info FLW 60 "$captured macro capture registers moved beside their pins"
+utl::info FLW 60 "$captured macro capture registers moved beside their pins, $ties tie cells with them"
 
 # Scan chains by placement
 source flow/ctb/scan.tcl
