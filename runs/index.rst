@@ -31,6 +31,7 @@ r14     903f462  signoff   0.107    0.000     0.035     0         lost    988,32
 r15     88c9ae4  signoff   -0.498   -2.659    -0.040    0         0       988,384      r15_signoff.rst
 r16     15f2c34  signoff   0.112    0.000     -0.536    0         -       991,419      r16_signoff.rst
 r17     bf9e866  signoff   0.061    0.000     0.023     0         0       990,118      r17_signoff.rst
+r18     864b144  eco       -1.411   -12.777   -0.348    0         0       995,075      r18_route.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off
