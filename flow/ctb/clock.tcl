@@ -124,9 +124,12 @@ set cts_cluster_span    60
 set cts_buffer_distance 200
 
 # A leaf driver farther than this from the middle of its sinks moves there,
-# and a sink farther than this from its leaf mates tries another leaf
+# and a sink farther than this from its leaf mates tries another leaf. One
+# that finds none and lies beyond leaf_alone_reach gets a buffer of its own.
 set leaf_driver_reach   40
 set leaf_sink_reach     120
+set leaf_alone_reach    200
+set leaf_buffer         sg13g2_buf_4
 
 # =============================================================================
 # Floorplan references
@@ -484,7 +487,10 @@ proc sink_point {iterm} {
 # clusters keep a few sinks far from the rest, such as one command FIFO flop
 # 330 um from its four leaf mates, which saw 287 ps of slew at the typical
 # corner (run r11). Such a sink moves to the leaf of its tree whose sinks lie
-# nearest, if that leaf has room under the fanout limit.
+# nearest, if that leaf has room under the fanout limit. Otherwise it gets a
+# leaf buffer of its own beside it, on the net above its leaf, so that it
+# keeps its level in the tree. A command FIFO flop left 283 um from its
+# leaf across line buffer 0 saw 197 ps at the typical corner (run r19).
 proc leaf_centre {leaf {skip ""}} {
     set points [lmap iterm [clock_loads $leaf] { if {$iterm eq $skip} continue; sink_point $iterm }]
     if {![llength $points]} { return "" }
@@ -492,6 +498,7 @@ proc leaf_centre {leaf {skip ""}} {
 }
 
 set sink_moves 0
+set sink_buffers 0
 foreach root $local_nets {
     set leaves {}
     foreach leaf [leaf_nets $root] {
@@ -514,14 +521,24 @@ foreach root $local_nets {
                 set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
                 if {$other_distance < $distance} { set distance $other_distance; set best $other }
             }
-            if {$best eq ""} continue
-            $iterm disconnect
-            $iterm connect $best
-            incr sink_moves
+            if {$best ne ""} {
+                $iterm disconnect
+                $iterm connect $best
+                incr sink_moves
+                continue
+            }
+            if {$distance < [dbu $leaf_alone_reach]} continue
+            set above [[[[clock_driver $leaf] getInst] findITerm A] getNet]
+            if {[llength [clock_loads $above]] < 8} {
+                $iterm disconnect
+                $iterm connect $above
+            }
+            buffer_loads clkbuf_sink_$sink_buffers $leaf_buffer [list $iterm]
+            incr sink_buffers
         }
     }
 }
-utl::info FLW 49 "$sink_moves outlying sinks moved to a nearer leaf"
+utl::info FLW 49 "$sink_moves outlying sinks moved to a nearer leaf, $sink_buffers given a leaf buffer of their own"
 
 # Leaf drivers to the middle of their sinks. The tree builder left some
 # 280 um away across a bank, from where five flops saw 320 ps of slew at the
