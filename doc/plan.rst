@@ -315,8 +315,10 @@ The RTL was first frozen at commit 7fee403, placed in run r06, and those
 figures set the outline, which the specification's limits now hold. The
 idle-power change of W-8 in the review table (section 4 and the unit
 chapters, with the idle-power report of run r09 as its reason) moved the
-freeze to commit 371788b. After the freeze a change of the RTL needs a reason
-from a report, a review or a failing test, given in its commit.
+freeze to commit 371788b. The second idle-power change (section 5 of the
+review table, with r17's idle-power report as its reason) moved it to commit
+864b144. After the freeze a change of the RTL needs a reason from a report, a
+review or a failing test, given in its commit.
 
 The outline was derived from the first freeze as follows.
 
@@ -338,16 +340,15 @@ west, 11.34 um north and south) is 3:2 to within one site (3,762,365 um2,
 under the limit of 3,777,000 um2). The flow takes the core from one setting
 and the floorplan check holds it there.
 
-The RTL of the second freeze fills the same outline as below, from a trial
-of the flow through the clock stage at commit 1cd52c8 (four threads, so not
-the release run's figures).
+The RTL of the third freeze fills the same outline as below, from run r19.
+The gap steps' multipliers added about 1,150 cells to the second freeze.
 
 ==========================================  ======================
 Item                                        Value
 ==========================================  ======================
-Standard-cell area, placed                  884,632 um2
-Standard-cell area after the clock stage    983,261 um2
-Utilization after the clock stage           54.0%
+Standard-cell area, placed                  896,889 um2
+Standard-cell area after the clock stage    994,177 um2
+Utilization after the clock stage           54.3%
 ==========================================  ======================
 
 10. Chapters

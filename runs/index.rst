@@ -32,6 +32,7 @@ r15     88c9ae4  signoff   -0.498   -2.659    -0.040    0         0       988,38
 r16     15f2c34  signoff   0.112    0.000     -0.536    0         -       991,419      r16_signoff.rst
 r17     bf9e866  signoff   0.061    0.000     0.023     0         0       990,118      r17_signoff.rst
 r18     864b144  eco       -1.411   -12.777   -0.348    0         0       995,075      r18_route.rst
+r19     d9924b4  signoff   0.189    0.000     0.020     0         0       1,001,464    r19_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last recorded sign-off

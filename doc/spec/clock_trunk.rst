@@ -208,18 +208,25 @@ buffer's read clock were legalized by turns above and below the macro, 280
 um apart, and made the pin 1.8 ns late on run r13. Balancing runs in three
 steps, each in rounds that stop when nothing needs a pad.
 
-- Within every local tree, the branches below each net (buffers, clock gates
-  and sinks) are brought to the latest of them, from the leaves up, in at
-  most four rounds.
+- Within every local tree of a gated region, the branches below each net
+  (buffers, clock gates and sinks) are brought to the latest of them, from
+  the leaves up, in at most four rounds. The always-on trees are left out,
+  because their pads would run at every edge in blanking (101 pads and
+  0.59 mW on clk_mac in run r17). Their ungated sinks therefore end ahead of
+  the registers behind synthesis gates beside them.
 - Within every gated region, the taps and macro groups are brought to the
   latest of them or of the gate's own tree.
 - Every regional gate, tap and macro group fed by a branch is brought to its
-  domain's target, in at most five rounds.
+  domain's target, in at most five rounds. An always-on tap keeps this one
+  chain, which costs a few pads (5 on clk_mac in run r19).
+- pcs_tx_hold's register, which samples at every edge on the always-on tree,
+  is brought alone to the mean of the output port flip-flops, since the PCS
+  window holds for all eleven.
 
-The target of clk_mac is 2.25 ns, or its latest region where that is later.
-Placement estimates read about 0.15 ns under the extracted slow-corner
-figures on a routed trial, so the stage aims that much below the
-specification's 2.4 ns. clk_csi is balanced to its own latest region.
+The target of clk_mac is 2.15 ns, or its latest region where that is later.
+Placement estimates read 0.17 to 0.31 ns under the extracted slow-corner
+figures on run r04, so the stage aims below the specification's 2.4 ns.
+clk_csi and clk_rx are balanced to their own latest regions.
 
 3.3 Budget
 ----------
@@ -362,24 +369,28 @@ slack and 0.59 to 0.98 ns of hold slack.
 5.2 Routed runs
 ---------------
 
-Runs r04, r09, r14 and r17 were routed, extracted and reported by the trunk
-report in both modes at both corners. Their figures at the slow corner in
-func mode are given below. r14 and r17 carry the RTL of the idle-power
-change, whose control region did not exist before.
+Runs r09, r14, r17 and r19 were routed, extracted and reported by the trunk
+report in both modes at both corners (r04's figures are in its record).
+Their figures at the slow corner in func mode are given below. r14 and later
+carry the RTL of the idle-power change, whose control and queue regions did
+not exist before. r19 carries the second idle-power change, with no pads
+inside the always-on trees.
 
 =================================  ===============  ===============  ===============  ===============
-Region (mean, max in ns)           r04              r09              r14              r17
+Region (mean, max in ns)           r09              r14              r17              r19
 =================================  ===============  ===============  ===============  ===============
-clk_mac always-on                  2.792, 3.195     3.000, 3.665     2.900, 3.168     2.898, 3.169
-clk_mac banks 0 to 2 (latest)      2.738, 2.767     2.842, 2.896     2.748, 2.802     2.747, 2.800
-clk_mac bank 3                     3.155, 3.283     3.333, 3.421     2.888, 3.018     2.885, 3.015
-clk_mac egress                     2.759, 2.887     2.943, 3.023     2.505, 2.587     2.505, 2.586
-clk_mac packetizer                 2.959, 3.131     3.101, 3.269     2.770, 2.952     2.768, 2.950
-clk_mac control                    none             none             2.975, 3.611     2.974, 3.609
-clk_mac skew, all sinks            0.738            1.103            1.211            1.209
-PCS port flip-flops                2.660 to 2.709   2.890 to 2.987   2.533 to 2.698   2.532 to 2.696
-clk_csi, clk_rx max                2.132, 1.741     2.084, 1.826     2.415, 2.673     2.415, 2.672
-Enable slack, worst setup, hold    4.73, 0.61       4.57, 0.74       4.00, 0.50       4.00, 0.50
+clk_mac always-on                  3.000, 3.665     2.900, 3.168     2.898, 3.169     2.793, 3.157
+clk_mac banks 0 to 2 (latest)      2.842, 2.896     2.748, 2.802     2.747, 2.800     2.779, 2.812
+clk_mac bank 3                     3.333, 3.421     2.888, 3.018     2.885, 3.015     3.146, 3.227
+clk_mac egress                     2.943, 3.023     2.505, 2.587     2.505, 2.586     2.606, 2.751
+clk_mac packetizer                 3.101, 3.269     2.770, 2.952     2.768, 2.950     2.791, 2.954
+clk_mac control                    none             2.975, 3.611     2.974, 3.609     2.894, 3.268
+clk_mac queue                      none             not recorded     2.668, 2.927     2.949, 3.354
+clk_mac skew, all sinks            1.103            1.211            1.209            0.950
+PCS port flip-flops                2.890 to 2.987   2.533 to 2.698   2.532 to 2.696   2.589 to 2.625
+clk_csi, clk_rx max                2.084, 1.826     2.415, 2.673     2.415, 2.672     2.433, 2.340
+clk_csi, clk_rx skew               not recorded     not recorded     0.404, 0.763     0.692, 0.647
+Enable slack, worst setup, hold    4.57, 0.74       4.00, 0.50       4.00, 0.50       4.58, 0.46
 =================================  ===============  ===============  ===============  ===============
 
 In r04 and r09 bank 3's and the packetizer's drive buffers ended 300 and
@@ -394,10 +405,13 @@ synthesis clock gate below their drive buffer and end 1.1 ns later than
 estimated, while the egress and credit trees end 0.1 to 0.2 ns later. The
 tree builder's levels there also run back and forth across the region, and
 the synthesis gate hangs 370 um from the leaf that clocks it. A global route
-of the clock stage's database put the control region's latest sink at
-2.98 ns, between the estimate (2.46 ns) and extraction (3.53 ns). The eco
-stage kept 11 of the 12 trunk and branch nets as routed; clk_rx was routed
-again without its rule (section 5.3).
+of the clock stage's database put the control region's latest sink at 2.98
+ns, between the estimate (2.46 ns) and extraction (3.53 ns). The eco stage
+kept 11 of the 12 trunk and branch nets as routed; clk_rx was routed again
+without its rule (section 5.3). In r19 the latest sinks are the queue
+region's, 0.9 ns after the stage's 2.46 ns target, and clk_csi's always-on
+tree, without its inner pads, starts at 1.741 ns against 2.133 ns in r17,
+which raises clk_csi's skew to 0.692 ns.
 
 5.3 Open items
 --------------
@@ -408,12 +422,16 @@ The items below are open.
   (section 5.2). The stage balances on a placement estimate that uses
   Metal5's resistance and capacitance for every clock net and sees the deep
   local trees up to 1.1 ns earlier than they are. Every other region is then
-  padded up to the latest estimate, and each pad costs idle power. Balancing
+  padded up to the latest estimate, and each pad ahead of a gate costs idle
+  power. Balancing
   on a global route of the clock nets and building shallower local trees,
   with the synthesis gates near the top of their region's tree, are the
   next attempts. Neither has been run.
-- The pcs_tx_hold register hangs on a leaf of the always-on tap and comes
-  0.15 ns after the PCS output flip-flops (2.696 ns on r17).
+- Since r19 the stage pads the pcs_tx_hold register alone up to the PCS
+  output flip-flops. On r19 it comes at 2.625 ns and three output
+  flip-flops at 2.605 to 2.606 ns, up to 25 ps outside the window.
+- Inner pads on clk_csi's always-on tree alone would restore its skew at a
+  cost of about 0.05 mW in blanking. That has not been run.
 - The route stage ran clk_rx, a port net with the double-width rule, up to
   TopMetal1 0.84 um below the north edge, where the rule's 1.64 um wire end
   reached 0.8 um beyond the die (r13, r14). The eco stage routes such a net
