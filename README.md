@@ -9,66 +9,69 @@ control processor by IEEE 802.3br frame preemption, and drives the
 1000BASE-T1 PCS one byte per 125 MHz clock. It is one flat block, `ctb`, in
 IHP SG13G2, with eight SRAM macros and a gated clk_mac trunk.
 
-![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r17_route.png)
+![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r19_route.png)
 
-*Run r17 (RTL 371788b, flow and constraints bf9e866), 2,376 x 1,584 um, from `make signoff` on a clean checkout (runs/r17_signoff.rst).*
+*Run r19 (RTL 864b144, flow and constraints d9924b4), 2,376 x 1,584 um, from `make signoff` on a clean checkout (runs/r19_signoff.rst).*
 
-**Status: not signed off.** Release 1.0 is commit bf9e866. Its `make
-signoff` from a clean checkout with an empty build folder is run r17, which
-took 5,923 s (1 h 39 min). The sign-off command gave SIGNOFF PASS for ctb in
-both modes: 28 checks passed and six did not apply. Two of the project's own
-checks fail. In the trunk report the latest clk_mac sink is 0.91 ns over the
-insertion limit and the skew is twice its limit, and idle power is 24.7% of
-full load against 18%. Both stand in `signoff/pending` with their figures
-and causes. `make handoff` builds the views from the database of r17. The
-RTL is frozen at commit 371788b (specification, section 9).
+**Status: not signed off.** Run r19 is `make signoff` of commit d9924b4
+from a clean checkout with an empty build folder, which took 5,206 s (1 h
+27 min). The sign-off command gave SIGNOFF FAIL for ctb: one clock pin's
+slew at the typical corner is 197.4 ps against 150 ps, and the other 27
+checks passed. Among the project's own checks idle power now passes at
+16.8% of full load, and the trunk report fails. The clock stage's fix for the
+slew is commit ad68bde. Every miss stands in `signoff/pending` or the table
+below with its figure and cause. `make handoff` builds the views from the
+database of r19. The RTL is frozen at commit 864b144 (specification,
+section 9). Release 1.0 (commit bf9e866, run r17) is the last release that
+passed the sign-off command.
 
 ## Targets and results
 
-The figures below come from run r17 at commit bf9e866 unless the last column
+The figures below come from run r19 at commit d9924b4 unless the last column
 names another run. Runs are recorded under `runs/`, and every open item
 stands in `signoff/pending` with its figure and cause.
 
 | Target | Limit | Measured | State | Run |
 |---|---|---|---|---|
-| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload`, r17 |
-| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | met | bench `express`, `idle_express`, r17 |
-| Bench runs, RTL | all pass | 12 of 12 runs, 17 of 17 items | met | signoff r17 |
-| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r17 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | met | signoff r17 |
-| Mutants caught, all and control logic | 85% and 70% | 90% (27 of 30) and 90% (18 of 20), survivors in W-10 | met | signoff r17 |
-| Equivalence, structure | pass | pass | met | signoff r17 |
-| Crossings | every crossing listed | pass | met | signoff r17 |
-| Setup, func, slow corner | at least 0 | 0.061 ns | met | signoff r17 |
-| Hold, func and shift, all corners | at least 0 | 0.023 ns at worst (func, fast) | met | signoff r17 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | met | signoff r17 |
-| Clock slew | at most 150 ps at typical | 62 ps at worst | met | signoff r17 |
-| Antenna | no violation | pass | met | signoff r17 |
-| Routing | no marker, open or short | pass | met | signoff r17 |
-| Placement, grid, parasitics | clean | clean | met | signoff r17 |
-| LVS | clean | clean | met | signoff r17 |
-| DRC | clean | clean, 862 rules (density not checked) | met | signoff r17 |
-| Static IR drop per rail | at most 3% | 0.23% on VSS, 0.12% on VDD | met | signoff r17 |
-| Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,396 um2, 3:2 within a site | met | floorplan check, r17 |
-| Utilization after routing | 53% | 54.2% | met | r17 |
-| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.609 ns, clk_csi 2.415, clk_rx 2.672 | open | trunk report r17 |
-| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 1.209 ns, clk_csi 0.404, clk_rx 0.763 | open | trunk report r17 |
-| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.532 to 2.545 ns, pcs_tx_hold's 2.696 ns | open | trunk report r17 |
-| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.001 ns, hold 0.497 ns at worst | met | trunk report r17 |
-| Idle standard-cell power in blanking | at most 18% of full load | 24.7% (5.25 of 21.24 mW) | open | `make idle-power` r17 |
-| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` r17 |
-| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state` r17 |
+| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload`, r19 |
+| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | met | bench `express`, `idle_express`, r19 |
+| Bench runs, RTL | all pass | 12 of 12 runs, 17 of 17 items | met | signoff r19 |
+| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r19 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.87% of branches | met | signoff r19 |
+| Mutants caught, all and control logic | 85% and 70% | 93% (28 of 30) and 90% (18 of 20), survivors in W-10 | met | signoff r19 |
+| Equivalence, structure | pass | pass | met | signoff r19 |
+| Crossings | every crossing listed | pass | met | signoff r19 |
+| Setup, func, slow corner | at least 0 | 0.189 ns | met | signoff r19 |
+| Hold, func and shift, all corners | at least 0 | 0.020 ns at worst (func, fast) | met | signoff r19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | met | signoff r19 |
+| Clock slew | at most 150 ps at typical | 197.4 ps at one pin | open | signoff r19 |
+| Antenna | no violation | pass | met | signoff r19 |
+| Routing | no marker, open or short | pass | met | signoff r19 |
+| Placement, grid, parasitics | clean | clean | met | signoff r19 |
+| LVS | clean | clean | met | signoff r19 |
+| DRC | clean | clean, 862 rules (density not checked) | met | signoff r19 |
+| Static IR drop per rail | at most 3% | 0.13% (1.54 mV) | met | signoff r19 |
+| Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,396 um2, 3:2 within a site | met | floorplan check, r19 |
+| Utilization after routing | 53% | 54.5% | met | r19 |
+| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 3.354 ns, clk_csi 2.433, clk_rx 2.340 | open | trunk report r19 |
+| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 0.950 ns, clk_csi 0.692, clk_rx 0.647 | open | trunk report r19 |
+| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.589 to 2.606 ns, pcs_tx_hold's 2.625 ns | open | trunk report r19 |
+| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.578 ns, hold 0.457 ns at worst | met | trunk report r19 |
+| Idle standard-cell power in blanking | at most 18% of full load | 16.8% (3.62 of 21.63 mW) | met | `make idle-power` r19 |
+| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` r19 |
+| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state` r19 |
 | Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
 | Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
-Two items are open. The first is the clock tree. Its deep local trees (the
-control region's, seven buffer levels and a synthesis clock gate below its
-drive buffer) end up to 1.1 ns later than the clock stage's estimate, so the
-stage's balancing pads cannot even them out. The second is idle power,
-because the ungated trunks and trees draw most of the blanking power. Runs
-r15 and r16 found two faults in the use of the constraints, and both were
-fixed before r17. The eco stage read the SDC before the routed parasitics
-(r15), and the SDC's typical corner took the flow's PCS edge (r16).
+Two items are open. The first is one clock pin's slew in r19, fixed in
+the clock stage since. The second is the clock tree's latency and skew. Its
+deep local trees (the queue and control regions') end up to 0.9 ns after the
+clock stage's target, because the stage balances on a placement estimate that
+sees each level of a local tree 50 to 100% faster than extraction does. Idle
+power met its limit in r19 after the second idle-power change: the shaper's
+gap steps load only ahead of a credit edge, the PPI data registers load only
+with valid, and the always-on trees carry no pads inside. That last part
+raised clk_csi's skew from 0.404 to 0.692 ns.
 
 ## Documents
 
