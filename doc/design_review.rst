@@ -126,13 +126,14 @@ W-7     Power estimate: about 70% of the flip-flops   Fixed in synthesis: regist
         were on ungated clocks, out of reach of the   more on one enable get their own clock gate.
         18% idle target                               The measured share is given under W-8
 W-8     Idle power, run r04: 72.9% of full load       Architecture change made after the review of   ``make idle-power`` on
-        (17.15 of 23.53 mW; r09: 70.5%). The egress   section 4: credits recover without the egress  the first routed run of
-        gate stays open while credits recover, and    clock, and 13 regional gates, six of them      the changed design
+        (17.15 of 23.53 mW; r09: 70.5%). The egress   section 4: credits recover without the egress  the routed runs of the
+        gate stays open while credits recover, and    clock, and 13 regional gates, six of them      changed design (r17, r19)
         the always-on part draws about 14 mW in       new, stop the control logic between events.
         blanking: status synchronizers, stream        Flops on ungated clocks fell from 3,542 to
         counters, control registers, their trees      966 on clk_mac, 805 to 194 on clk_csi and
         and the balancing pads                        1,404 to 15 on clk_rx (synthesis); about 13%
-                                                      estimated
+                                                      estimated. r17 measured 24.7%. The second
+                                                      change (section 5) gave 16.8% on r19
 W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open after three attempts. r10 (drive buffers  trunk report
         against 2.4 plus or minus 0.25. Extracted     held beside their gates): 2.43 to 3.35 ns.
         latency runs 0.17 to 0.31 ns over the clock   r11 (RTL of the idle-power change, leaf
@@ -147,7 +148,9 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open after three attempts.
                                                       gate below the drive buffer) end up to 1.1 ns
                                                       later than balanced. The eco stage holds the
                                                       trunk as routed (11 of 12 nets, clk_rx routed
-                                                      again without its rule)
+                                                      again without its rule). r19, with no pads
+                                                      inside the always-on trees: 2.40 to 3.35 ns,
+                                                      skew 0.95 ns, clk_csi skew 0.69 ns
 W-10    Mutants on 1e265a2 and later: the credit      Open. None changes a port: the first only      ``signoff`` mutants;
         gate's wake stuck at 1, bit 14 of the         keeps the credit clock running and the gap     ``make idle-power``
         unpacker's payload count, and two write       steps loading, the second ends a packet one    sees the first as power;
@@ -267,4 +270,7 @@ The step now forms the product in the cycle before the credit edge that uses
 it, from the slope that has held since the last credit edge, so that case
 does not arise, and the credit update itself keeps its two-way select. The
 bench passes every run at commit 864b144, ``ip1`` and ``idle_credit``
-included.
+included. On the routed run r19 the idle share was 16.8%. The always-on
+tap's sinks ended at 2.404 to 3.157 ns, inside the domain's range, and
+pcs_tx_hold's register at 2.625 ns, 19 ps after the latest output flip-flop
+and 25 ps beyond the window, which stays open in the trunk report.
