@@ -19,7 +19,10 @@ from a clean checkout with an empty build folder, which took 5,206 s (1 h
 slew at the typical corner is 197.4 ps against 150 ps, and the other 27
 checks passed. Among the project's own checks idle power now passes at
 16.8% of full load, and the trunk report fails. The clock stage's fix for the
-slew is commit ad68bde. Every miss stands in `signoff/pending` or the table
+slew is commit ad68bde. Its run r20 had no clock pin over the limit on the
+routed database in the project's own timing session, but its eco stage
+stalled at 12 routing violations and was stopped before sign-off
+(runs/r20_route.rst). Every miss stands in `signoff/pending` or the table
 below with its figure and cause. `make handoff` builds the views from the
 database of r19. The RTL is frozen at commit 864b144 (specification,
 section 9). Release 1.0 (commit bf9e866, run r17) is the last release that
@@ -63,8 +66,10 @@ stands in `signoff/pending` with its figure and cause.
 | Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
 | Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
-Two items are open. The first is one clock pin's slew in r19, fixed in
-the clock stage since. The second is the clock tree's latency and skew. Its
+Three items are open. The first is one clock pin's slew in r19, fixed in
+the clock stage since but not yet through sign-off. The second is the eco
+stage's router, which stalled over bank 2 in r18 (tie nets, fixed) and at
+12 violations of unknown place in r20. The third is the clock tree's latency and skew. Its
 deep local trees (the queue and control regions') end up to 0.9 ns after the
 clock stage's target, because the stage balances on a placement estimate that
 sees each level of a local tree 50 to 100% faster than extraction does. Idle
