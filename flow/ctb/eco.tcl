@@ -241,8 +241,10 @@ proc release_trunk {held} {
 
 # The placement check counts a cell under a held net's special wires as
 # blocked, so the trunk is released while antenna diodes are placed.
+# The router also writes its markers every fourth iteration, since a round
+# that stalled at 12 violations was stopped with none written (run r20).
 proc route_changes {} {
-    set route_args [list -output_drc $::report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    set route_args [list -output_drc $::report_dir/eco_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1]
     set held [hold_trunk]
     detailed_route {*}$route_args
     release_trunk $held
