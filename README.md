@@ -63,7 +63,7 @@ stands in `signoff/pending` with its figure and cause.
 | Idle standard-cell power in blanking | at most 18% of full load | 16.8% (3.62 of 21.63 mW) | met | `make idle-power` r19 |
 | Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` r19 |
 | Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state` r19 |
-| Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, 27681fd |
+| Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, RTL 864b144 |
 | Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
 Three items are open. The first is one clock pin's slew in r19, fixed in
