@@ -36,6 +36,7 @@ r19     d9924b4  signoff   0.189    0.000     0.020     0         0       1,001,
 r20     ad68bde  eco       -1.633   -16.798   -0.319    0         12      995,320      r20_route.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
-``runs/signoff.csv`` holds the main figures of the last recorded sign-off
-run. It is written by ``signoff run --record`` and read by its record
-check; run r17, the release run, wrote it.
+``runs/signoff.csv`` holds the main figures of the last sign-off run that
+passed. It is written by ``signoff run --record`` and read by its record
+check; run r17, the release run, wrote it. Run r19 wrote its own figures in
+its clone, and they were not copied, since that run failed.
