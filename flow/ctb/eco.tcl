@@ -116,6 +116,18 @@ proc cell_states {} {
     return $states
 }
 
+# Setup is repaired with the test pins at their functional values, as
+# sign-off times this mode. Left free, test_mode's paths to the reset pins
+# of every flop missed recovery by 0.79 ns at the 8 ns period, a case that
+# neither mode has, and took the repair while a status read path kept its
+# -0.30 ns (run r21).
+proc repair_setup {} {
+    set test_pins [get_ports {test_mode scan_en}]
+    set_case_analysis 0 $test_pins
+    repair_timing -setup -setup_margin $::eco_setup_margin
+    unset_case_analysis $test_pins
+}
+
 proc place_changes {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -301,18 +313,19 @@ set before [cell_states]
 
 repair_design -slew_margin 0 -cap_margin 0
 utl::info FLW 52 "[buffer_slew_violators] buffers placed or resized for slew"
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_setup
 repair_timing -hold -hold_margin $eco_hold_margin
 
 set changed_nets [place_changes $before]
 route_changes
 
 # =============================================================================
-# Round 2: slew on the routed changes
+# Round 2: slew and setup on the routed changes
 # =============================================================================
 # The first round's new nets had no wires while it worked, so a buffer that
 # repair_timing added could drive 700 um of wire from sg13g2_buf_1 unseen
-# (run r11). Its routed result is extracted and the slew violators buffered.
+# (run r11). Its routed result is extracted, the slew violators buffered and
+# setup repaired again.
 save_stage eco_round1
 set ::env(FLOW_EXTRACT_STAGE) eco_round1
 exec openroad -exit -no_init -threads 1 flow/ctb/extract.tcl >@ stdout 2>@ stderr
@@ -323,7 +336,8 @@ global_route -start_incremental
 set before [cell_states]
 set buffers [buffer_slew_violators]
 utl::info FLW 54 "$buffers buffers placed or resized for slew after routing"
-if {$buffers} {
+repair_setup
+if {[cell_states] ne $before} {
     incr changed_nets [place_changes $before]
     route_changes
 } else {
