@@ -118,9 +118,8 @@ proc cell_states {} {
 
 # Setup is repaired with the test pins at their functional values, as
 # sign-off times this mode. Left free, test_mode's paths to the reset pins
-# of every flop missed recovery by 0.79 ns at the 8 ns period, a case that
-# neither mode has, and took the repair while a status read path kept its
-# -0.30 ns (run r21).
+# missed recovery by 0.79 ns at the 8 ns period after the first round's
+# routing, a case that neither mode has (run r21).
 proc repair_setup {} {
     set test_pins [get_ports {test_mode scan_en}]
     set_case_analysis 0 $test_pins
