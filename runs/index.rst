@@ -34,6 +34,7 @@ r17     bf9e866  signoff   0.061    0.000     0.023     0         0       990,11
 r18     864b144  eco       -1.411   -12.777   -0.348    0         0       995,075      r18_route.rst
 r19     d9924b4  signoff   0.189    0.000     0.020     0         0       1,001,464    r19_signoff.rst
 r20     ad68bde  eco       -1.633   -16.798   -0.319    0         12      995,320      r20_route.rst
+r21     ebe6a0a  signoff   -0.123   -0.123    0.018     0         0       1,001,610    r21_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
