@@ -6,9 +6,9 @@ Cadair-CTB integration notes
 and power grid, routed on Metal2 to TopMetal1. TopMetal2 is left to the chip,
 which feeds the block's supplies from it. Ports and registers are specified
 in the interface specification. The outline is fixed by the specification's
-limits. The other figures come from r19, the last full run. The block is
-not signed off, because one clock pin's slew fails sign-off and the
-project's clock tree check fails on it (section 9).
+limits. The other figures come from r22, the run of release 1.1, which
+passed the sign-off command in both modes. The block is not signed off,
+because the project's clock tree check fails on it (section 9).
 
 1. Outline and pins
 ===================
@@ -16,7 +16,7 @@ project's clock tree check fails on it (section 9).
 The block is 2,375.52 x 1,583.82 um, as in every run from commit 0cea417 on.
 Every signal pin is a 0.20 x 0.72 um rectangle on the block's edge, on
 Metal3 on the east and west edges and on Metal4 on the north and south
-edges. The pin groups of r19 are listed below, with the centre of each pin
+edges. The pin groups of r22 are listed below, with the centre of each pin
 along the edge counted from the south-west corner.
 
 =====================================  ======  ==========  =====  ======================
@@ -58,15 +58,15 @@ exp_tkeep[0] reaches no cell and carries neither figure.
 VDD and VSS are the block's TopMetal1 straps, which are also its supply pins
 in the LEF (USE POWER and USE GROUND). The straps run north to south between
 y = 10.71 and 1,573.11 um, 2.2 um wide, with VDD and VSS alternating every
-37.8 um. There are 31 VDD and 31 VSS straps in r19.
+37.8 um. There are 31 VDD and 31 VSS straps in r22.
 
 The chip's TopMetal2 straps must cross the block every 200 um, at y = 111.34
 um and every 200 um above it up to 1,511.34 um, and be joined to every
 TopMetal1 strap of their net at each crossing. The static drop was computed
 with exactly these feed points, 248 on each net, which are listed in the
 sign-off configuration's source file. The specification allows 3% static
-drop on each rail of this flat block, taken from the feed points. On r19 the
-worst drop is 0.13% (1.54 mV), at 22.06 mW. The chip's own grid up to the
+drop on each rail of this flat block, taken from the feed points. On r22 the
+worst drop is 0.128% (1.54 mV) on VDD, at 22.04 mW. The chip's own grid up to the
 feed points is not part of these figures.
 
 3. Clocks and resets
@@ -120,7 +120,7 @@ directly.
 =======
 
 Scan has eight chains from scan_in[7:0] to scan_out[7:0]. Its chain lengths
-in r19 are listed below. Lockup latches join segments on different clock
+in r22 are listed below. Lockup latches join segments on different clock
 branches and hold no scan bit.
 
 =====  =======  =====  =======
@@ -137,7 +137,7 @@ Chain  Clock    Flops  Lockups
 =====  =======  =====  =======
 
 The chains hold 8,929 flip-flops, and the longest holds 1,418. The scan
-shift check passed every chain on r19 in 1,482 shift cycles.
+shift check passed every chain on r22 in 1,482 shift cycles.
 In shift both scan_en and test_mode are held high and all three clocks run
 at 25 MHz (40 ns). test_mode bypasses the reset synchronizers and turns the
 SRAM macros off, so their BIST ports are tied off and memory test is left to
@@ -177,15 +177,15 @@ before the next edge. On the hold side the earliest change of pcs_tx_hold
 is taken at the PCS's edge, and an output must not change before that edge.
 At the fast and typical corners the PCS's edge is taken at the mean arrival
 of the block's own port flip-flops, no later than 2.4 ns. The PCS's edge
-that the SDC sets at each corner of r19 is given below, with the latest
+that the SDC sets at each corner of r22 is given below, with the latest
 arrival of pcs_tx_hold.
 
 =======  ========  ==============
 Corner   PCS edge  pcs_tx_hold by
 =======  ========  ==============
 slow     2.400 ns  7.600 ns
-typical  1.730 ns  7.600 ns
-fast     1.158 ns  7.600 ns
+typical  1.722 ns  7.600 ns
+fast     1.154 ns  7.600 ns
 =======  ========  ==============
 
 If the chip's PCS is clocked elsewhere, the hold sides must be checked
@@ -206,7 +206,7 @@ corner in a session, and the clocks must be propagated where they are used.
 
 Each view was read back in OpenSTA, timed with the same SDC and its 5%
 derates, and its arcs were compared with the routed database at the same
-corner with that corner's SPEF. On r19 every timed port has its arcs on both
+corner with that corner's SPEF. On r22 every timed port has its arcs on both
 sides, and every setup, hold and earliest clock-to-output figure differs by
 more than 20 ps. The differences are given below as the Liberty's figure
 less the database's.
@@ -214,62 +214,62 @@ less the database's.
 =======  ==========================  ==================  ==================
 Corner   Arc                         All ports (ns)      PCS byte lane (ns)
 =======  ==========================  ==================  ==================
-slow     Input setup                 -0.243 to -0.072    -0.196
-slow     Input hold                  -0.195 to -0.089    -0.195
-slow     Clock-to-output, latest     +0.046 to +0.103    +0.096 to +0.097
-slow     Clock-to-output, earliest   +0.070 to +0.138    +0.135 to +0.138
-typical  Input setup                 -0.151 to -0.045    -0.122
-typical  Input hold                  -0.122 to -0.055    -0.122
+slow     Input setup                 -0.248 to -0.072    -0.201
+slow     Input hold                  -0.200 to -0.089    -0.200
+slow     Clock-to-output, latest     +0.046 to +0.104    +0.095 to +0.097
+slow     Clock-to-output, earliest   +0.071 to +0.138    +0.135 to +0.138
+typical  Input setup                 -0.155 to -0.045    -0.125
+typical  Input hold                  -0.126 to -0.055    -0.126
 typical  Clock-to-output, latest     +0.029 to +0.066    +0.062
-typical  Clock-to-output, earliest   +0.047 to +0.093    +0.092 to +0.093
-fast     Input setup                 -0.100 to -0.031    -0.082
-fast     Input hold                  -0.083 to -0.038    -0.083
+typical  Clock-to-output, earliest   +0.048 to +0.093    +0.092 to +0.093
+fast     Input setup                 -0.098 to -0.031    -0.084
+fast     Input hold                  -0.085 to -0.038    -0.085
 fast     Clock-to-output, latest     +0.019 to +0.042    +0.040
-fast     Clock-to-output, earliest   +0.035 to +0.068    +0.066 to +0.067
+fast     Clock-to-output, earliest   +0.036 to +0.068    +0.066 to +0.067
 =======  ==========================  ==================  ==================
 
 The model's setup and hold arcs carry no on-chip variation derate, while the
 block's SDC derates the paths behind them by 5%, and the timer does not
 derate a check arc. The chip must therefore add the setup and hold
-differences above as margin at each input, up to 0.243 ns at slow. The
+differences above as margin at each input, up to 0.248 ns at slow. The
 model has a single clock-to-output arc for each output, taken from the
 latest path, so the earliest change of an output comes up to 0.138 ns sooner
 than the model says. A hold check at the receiving side, the PCS among them,
 must allow for that or be timed flat. The latest clock-to-output is
-pessimistic by at most 0.103 ns. The reset ports carry setup arcs in the
+pessimistic by at most 0.104 ns. The reset ports carry setup arcs in the
 model, while the SDC bounds them with a maximum delay only. These differ by
-up to 0.164 ns in the same direction as the input setup arcs. The
+up to 0.167 ns in the same direction as the input setup arcs. The
 comparison is written to the flow's reports as ``liberty_check.rpt``.
 
 6. Power figures
 ================
 
-Sign-off gave 22.06 mW for r19 at the typical corner, in the full-load
+Sign-off gave 22.04 mW for r22 at the typical corner, in the full-load
 window of the bench's sustained workload (``+test=workload``). The
-project's idle-power check measured 21.63 mW of standard-cell power in that
-window and 3.62 mW in vertical blanking, a share of 16.8% against the
+project's idle-power check measured 21.60 mW of standard-cell power in that
+window and 3.65 mW in vertical blanking, a share of 16.9% against the
 specification's 18%. The blanking window covers 2,500 clk_mac cycles after
 the link has gone quiet.
 
-In blanking the clock network draws 2.08 of the 3.62 mW. The always-on part
-of each clock tree keeps running and takes 2.03 mW of it, while the 13 gated
+In blanking the clock network draws 2.10 of the 3.65 mW. The always-on part
+of each clock tree keeps running and takes 2.05 mW of it, while the 13 gated
 trees take 0.05 mW together. The largest rows of the check's clock table are
 given below.
 
 =================  ======  =====  =============
 Tree               Cells   Count  Blanking (mW)
 =================  ======  =====  =============
-clk_mac always-on  buffer  281    1.022
-clk_mac always-on  pad     45     0.250
-clk_mac always-on  trunk   5      0.213
-clk_csi always-on  buffer  60     0.156
-clk_rx always-on   buffer  6      0.106
+clk_mac always-on  buffer  283    1.031
+clk_mac always-on  pad     46     0.257
+clk_mac always-on  trunk   5      0.210
+clk_csi always-on  buffer  64     0.161
+clk_rx always-on   buffer  6      0.107
 clk_mac always-on  gate    35     0.067
-All clock trees                   2.079
+All clock trees                   2.102
 =================  ======  =====  =============
 
-The 45 pads on the always-on part of clk_mac are the chains ahead of the
-regional gates and of the always-on tap (44), and pcs_tx_hold's one. Moved
+The 46 pads on the always-on part of clk_mac are the chains ahead of the
+regional gates and of the always-on tap (45), and pcs_tx_hold's one. Moved
 behind their gates, the gates' chains would stop in blanking (about 0.2 mW).
 That was not tried.
 
@@ -282,24 +282,24 @@ flow's hand-off folder. Each was checked as its last column says.
 ==================  ======================================  ========================================
 View                Content                                 Checked with
 ==================  ======================================  ========================================
-``ctb.gds``         Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r19)
+``ctb.gds``         Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r22)
                     and SRAM layouts merged, top cell ctb
-``ctb.lef``         Abstract with pins, supply straps,      ``abstract_lef.py`` (r19): outline,
+``ctb.lef``         Abstract with pins, supply straps,      ``abstract_lef.py`` (r22): outline,
                     obstructions and antenna areas          every pin on an edge, supplies on
                                                             TopMetal1 only, nothing on TopMetal2,
                                                             every cell on a port net found in the
                                                             cell LEF
 ``ctb_*.lib``       Functional timing model at slow,        Read back in OpenSTA and compared with
-                    typical and fast                        the database (r19, section 5.3)
-``ctb.v``           Netlist with scan, without fill         Scan shift check (r19). Sign-off's gate
+                    typical and fast                        the database (r22, section 5.3)
+``ctb.v``           Netlist with scan, without fill         Scan shift check (r22). Sign-off's gate
                                                             simulation and RTL match ran on the
-                                                            same database (r19)
+                                                            same database (r22)
 ``ctb_pg.v``        The same netlist with VDD and VSS       Written in the same session as
                     connections                             ``ctb.v``. Not checked on its own
 ``ctb_*.spef``      Parasitics at slow, typical and fast    Read by the Liberty sessions. Not
                                                             compared with sign-off's own extraction
 ``ctb_func.sdc``,   Constraints of each mode, as committed  Sign-off's constraint checks on the
-``ctb_shift.sdc``   with a header of corner figures         committed files (r19)
+``ctb_shift.sdc``   with a header of corner figures         committed files (r22)
 ==================  ======================================  ========================================
 
 The slow and fast SPEF are the nominal extraction with the capacitance scaled
@@ -317,26 +317,21 @@ MAC on clk_rx with the destination address 02-43-54-42-00-01 and EtherType
 9. Open items
 =============
 
-The block is not signed off. On r19 the sign-off command failed one clock
-pin's slew at the typical corner and passed every other check in both modes.
-The project's trunk report fails, and its idle-power check passes. The open
-items on r19 are listed below.
+The block is not signed off. On r22 the sign-off command passed every
+check in both modes. The project's trunk report fails, and its idle-power,
+scan shift and four-state checks pass. The open items on r22 are listed
+below.
 
 =============================  ====================================================
-Item                           State on r19
+Item                           State on r22
 =============================  ====================================================
-Clock pin slew (typical)       197.4 ps against 150 ps at one command FIFO flop,
-                               283 um from its leaf. The clock stage now gives
-                               such a sink a leaf buffer of its own
-clk_mac insertion and skew     2.404 to 3.354 ns against 2.7 ns, skew 0.950 ns
-(slow)                         against 0.6 ns. clk_csi skew 0.692 ns, clk_rx
-                               skew 0.647 ns
-PCS port flip-flops (slow)     2.589 to 2.606 ns for the outputs and 2.625 ns for
+clk_mac insertion and skew     2.394 to 3.273 ns against 2.7 ns, skew 0.880 ns
+(slow)                         against 0.6 ns. clk_csi skew 0.648 ns, clk_rx
+                               skew 0.675 ns
+PCS port flip-flops (slow)     2.585 to 2.604 ns for the outputs and 2.709 ns for
                                pcs_tx_hold, against 2.2 to 2.6 ns
-Trunk routing                  clk_rx is routed again by the eco stage at the
-                               default width, without its clock_trunk rule
 Liberty views                  Setup and hold arcs without derate, to be widened by
-                               up to 0.243 ns at slow, and a single clock-to-output
+                               up to 0.248 ns at slow, and a single clock-to-output
                                arc per output, whose earliest change comes up to
                                0.138 ns sooner (section 5.3)
 LEF antenna figures            The abstract's areas leave out the block's own wire

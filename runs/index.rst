@@ -35,9 +35,11 @@ r18     864b144  eco       -1.411   -12.777   -0.348    0         0       995,07
 r19     d9924b4  signoff   0.189    0.000     0.020     0         0       1,001,464    r19_signoff.rst
 r20     ad68bde  eco       -1.633   -16.798   -0.319    0         12      995,320      r20_route.rst
 r21     ebe6a0a  signoff   -0.123   -0.123    0.018     0         0       1,001,610    r21_signoff.rst
+r22     af20bd3  signoff   0.225    0.000     0.028     0         0       1,002,108    r22_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
 passed. It is written by ``signoff run --record`` and read by its record
-check; run r17, the release run, wrote it. Run r19 wrote its own figures in
-its clone, and they were not copied, since that run failed.
+check. Run r22, the run of release 1.1, wrote it. Runs r19 and r21 wrote
+their own figures in their clones, and they were not copied, since those
+runs failed.
