@@ -7,8 +7,8 @@ spine by a buffered trunk to a centre at the middle of the queue column. From
 the centre, branch buffers feed the regional gates, the always-on taps and
 the express queue's macro group. Each regional gate sits at the centre of its
 region and each tap at the centre of its group of always-on sinks, and the
-stage grows a local tree below every gate, tap, macro group and clock gate
-from synthesis. The trees are then padded at their inputs until their
+tree builder grows a local tree below every gate, tap, macro group and clock
+gate from synthesis. The trees are then padded at their inputs until their
 mean latencies meet. clk_csi is built the same way from a root buffer beside
 its pin, without a trunk, and clk_rx gets one local tree from its port. The
 clock stage (flow/ctb/clock.tcl) builds all of this on the placed database,
@@ -73,7 +73,7 @@ because most of a region's registers sit behind clock gates from synthesis
 
 The sinks that hang directly on a clock port are the always-on part of that
 domain. They are split by location with k-means into groups of about 350
-sinks, and each group gets a tap buffer (sg13g2_buf_16) at its centre. On
+sinks, and each group gets a tap buffer (sg13g2_buf_8) at its centre. On
 run r02 the 968 loads left on clk_mac take three taps and the 142 on clk_csi
 one.
 
@@ -89,7 +89,8 @@ pin and some of its capture registers therefore share one leaf driver, and
 all of them one macro group. A macro clock pin without capture registers
 (the line buffers' write ports, and read ports whose capture registers sit
 behind a clock gate) joins the nearest register leaf of the tree it was left
-on.
+on. The tree builder would otherwise clock every macro from the root of its
+net, a few buffers ahead of the registers.
 
 1.6 Clock gates from synthesis
 ------------------------------
@@ -97,11 +98,7 @@ on.
 Synthesis puts a clock gate (sg13g2_slgcp_1) on every set of eight or more
 registers that load on one enable, 209 of them on run r02 besides the seven
 regional gates. Such a gate is a sink of the tap or region tree that it sits
-in, and gets a local tree of its own below it. Before any tree is built,
-each of these gates moves to the centre of its registers, and once its tree
-is built it drives the tree through an sg13g2_buf_8 beside it. In run r19 a
-gate left beside its enable logic in the spine clocked bank 3's write buffer
-260 um away across bank 2, and its tree crossed the macro twice. Its registers then come a gate
+in, and gets a local tree of its own below it. Its registers then come a gate
 and a few buffers after the ungated sinks beside them, so after the trees
 are built each gate's clock pin moves up the tree that it hangs on, to the
 level at which its registers land nearest the mean of that tree's ungated
@@ -110,36 +107,31 @@ sinks, on a net with room under the fanout limit. On r02, 104 gates moved.
 1.7 Local trees
 ---------------
 
-The stage builds a tree under the nets below the regional gates' drive
-buffers, the taps, the macro groups, the clock gates from synthesis and
-clk_rx's port, and nothing above them. The loads of such a net are cut in
-halves across the wider side of their bounding box until each group holds
-at most 7 sinks within a span, and each group gets a buffer at its centre.
-The buffers of that level are then grouped the same way, at most 8 to a
-group, until the net itself drives 8 loads or fewer. The taps and macro
-groups that hang on a drive buffer stay on it. The settings are given
-below.
+The nets below the regional gates' drive buffers, the taps, the macro groups,
+the clock gates from synthesis and clk_rx are passed to the tree builder by
+name (clock_tree_synthesis -clk_nets), which builds a tree under each of them
+and nothing above. The settings are given below.
 
 =====================================  =========================================
 Setting                                Value
 =====================================  =========================================
-Buffer, every level                    sg13g2_buf_8
+Buffers                                sg13g2_buf_2, sg13g2_buf_4, sg13g2_buf_8
+Root buffer                            sg13g2_buf_8
 Sinks per leaf                         7
-Buffers per level                      8
-Leaf span (half-perimeter)             150 um
-Level span (half-perimeter)            300 um
+Leaf cluster diameter                  60 um
+Distance between buffers               200 um
 Non-default rule                       none
+Dummy loads                            none
 =====================================  =========================================
 
 A leaf takes at most 7 sinks, so that a macro's clock pin can join one
-without passing the fanout limit of 8. Without the span limits, a buffer on
-a trial of the stage drove children 600 um apart, and the far one came
-0.38 ns after the near ones. OpenROAD's tree builder, used up to run r21,
-branched in two at every level, and the deepest registers sat 8 buffers
-below their gate at 0.2 to 0.3 ns a level extracted (r19).
+without passing the fanout limit of 8. The tree builder drives the 9 to 32
+sinks of some small gates' nets from one root buffer, and such a net is
+split west to east into groups of at most 7, each behind a buffer of its
+own.
 
-A leaf can keep a sink far from the rest of its leaf mates. In run r11,
-with OpenROAD's tree builder, one command FIFO flop sat 330 um from its four leaf mates and saw
+The builder's clusters can keep a sink far from the rest of its leaf. In
+run r11 one command FIFO flop sat 330 um from its four leaf mates and saw
 287 ps of slew at the typical corner. After the trees are built, a sink that
 lies more than 120 um (Manhattan) from the middle of its leaf mates moves to
 the leaf of the same tree whose sinks lie nearest to it, if that leaf has
@@ -172,28 +164,8 @@ The route stage sets the layer range of clock nets to Metal5 and TopMetal1.
 The global router applies that range to every clock net that drives no
 register, so the trunk, the branches and the upper levels of the local trees
 run on Metal5 (horizontal) and TopMetal1 (vertical), and only leaf nets use
-the lower layers.
-
-The clock stage estimates every clock net with one pair of wire figures,
-fitted to the extraction of run r19 at the slow corner. The table below
-gives r19's extracted figures per class of net, which include the vias and
-the corner's 12% on capacitance.
-
-==================  =======  ============  ===========  ============  ===============
-Nets                Count    Length (mm)   C (fF/um)    R (ohm/um)    Metal5, TM1
-==================  =======  ============  ===========  ============  ===============
-Trunk and branch    12       7.0           0.124        0.83          57%, 24%
-Inside the trees    1,703    268.6         0.161        1.81          64%, 14%
-Leaves              2,020    220.6         0.174        2.70          1%, 0%
-==================  =======  ============  ===========  ============  ===============
-
-Metal5's own figures (0.086 fF/um and 0.68 ohm/um), which the stage used
-before, put every level of a local tree 50 to 100% early. With 0.167 fF/um
-and 1.2 ohm/um, a placement estimate of r19's routed database gives the
-extracted clock pin latencies with a mean error of 0.07 ns late and a
-standard deviation of 0.11 ns, against 0.33 ns early and 0.17 ns with
-Metal5's figures. The resistance is the value of best fit, lower than the
-extracted one because the estimate's wires are shorter than the routes.
+the lower layers. The clock stage estimates those nets with Metal5's
+resistance and capacitance for the same reason.
 
 The global router counts the rule's wide tracks as overflow beside the
 buffers' pins and relaxes the rule for one net per round of its iterations. On
@@ -251,11 +223,10 @@ steps, each in rounds that stop when nothing needs a pad.
   is brought alone to the mean of the output port flip-flops, since the PCS
   window holds for all eleven.
 
-The target of clk_mac is 2.40 ns, or its latest region where that is later.
-With the wire figures of section 2 the estimate reads the extracted latency,
-so the stage aims at the specification's figure. Up to run r21 it used
-Metal5's figures and aimed at 2.15 ns. clk_csi and clk_rx are balanced to
-their own latest regions.
+The target of clk_mac is 2.15 ns, or its latest region where that is later.
+Placement estimates read 0.17 to 0.31 ns under the extracted slow-corner
+figures on run r04, so the stage aims below the specification's 2.4 ns.
+clk_csi and clk_rx are balanced to their own latest regions.
 
 3.3 Budget
 ----------
@@ -308,7 +279,8 @@ follows.
   took 0.357 ns in bank 1 and 0.435 ns in bank 0, but 0.734 ns in the
   packetizer and 0.791 ns in bank 3, whose buffers ended about 160 and
   300 um from their gates (section 5.2).
-- Local tree. The levels of sg13g2_buf_8 down to the leaf drivers, together with the pads that equalize the branches inside the
+- Local tree. The tree builder's levels of sg13g2_buf_8 down to the leaf
+  drivers, together with the pads that equalize the branches inside the
   tree. The egress tree, of about the packetizer's size with one pad
   inside, took 0.460 ns on r09, and the budget leaves 0.12 ns for pads
   inside a tree on top of that.
@@ -397,29 +369,30 @@ slack and 0.59 to 0.98 ns of hold slack.
 5.2 Routed runs
 ---------------
 
-Runs r09, r14, r17 and r19 were routed, extracted and reported by the trunk
-report in both modes at both corners (r04's figures are in its record).
-Their figures at the slow corner in func mode are given below. r14 and later
-carry the RTL of the idle-power change, whose control and queue regions did
-not exist before. r19 carries the second idle-power change, with no pads
-inside the always-on trees.
+Runs r09, r17, r19, r22 and r23 were routed, extracted and reported by the
+trunk report in both modes at both corners (r04's and r14's figures are in
+their records). Their figures at the slow corner in func mode are given
+below. r14 and later carry the RTL of the idle-power change, whose control
+and queue regions did not exist before. r19 and later carry the second
+idle-power change, with no pads inside the always-on trees. r22 is release
+1.1. r23 is the trial of the stage's own local trees (section 5.3).
 
-=================================  ===============  ===============  ===============  ===============
-Region (mean, max in ns)           r09              r14              r17              r19
-=================================  ===============  ===============  ===============  ===============
-clk_mac always-on                  3.000, 3.665     2.900, 3.168     2.898, 3.169     2.793, 3.157
-clk_mac banks 0 to 2 (latest)      2.842, 2.896     2.748, 2.802     2.747, 2.800     2.779, 2.812
-clk_mac bank 3                     3.333, 3.421     2.888, 3.018     2.885, 3.015     3.146, 3.227
-clk_mac egress                     2.943, 3.023     2.505, 2.587     2.505, 2.586     2.606, 2.751
-clk_mac packetizer                 3.101, 3.269     2.770, 2.952     2.768, 2.950     2.791, 2.954
-clk_mac control                    none             2.975, 3.611     2.974, 3.609     2.894, 3.268
-clk_mac queue                      none             not recorded     2.668, 2.927     2.949, 3.354
-clk_mac skew, all sinks            1.103            1.211            1.209            0.950
-PCS port flip-flops                2.890 to 2.987   2.533 to 2.698   2.532 to 2.696   2.589 to 2.625
-clk_csi, clk_rx max                2.084, 1.826     2.415, 2.673     2.415, 2.672     2.433, 2.340
-clk_csi, clk_rx skew               not recorded     not recorded     0.404, 0.763     0.692, 0.647
-Enable slack, worst setup, hold    4.57, 0.74       4.00, 0.50       4.00, 0.50       4.58, 0.46
-=================================  ===============  ===============  ===============  ===============
+=================================  ==============  ==============  ==============  ==============  ==============
+Region (mean, max in ns)           r09             r17             r19             r22             r23
+=================================  ==============  ==============  ==============  ==============  ==============
+clk_mac always-on                  3.000, 3.665    2.898, 3.169    2.793, 3.157    2.791, 3.129    2.390, 2.618
+clk_mac banks 0 to 2 (latest)      2.842, 2.896    2.747, 2.800    2.779, 2.812    2.777, 2.821    2.468, 2.500
+clk_mac bank 3                     3.333, 3.421    2.885, 3.015    3.146, 3.227    3.035, 3.262    2.637, 2.687
+clk_mac egress                     2.943, 3.023    2.505, 2.586    2.606, 2.751    2.605, 2.755    2.296, 2.348
+clk_mac packetizer                 3.101, 3.269    2.768, 2.950    2.791, 2.954    2.765, 2.902    2.518, 2.667
+clk_mac control                    none            2.974, 3.609    2.894, 3.268    2.891, 3.264    2.461, 2.668
+clk_mac queue                      none            2.668, 2.927    2.949, 3.354    2.896, 3.273    2.479, 2.689
+clk_mac skew, all sinks            1.103           1.209           0.950           0.880           0.690
+PCS port flip-flops                2.890 to 2.987  2.532 to 2.696  2.589 to 2.625  2.585 to 2.709  2.179 to 2.232
+clk_csi, clk_rx max                2.084, 1.826    2.415, 2.672    2.433, 2.340    2.388, 2.392    2.473, 2.809
+clk_csi, clk_rx skew               not recorded    0.404, 0.763    0.692, 0.647    0.648, 0.675    0.691, 0.447
+Enable slack, worst setup, hold    4.57, 0.74      4.00, 0.50      4.58, 0.46      4.49, 0.50      4.35, 0.26
+=================================  ==============  ==============  ==============  ==============  ==============
 
 In r04 and r09 bank 3's and the packetizer's drive buffers ended 300 and
 about 160 um from their gates, because the legalizing after the local trees
@@ -451,10 +424,19 @@ The items below are open.
   Metal5's resistance and capacitance for every clock net and sees the deep
   local trees up to 1.1 ns earlier than they are. Every other region is then
   padded up to the latest estimate, and each pad ahead of a gate costs idle
-  power. Balancing
-  on a global route of the clock nets and building shallower local trees,
-  with the synthesis gates near the top of their region's tree, are the
-  next attempts. Neither has been run.
+  power.
+- Run r23 tried a stage (commit 16be9d5) that estimates clock nets with the
+  figures that extraction gave r19 (0.167 fF/um, 1.2 ohm/um, which predict
+  r19's extracted latencies with a standard deviation of 0.11 ns against
+  0.17 ns), aims at 2.40 ns, moves each synthesis clock gate to the centre
+  of its registers, and builds the local trees itself by halving, 7 sinks
+  to a leaf, 8 buffers to a level, within spans of 150 and 300 um. clk_mac
+  met its insertion limit (2.689 ns) and the PCS output flip-flops their
+  window, with 8 trunk limits missed against r22's 12. The span limits gave
+  the always-on trees more buffers, which took idle power to 18.8% of full
+  load, over its limit, so the release keeps this chapter's stage. The next
+  attempt must build the always-on trees with fewer buffers and keep the
+  rest of r23's stage (runs/r23_signoff.rst).
 - Since r19 the stage pads the pcs_tx_hold register alone up to the PCS
   output flip-flops. On r19 it comes at 2.625 ns and three output
   flip-flops at 2.605 to 2.606 ns, up to 25 ps outside the window.
