@@ -13,19 +13,19 @@ IHP SG13G2, with eight SRAM macros and a gated clk_mac trunk.
 
 *Run r22 (RTL 864b144, flow and constraints af20bd3), 2,376 x 1,584 um, from `make signoff` on a clean checkout (runs/r22_signoff.rst).*
 
-**Status: release 1.1, not signed off.** Run r22 is `make signoff` of
-commit af20bd3 from a clean checkout with an empty build folder, which took
-5,672 s (1 h 35 min). The sign-off command gave SIGNOFF PASS for ctb in both
-modes, with all 28 checks passed. Among the project's own checks, idle power
-(16.9% of full load), scan shift and the four-state check pass, and the
-trunk report fails on clock insertion, skew and the PCS port flip-flops'
-window. The block is therefore not signed off. The trunk report's misses
-stand in `signoff/pending` after three attempts, and a fourth (the clock
-stage's own local trees on extracted wire figures, commit 16be9d5) is in
-run r23. `make handoff` builds the views from the database of r22. The RTL
-is frozen at commit 864b144 (specification, section 9). Release 1.0
-(commit bf9e866, run r17) was the first release that passed the sign-off
-command.
+**Status: release 1.1, not signed off.** Run r22 is `make signoff` of commit
+af20bd3 from a clean checkout with an empty build folder, which took 5,672 s
+(1 h 35 min). The sign-off command gave SIGNOFF PASS for ctb in both modes,
+with all 28 checks passed. Among the project's own checks, idle power (16.9%
+of full load), scan shift and the four-state check pass, and the trunk
+report fails on clock insertion, skew and the PCS port flip-flops' window.
+The block is therefore not signed off. The trunk report's misses stand in
+`signoff/pending` after four attempts, the last of which, run r23, closed
+part of the trunk at the cost of idle power and was not kept. The views of
+the release are those that `make handoff` built from r22's database, and the
+flow at the head of the repository is the release's. The RTL is frozen at
+commit 864b144 (specification, section 9). Release 1.0 (commit bf9e866, run
+r17) was the first release that passed the sign-off command.
 
 ## Targets and results
 
@@ -65,14 +65,18 @@ stands in `signoff/pending` with its figure and cause.
 | Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, RTL 864b144 |
 | Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
 
-One item is open: the clock tree's latency and skew. Up to r22 the clock
-stage balanced its trees on a placement estimate with Metal5's wire
+One item is open: the clock tree's latency and skew. The clock stage of the
+release balances its trees on a placement estimate with Metal5's wire
 figures, which sees each level of a local tree 50 to 100% faster than
-extraction does, and OpenROAD's tree builder put the deepest registers 8
+extraction does, and OpenROAD's tree builder puts the deepest registers 8
 buffers below their gate. The queue and control regions therefore end up
-to 0.9 ns after the stage's target. Commit 16be9d5 builds the local trees
-in the clock stage itself and estimates clock nets with the figures that
-extraction gives them. Run r23 carries it.
+to 0.9 ns after the stage's target. Run r23 (commit 16be9d5) tried a stage
+that estimates clock nets with extracted figures and builds the local trees
+itself. It passed the sign-off command, met clk_mac's insertion limit
+(2.689 ns, skew 0.690 ns) and put the PCS output flip-flops in their window,
+but its always-on trees took idle power to 18.8% of full load, so the
+release and the head of the repository keep the old stage
+(runs/r23_signoff.rst).
 
 ## Documents
 
