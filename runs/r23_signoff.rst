@@ -104,9 +104,10 @@ to 0.25 ns of the latest costs 28 to 55 pads more.
 ==========
 
 Idle power is a met target of the release, so the attempt does not replace
-it. The clock stage at the head of the repository is release 1.1's again,
-and commit 16be9d5 keeps the attempt for the next one, which must cut the
-always-on trees' buffers before their spans. The trunk report stays in
+it. Commit a93d1ad put release 1.1's clock stage back, and commit 677bbfd
+then took r23's stage up again with wider leaves and no level span in the
+always-on trees (53 always-on buffers against 109 on the estimate of r20's
+placement) and pcs_tx_hold's pads rounded up. The trunk report stays in
 signoff/pending with r22's figures and this attempt's.
 
 DRC did not check density. The trunk figures of the trials are estimates

@@ -22,10 +22,12 @@ report fails on clock insertion, skew and the PCS port flip-flops' window.
 The block is therefore not signed off. The trunk report's misses stand in
 `signoff/pending` after four attempts, the last of which, run r23, closed
 part of the trunk at the cost of idle power and was not kept. The views of
-the release are those that `make handoff` built from r22's database, and the
-flow at the head of the repository is the release's. The RTL is frozen at
-commit 864b144 (specification, section 9). Release 1.0 (commit bf9e866, run
-r17) was the first release that passed the sign-off command.
+the release are those that `make handoff` built from r22's database. The
+head of the repository carries a fifth attempt at the clock stage (commit
+677bbfd), which has not yet been through a full run, so release 1.1 is
+rebuilt from commit af20bd3. The RTL is frozen at commit 864b144
+(specification, section 9). Release 1.0 (commit bf9e866, run r17) was the
+first release that passed the sign-off command.
 
 ## Targets and results
 
@@ -69,14 +71,15 @@ One item is open: the clock tree's latency and skew. The clock stage of the
 release balances its trees on a placement estimate with Metal5's wire
 figures, which sees each level of a local tree 50 to 100% faster than
 extraction does, and OpenROAD's tree builder puts the deepest registers 8
-buffers below their gate. The queue and control regions therefore end up
-to 0.9 ns after the stage's target. Run r23 (commit 16be9d5) tried a stage
-that estimates clock nets with extracted figures and builds the local trees
-itself. It passed the sign-off command, met clk_mac's insertion limit
-(2.689 ns, skew 0.690 ns) and put the PCS output flip-flops in their window,
-but its always-on trees took idle power to 18.8% of full load, so the
-release and the head of the repository keep the old stage
-(runs/r23_signoff.rst).
+buffers below their gate. The queue and control regions therefore end up to
+0.9 ns after the stage's target. Run r23 (commit 16be9d5) tried a stage that
+estimates clock nets with extracted figures and builds the local trees
+itself. It passed the sign-off command, met clk_mac's insertion limit (2.689
+ns, skew 0.690 ns) and put the PCS output flip-flops in their window, but
+its always-on trees took idle power to 18.8% of full load, so release 1.1
+keeps the old stage (runs/r23_signoff.rst). Commit 677bbfd builds the
+always-on trees with about half as many buffers and is the stage at the head
+of the repository.
 
 ## Documents
 
