@@ -108,7 +108,8 @@ it. Commit a93d1ad put release 1.1's clock stage back, and commit 677bbfd
 then took r23's stage up again with wider leaves and no level span in the
 always-on trees (53 always-on buffers against 109 on the estimate of r20's
 placement) and pcs_tx_hold's pads rounded up. The trunk report stays in
-signoff/pending with r22's figures and this attempt's.
+signoff/pending with r22's figures and this attempt's. Run r24 tried
+that stage (runs/r24_signoff.rst).
 
 DRC did not check density. The trunk figures of the trials are estimates
 and were not run through sign-off.

@@ -7,8 +7,8 @@ spine by a buffered trunk to a centre at the middle of the queue column. From
 the centre, branch buffers feed the regional gates, the always-on taps and
 the express queue's macro group. Each regional gate sits at the centre of its
 region and each tap at the centre of its group of always-on sinks, and the
-stage grows a local tree below every gate, tap, macro group and clock gate
-from synthesis. The trees are then padded at their inputs until their
+tree builder grows a local tree below every gate, tap, macro group and clock
+gate from synthesis. The trees are then padded at their inputs until their
 mean latencies meet. clk_csi is built the same way from a root buffer beside
 its pin, without a trunk, and clk_rx gets one local tree from its port. The
 clock stage (flow/ctb/clock.tcl) builds all of this on the placed database,
@@ -73,7 +73,7 @@ because most of a region's registers sit behind clock gates from synthesis
 
 The sinks that hang directly on a clock port are the always-on part of that
 domain. They are split by location with k-means into groups of about 350
-sinks, and each group gets a tap buffer (sg13g2_buf_16) at its centre. On
+sinks, and each group gets a tap buffer (sg13g2_buf_8) at its centre. On
 run r02 the 968 loads left on clk_mac take three taps and the 142 on clk_csi
 one.
 
@@ -89,7 +89,8 @@ pin and some of its capture registers therefore share one leaf driver, and
 all of them one macro group. A macro clock pin without capture registers
 (the line buffers' write ports, and read ports whose capture registers sit
 behind a clock gate) joins the nearest register leaf of the tree it was left
-on.
+on. The tree builder would otherwise clock every macro from the root of its
+net, a few buffers ahead of the registers.
 
 1.6 Clock gates from synthesis
 ------------------------------
@@ -97,11 +98,7 @@ on.
 Synthesis puts a clock gate (sg13g2_slgcp_1) on every set of eight or more
 registers that load on one enable, 209 of them on run r02 besides the seven
 regional gates. Such a gate is a sink of the tap or region tree that it sits
-in, and gets a local tree of its own below it. Before any tree is built,
-each of these gates moves to the centre of its registers, and once its tree
-is built it drives the tree through an sg13g2_buf_8 beside it. In run r19 a
-gate left beside its enable logic in the spine clocked bank 3's write buffer
-260 um away across bank 2, and its tree crossed the macro twice. Its registers then come a gate
+in, and gets a local tree of its own below it. Its registers then come a gate
 and a few buffers after the ungated sinks beside them, so after the trees
 are built each gate's clock pin moves up the tree that it hangs on, to the
 level at which its registers land nearest the mean of that tree's ungated
@@ -110,41 +107,31 @@ sinks, on a net with room under the fanout limit. On r02, 104 gates moved.
 1.7 Local trees
 ---------------
 
-The stage builds a tree under the nets below the regional gates' drive
-buffers, the taps, the macro groups, the clock gates from synthesis and
-clk_rx's port, and nothing above them. The loads of such a net are cut in
-halves across the wider side of their bounding box until each group holds
-at most 7 sinks within a span, and each group gets a buffer at its centre.
-The buffers of that level are then grouped the same way, at most 8 to a
-group, until the net itself drives 8 loads or fewer. The taps and macro
-groups that hang on a drive buffer stay on it. The settings are given
-below.
+The nets below the regional gates' drive buffers, the taps, the macro groups,
+the clock gates from synthesis and clk_rx are passed to the tree builder by
+name (clock_tree_synthesis -clk_nets), which builds a tree under each of them
+and nothing above. The settings are given below.
 
 =====================================  =========================================
 Setting                                Value
 =====================================  =========================================
-Buffer, every level                    sg13g2_buf_8
+Buffers                                sg13g2_buf_2, sg13g2_buf_4, sg13g2_buf_8
+Root buffer                            sg13g2_buf_8
 Sinks per leaf                         7
-Buffers per level                      8
-Leaf span (half-perimeter)             150 um, always-on trees 300 um
-Level span (half-perimeter)            300 um, always-on trees none
+Leaf cluster diameter                  60 um
+Distance between buffers               200 um
 Non-default rule                       none
+Dummy loads                            none
 =====================================  =========================================
 
-The always-on trees under the clock ports' taps run through blanking, so
-they take wider leaves and no span above them. With the spans of the gated
-trees they held 109 buffers in run r23, against 60 in r22's trees from
-OpenROAD's builder, and idle power rose from 16.9 to 18.8% of full load.
-
 A leaf takes at most 7 sinks, so that a macro's clock pin can join one
-without passing the fanout limit of 8. Without the span limits, a buffer on
-a trial of the stage drove children 600 um apart, and the far one came
-0.38 ns after the near ones. OpenROAD's tree builder, used up to run r22,
-branched in two at every level, and the deepest registers sat 8 buffers
-below their gate at 0.2 to 0.3 ns a level extracted (r19).
+without passing the fanout limit of 8. The tree builder drives the 9 to 32
+sinks of some small gates' nets from one root buffer, and such a net is
+split west to east into groups of at most 7, each behind a buffer of its
+own.
 
-A leaf can keep a sink far from the rest of its leaf mates. In run r11,
-with OpenROAD's tree builder, one command FIFO flop sat 330 um from its four leaf mates and saw
+The builder's clusters can keep a sink far from the rest of its leaf. In
+run r11 one command FIFO flop sat 330 um from its four leaf mates and saw
 287 ps of slew at the typical corner. After the trees are built, a sink that
 lies more than 120 um (Manhattan) from the middle of its leaf mates moves to
 the leaf of the same tree whose sinks lie nearest to it, if that leaf has
@@ -177,28 +164,8 @@ The route stage sets the layer range of clock nets to Metal5 and TopMetal1.
 The global router applies that range to every clock net that drives no
 register, so the trunk, the branches and the upper levels of the local trees
 run on Metal5 (horizontal) and TopMetal1 (vertical), and only leaf nets use
-the lower layers.
-
-The clock stage estimates every clock net with one pair of wire figures,
-fitted to the extraction of run r19 at the slow corner. The table below
-gives r19's extracted figures per class of net, which include the vias and
-the corner's 12% on capacitance.
-
-==================  =======  ============  ===========  ============  ===============
-Nets                Count    Length (mm)   C (fF/um)    R (ohm/um)    Metal5, TM1
-==================  =======  ============  ===========  ============  ===============
-Trunk and branch    12       7.0           0.124        0.83          57%, 24%
-Inside the trees    1,703    268.6         0.161        1.81          64%, 14%
-Leaves              2,020    220.6         0.174        2.70          1%, 0%
-==================  =======  ============  ===========  ============  ===============
-
-Metal5's own figures (0.086 fF/um and 0.68 ohm/um), which the stage used
-before, put every level of a local tree 50 to 100% early. With 0.167 fF/um
-and 1.2 ohm/um, a placement estimate of r19's routed database gives the
-extracted clock pin latencies with a mean error of 0.07 ns late and a
-standard deviation of 0.11 ns, against 0.33 ns early and 0.17 ns with
-Metal5's figures. The resistance is the value of best fit, lower than the
-extracted one because the estimate's wires are shorter than the routes.
+the lower layers. The clock stage estimates those nets with Metal5's
+resistance and capacitance for the same reason.
 
 The global router counts the rule's wide tracks as overflow beside the
 buffers' pins and relaxes the rule for one net per round of its iterations. On
@@ -254,15 +221,12 @@ steps, each in rounds that stop when nothing needs a pad.
   chain, which costs a few pads (5 on clk_mac in run r19).
 - pcs_tx_hold's register, which samples at every edge on the always-on tree,
   is brought alone to the mean of the output port flip-flops, since the PCS
-  window holds for all eleven. Its pads are rounded up, because the output
-  flip-flops sit near the window's low edge, where one pad rounded to the
-  nearest left the register at 2.179 ns in r23.
+  window holds for all eleven.
 
-The target of clk_mac is 2.40 ns, or its latest region where that is later.
-With the wire figures of section 2 the estimate reads the extracted latency,
-so the stage aims at the specification's figure. Up to run r22 it used
-Metal5's figures and aimed at 2.15 ns. clk_csi and clk_rx are balanced to
-their own latest regions.
+The target of clk_mac is 2.15 ns, or its latest region where that is later.
+Placement estimates read 0.17 to 0.31 ns under the extracted slow-corner
+figures on run r04, so the stage aims below the specification's 2.4 ns.
+clk_csi and clk_rx are balanced to their own latest regions.
 
 3.3 Budget
 ----------
@@ -315,7 +279,8 @@ follows.
   took 0.357 ns in bank 1 and 0.435 ns in bank 0, but 0.734 ns in the
   packetizer and 0.791 ns in bank 3, whose buffers ended about 160 and
   300 um from their gates (section 5.2).
-- Local tree. The levels of sg13g2_buf_8 down to the leaf drivers, together with the pads that equalize the branches inside the
+- Local tree. The tree builder's levels of sg13g2_buf_8 down to the leaf
+  drivers, together with the pads that equalize the branches inside the
   tree. The egress tree, of about the packetizer's size with one pad
   inside, took 0.460 ns on r09, and the budget leaves 0.12 ns for pads
   inside a tree on top of that.
@@ -469,10 +434,9 @@ The items below are open.
   met its insertion limit (2.689 ns) and the PCS output flip-flops their
   window, with 8 trunk limits missed against r22's 12. The span limits gave
   the always-on trees more buffers, which took idle power to 18.8% of full
-  load, over its limit, so release 1.1 keeps the earlier stage, with
-  OpenROAD's tree builder and Metal5's wire figures (commit af20bd3). The
-  stage of this chapter is r23's with fewer buffers in the always-on trees
-  (section 1.7) and has not yet been through a full run.
+  load, over its limit, so the release keeps this chapter's stage. The next
+  attempt must build the always-on trees with fewer buffers and keep the
+  rest of r23's stage (runs/r23_signoff.rst).
 - Since r19 the stage pads the pcs_tx_hold register alone up to the PCS
   output flip-flops. On r19 it comes at 2.625 ns and three output
   flip-flops at 2.605 to 2.606 ns, up to 25 ps outside the window.

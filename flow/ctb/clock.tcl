@@ -9,13 +9,9 @@ source flow/lib/clock_tree.tcl
 load_stage place
 set block [ord::get_db_block]
 
-# Clock nets are estimated with the figures that extraction gave them at the
-# slow corner in run r19 (0.161 fF/um inside the trees, 0.174 fF/um on the
-# leaves). Metal5's own figures, used before, put every level of a local
-# tree 50 to 100% early. The resistance is the value that best predicts
-# r19's extracted latencies from a placement estimate (mean error 0.07 ns
-# late, standard deviation 0.11 ns, against 0.33 ns early and 0.17 ns).
-set_wire_rc -clock -resistance 1.2e-3 -capacitance 1.668e-4
+# Nets between clock buffers are routed on Metal5 and TopMetal1, so they are
+# estimated with Metal5's figures
+set_wire_rc -clock -layer Metal5
 
 # =============================================================================
 # Cells and nets
@@ -105,14 +101,15 @@ proc cluster_pins {iterms count} {
 # =============================================================================
 # Settings
 # =============================================================================
-# With the wire figures above, the stage's estimate reads the extracted
-# latency, so it aims at the specification's figure
-set clock_target_ns     2.40
+# The specification's 2.4 ns holds with extracted parasitics at the slow
+# corner, which read 0.17 to 0.31 ns later than this stage's placement
+# estimate in run r04, so the stage aims lower
+set clock_target_ns     2.15
 set trunk_buffer        sg13g2_buf_16
 set trunk_spacing       500.0
 set branch_buffer       sg13g2_buf_16
 set branch_fanout       6
-set tap_buffer          sg13g2_buf_16
+set tap_buffer          sg13g2_buf_8
 set tap_sinks           350
 set macro_buffer        sg13g2_buf_8
 set pad_buffer          sg13g2_buf_4
@@ -120,22 +117,11 @@ set setup_margin        0.05
 set hold_margin         0.08
 
 # Liberty's fanout limit of 8 holds for clock nets too. A leaf takes 7
-# registers, which leaves room for a macro's clock pin. A group is split
-# further while its half-perimeter exceeds the span, since without a limit a
-# buffer drove children 600 um apart, 0.38 ns later at the far one than at
-# the near ones (trial of this stage on run r20's placement).
-set tree_buffer         sg13g2_buf_8
-set leaf_fanout         7
-set tree_fanout         8
-set leaf_span           [dbu 150]
-set tree_span           [dbu 300]
-
-# The always-on trees run through blanking, so they take leaves of 300 um
-# and no limit above them. With the spans of the gated trees they had 49
-# buffers more than OpenROAD's trees, and idle power rose from 16.9 to 18.8%
-# of full load (runs r22 and r23).
-set always_on_leaf_span [dbu 300]
-set always_on_tree_span [dbu 1e6]
+# registers, which leaves room for a macro's clock pin.
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size    7
+set cts_cluster_span    60
+set cts_buffer_distance 200
 
 # A leaf driver farther than this from the middle of its sinks moves there,
 # and a sink farther than this from its leaf mates tries another leaf. One
@@ -167,20 +153,16 @@ proc pin_point {port} {
 # =============================================================================
 # Regional gates
 # =============================================================================
-# Each gate moves to the centre of the sinks it drives, where its tree
-# starts. Synthesis left them beside their enable flops, and a gate from
-# synthesis 260 um from its registers across bank 2 put two macro crossings
-# into their clock (run r19).
+# Each gate moves to the centre of the sinks it drives, where its region's
+# local tree starts. Synthesis left them beside their enable flops.
 set gates {}
-set enable_gates {}
 foreach inst [$block getInsts] {
-    if {[is_regional_gate $inst]} { lappend gates $inst } elseif {[is_clock_gate $inst]} { lappend enable_gates $inst }
-}
-foreach inst [concat $enable_gates $gates] {
+    if {![is_regional_gate $inst]} continue
     set loads [clock_loads [[$inst findITerm GCLK] getNet]]
     lassign [pin_centroid $loads] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
+    lappend gates $inst
 }
 
 # A centre can fall on a macro. The gates are legalized before their drive
@@ -194,7 +176,8 @@ detailed_placement
 # The registers that capture a macro's read data (behind a repair buffer or
 # an enable multiplexer, if any) get a buffer of their own, and the macro's
 # clock pin joins the leaf of their tree nearest to it once the tree is
-# built, so that the pin and the registers are one leaf apart at most.
+# built. The tree builder would otherwise clock the macro from the root, a
+# few buffers ahead of them.
 proc capture_pins {macro clock_net} {
     set captures {}
     set pending {}
@@ -384,78 +367,43 @@ foreach gate $gates {
 # =============================================================================
 # Only the listed nets get a tree. Everything above them is the script's.
 # Each clock gate from synthesis gets a tree of its own below it.
+set enable_gates {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && ![is_regional_gate $inst]} { lappend enable_gates $inst }
+}
 set enable_nets [lmap inst $enable_gates { [$inst findITerm GCLK] getNet }]
 set local_nets [concat $gate_nets $macro_nets $tap_nets $enable_nets]
 
-# A local tree groups the sinks into leaves of at most leaf_fanout and the
-# buffers of each level into groups of at most tree_fanout, by cutting the
-# set in halves across its wider side, with a buffer at each group's centre.
-# OpenROAD's tree builder, used before, branched in two at every level, and
-# the deepest registers sat 8 buffers below their gate, at 0.2 to 0.3 ns a
-# level extracted (run r19).
-proc halves {points limit span} {
-    if {[llength $points] < 2} { return [list $points] }
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $limit && $width + $height <= $span} { return [list $points] }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-    set groups [expr {max(2, int(ceil([llength $points] / double($limit))))}]
-    set cut [expr {max(1, int(round([llength $points] * ($groups / 2) / double($groups))))}]
-    return [concat [halves [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [halves [lrange $sorted $cut end] $limit $span]]
-}
+clock_tree_synthesis -clk_nets [join [lmap net $local_nets { $net getName }]] \
+    -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_span \
+    -distance_between_buffers $cts_buffer_distance \
+    -apply_ndr none -dont_use_dummy_load
 
-set tree_buffers 0
-# The script's own subtrees (taps and macro groups) stay on the root net.
-proc build_tree {net leaf_span tree_span} {
-    global tree_buffer leaf_fanout tree_fanout tree_buffers
-    set limit $leaf_fanout
-    set span $leaf_span
-    while 1 {
-        set loads {}
-        set held 0
-        foreach iterm [clock_loads $net] {
-            if {[string match clock_* [[$iterm getInst] getName]]} { incr held } else { lappend loads $iterm }
-        }
-        if {[llength $loads] + $held <= $limit || [llength $loads] < 2} break
-        set points [lmap iterm $loads { list $iterm {*}[pin_centroid [list $iterm]] }]
-        set groups [halves $points $limit $span]
-        if {[llength $groups] == [llength $points]} { set groups [halves $points $limit 1e12] }
-        foreach group $groups {
-            buffer_loads clkbuf_tree_$tree_buffers $tree_buffer [lmap point $group { lindex $point 0 }]
-            incr tree_buffers
-        }
-        set limit $tree_fanout
-        set span $tree_span
+# The tree builder drives up to 32 sinks of a small gate's net from its one
+# root buffer. Such a net is split west to east into groups of at most 7,
+# each behind a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set loads [clock_loads $net]
+    if {[llength $loads] <= 8} continue
+    set points [lsort -real -index 1 [lmap iterm $loads { list $iterm {*}[pin_centroid [list $iterm]] }]]
+    for {set first 0} {$first < [llength $points]} {incr first 7} {
+        set group [lmap point [lrange $points $first [expr {$first + 6}]] { lindex $point 0 }]
+        buffer_loads clkbuf_split_$split [lindex $cts_buffers end] $group
+        incr split
     }
 }
-
-foreach net $local_nets {
-    if {[regexp {^clknet_tap_clk_} [$net getName]]} {
-        build_tree $net $always_on_leaf_span $always_on_tree_span
-    } else {
-        build_tree $net $leaf_span $tree_span
-    }
-}
-
-# A gate from synthesis drives its tree through a buffer beside it. Its
-# output stage is weak, and took 0.56 ns with eight buffers spread over its
-# registers on it (trial of this stage on run r20's placement).
-foreach gate $enable_gates {
-    set net [[$gate findITerm GCLK] getNet]
-    if {[llength [clock_loads $net]] < 2} continue
-    set root [buffer_loads clkbuf_tree_$tree_buffers $tree_buffer [clock_loads $net]]
-    $root setLocation {*}[$gate getLocation]
-    incr tree_buffers
-}
-utl::info FLW 47 "[llength $local_nets] local trees, $tree_buffers buffers"
-detailed_placement
+utl::info FLW 47 "$split buffers split wide tree nets"
 
 # Every macro clock pin joins the nearest register leaf of the tree it
 # belongs to: its capture registers' tree for a macro group, or else the tree
-# of the tap or gate it was left on. A leaf holds 7 sinks at most, so it can
-# take one pin, and the buffers left without a load go.
+# of the tap or gate it was left on. The tree builder clocks macros apart from
+# registers, from the root. A leaf holds 7 sinks at most, so it can take one
+# pin, and the buffers left without a load go.
 proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
@@ -535,8 +483,8 @@ proc sink_point {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Outlying sinks to a nearer leaf of the same tree. OpenROAD's tree builder
-# kept a few sinks far from the rest of a cluster, such as one command FIFO flop
+# Outlying sinks to a nearer leaf of the same tree. The tree builder's
+# clusters keep a few sinks far from the rest, such as one command FIFO flop
 # 330 um from its four leaf mates, which saw 287 ps of slew at the typical
 # corner (run r11). Such a sink moves to the leaf of its tree whose sinks lie
 # nearest, if that leaf has room under the fanout limit. Otherwise it gets a
@@ -592,8 +540,8 @@ foreach root $local_nets {
 }
 utl::info FLW 49 "$sink_moves outlying sinks moved to a nearer leaf, $sink_buffers given a leaf buffer of their own"
 
-# Leaf drivers to the middle of their sinks. OpenROAD's tree builder left
-# some 280 um away across a bank, from where five flops saw 320 ps of slew at the
+# Leaf drivers to the middle of their sinks. The tree builder left some
+# 280 um away across a bank, from where five flops saw 320 ps of slew at the
 # typical corner (run r09).
 set leaf_moves 0
 foreach root $local_nets {
@@ -795,9 +743,9 @@ proc pad_pins {iterms delay} {
 }
 
 # Within every local tree, the branches below each net are brought to the
-# latest of them, from the leaves up. A gate from synthesis and a macro
-# group add levels of their own, so their registers come later than the
-# ungated ones beside them.
+# latest of them, from the leaves up. The tree builder hangs the gates from
+# synthesis and the macro groups apart from the registers, so their
+# registers come later than the ungated ones beside them.
 proc equalize {net latency} {
     global pad_delay visited
     if {[dict exists $visited $net]} { return 0 }
@@ -902,10 +850,7 @@ for {set round 0} {$round < 5} {incr round} {
 # =============================================================================
 # pcs_tx_hold's register samples at every edge, so it stays on the always-on
 # tree, whose ungated sinks now end ahead of its mean. It is padded alone up
-# to the output port flops, since the PCS window holds for all eleven. The
-# pads are rounded up, because the output flops sit near the window's low
-# edge. Rounded to the nearest, one pad left the register at 2.179 ns in run
-# r23, 0.05 ns under the output flops and out of the window.
+# to the output port flops, since the PCS window holds for all eleven.
 set output_flops [port_flops {pcs_txd* pcs_tx_en pcs_tx_er}]
 set hold_flops [port_flops {pcs_tx_hold}]
 set latency [clock_latencies [lmap inst [concat $output_flops $hold_flops] { $inst findITerm CLK }] $report_corner]
@@ -914,7 +859,7 @@ foreach inst $hold_flops {
     set clock_pin [$inst findITerm CLK]
     set early [expr {$output_mean - [dict get $latency [iterm_name $clock_pin]]}]
     utl::info FLW 61 [format "%s: %.3f ns ahead of the output port flops" [plain_name $inst] $early]
-    if {$early > $pad_delay / 4} { pad_pins [list $clock_pin] [expr {ceil($early / $pad_delay) * $pad_delay}] }
+    if {$early > $pad_delay / 2} { pad_pins [list $clock_pin] $early }
 }
 detailed_placement
 estimate_parasitics -placement

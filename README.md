@@ -20,12 +20,12 @@ with all 28 checks passed. Among the project's own checks, idle power (16.9%
 of full load), scan shift and the four-state check pass, and the trunk
 report fails on clock insertion, skew and the PCS port flip-flops' window.
 The block is therefore not signed off. The trunk report's misses stand in
-`signoff/pending` after four attempts, the last of which, run r23, closed
+`signoff/pending` after five attempts, the last of which, run r23, closed
 part of the trunk at the cost of idle power and was not kept. The views of
-the release are those that `make handoff` built from r22's database. The
-head of the repository carries a fifth attempt at the clock stage (commit
-677bbfd), which has not yet been through a full run, so release 1.1 is
-rebuilt from commit af20bd3. The RTL is frozen at commit 864b144
+the release are those that `make handoff` built from r22's database. A fifth
+attempt at the clock stage (commit 677bbfd, run r24) failed the sign-off
+command on clk_mac's port skew and a macro address hold, so the head of the
+repository carries release 1.1's clock stage again (runs/r24_signoff.rst). The RTL is frozen at commit 864b144
 (specification, section 9). Release 1.0 (commit bf9e866, run r17) was the
 first release that passed the sign-off command.
 
@@ -77,9 +77,10 @@ estimates clock nets with extracted figures and builds the local trees
 itself. It passed the sign-off command, met clk_mac's insertion limit (2.689
 ns, skew 0.690 ns) and put the PCS output flip-flops in their window, but
 its always-on trees took idle power to 18.8% of full load, so release 1.1
-keeps the old stage (runs/r23_signoff.rst). Commit 677bbfd builds the
-always-on trees with about half as many buffers and is the stage at the head
-of the repository.
+keeps the old stage (runs/r23_signoff.rst). Run r24 (commit 677bbfd) built the
+always-on trees with about half as many buffers, which left the express
+ingress port registers 0.63 ns ahead of the mean of clk_mac's port registers
+(limit 0.5 ns), so that stage was not kept either.
 
 ## Documents
 
