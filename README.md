@@ -20,7 +20,7 @@ with all 28 checks passed. Among the project's own checks, idle power (16.9%
 of full load), scan shift and the four-state check pass, and the trunk
 report fails on clock insertion, skew and the PCS port flip-flops' window.
 The block is therefore not signed off. The trunk report's misses stand in
-`signoff/pending` after five attempts, the last of which, run r23, closed
+`signoff/pending` after five attempts. The fourth, run r23, closed
 part of the trunk at the cost of idle power and was not kept. The views of
 the release are those that `make handoff` built from r22's database. A fifth
 attempt at the clock stage (commit 677bbfd, run r24) failed the sign-off
