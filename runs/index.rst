@@ -37,7 +37,9 @@ r20     ad68bde  eco       -1.633   -16.798   -0.319    0         12      995,32
 r21     ebe6a0a  signoff   -0.123   -0.123    0.018     0         0       1,001,610    r21_signoff.rst
 r22     af20bd3  signoff   0.225    0.000     0.028     0         0       1,002,108    r22_signoff.rst
 r23     16be9d5  signoff   0.276    0.000     0.003     0         0       1,017,301    r23_signoff.rst
-r24     677bbfd  signoff   -         -         -0.059    0         0       -            r24_signoff.rst
+r24     677bbfd  signoff   -        -         -0.059    0         0       -            r24_signoff.rst
+r25     8e2b3ad  signoff   0.243    0.000     0.021     0         0       1,014,241    r25_signoff.rst
+r26     040e49d  eco       failed   -         -         0         0       1,008,699    r26_eco.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that

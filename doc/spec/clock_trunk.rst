@@ -434,9 +434,23 @@ The items below are open.
   met its insertion limit (2.689 ns) and the PCS output flip-flops their
   window, with 8 trunk limits missed against r22's 12. The span limits gave
   the always-on trees more buffers, which took idle power to 18.8% of full
-  load, over its limit, so the release keeps this chapter's stage. The next
-  attempt must build the always-on trees with fewer buffers and keep the
-  rest of r23's stage (runs/r23_signoff.rst).
+  load, over its limit, so the release keeps this chapter's stage
+  (runs/r23_signoff.rst). Run r24 (commit 677bbfd) built r23's always-on
+  trees with wider leaves and failed the sign-off command on port skew.
+- Run r25 (commit 8e2b3ad) took r23's stage with the always-on sinks on
+  separate taps of registers and of synthesis gates by location,
+  sg13g2_buf_4 leaves in those trees, pads below the gates on the gate taps,
+  balancing goals fixed in the first round, no branch level on clk_csi and
+  clk_rx, and no rule on the port nets. It passed the sign-off command, met
+  the insertion and skew limits of clk_mac (2.665 and 0.583 ns) and clk_csi
+  (2.100 and 0.565 ns), and kept every trunk net as routed. It missed
+  clk_rx's skew (0.628 ns), the PCS output flip-flops' window (2.161 to
+  2.170 ns), and idle power (18.3% of full load), so it was not kept
+  (runs/r25_signoff.rst). The pads ahead of the always-on taps and the
+  regional gates draw 0.58 mW in blanking there. Run r26 (commit 040e49d)
+  built the long pad chains from delay cells and stopped in the eco stage,
+  whose antenna repair put a diode on a held branch net
+  (runs/r26_eco.rst).
 - Since r19 the stage pads the pcs_tx_hold register alone up to the PCS
   output flip-flops. On r19 it comes at 2.625 ns and three output
   flip-flops at 2.605 to 2.606 ns, up to 25 ps outside the window.
@@ -446,8 +460,9 @@ The items below are open.
   TopMetal1 0.84 um below the north edge, where the rule's 1.64 um wire end
   reached 0.8 um beyond the die (r13, r14). The eco stage routes such a net
   again at the default width and leaves it without the rule, so the trunk
-  report's routing part shows it. Taking the rule off the port nets in the
-  clock stage would avoid it and has not been run.
+  report's routing part shows it. Run r25 took the rule off the port nets
+  in the clock stage, and every trunk net came out of its eco stage as
+  routed.
 
 The eco stage holds the trunk as routed. While it routes, every trunk and
 branch net is a special net whose wires and minimum-area patches are special

@@ -9,13 +9,9 @@ source flow/lib/clock_tree.tcl
 load_stage place
 set block [ord::get_db_block]
 
-# Clock nets are estimated with the figures that extraction gave them at the
-# slow corner in run r19 (0.161 fF/um inside the trees, 0.174 fF/um on the
-# leaves). Metal5's own figures, used before, put every level of a local
-# tree 50 to 100% early. The resistance is the value that best predicts
-# r19's extracted latencies from a placement estimate (mean error 0.07 ns
-# late, standard deviation 0.11 ns, against 0.33 ns early and 0.17 ns).
-set_wire_rc -clock -resistance 1.2e-3 -capacitance 1.668e-4
+# Nets between clock buffers are routed on Metal5 and TopMetal1, so they are
+# estimated with Metal5's figures
+set_wire_rc -clock -layer Metal5
 
 # =============================================================================
 # Cells and nets
@@ -105,14 +101,15 @@ proc cluster_pins {iterms count} {
 # =============================================================================
 # Settings
 # =============================================================================
-# With the wire figures above, the stage's estimate reads the extracted
-# latency, so it aims at the specification's figure
-set clock_target_ns     2.40
+# The specification's 2.4 ns holds with extracted parasitics at the slow
+# corner, which read 0.17 to 0.31 ns later than this stage's placement
+# estimate in run r04, so the stage aims lower
+set clock_target_ns     2.15
 set trunk_buffer        sg13g2_buf_16
 set trunk_spacing       500.0
 set branch_buffer       sg13g2_buf_16
 set branch_fanout       6
-set tap_buffer          sg13g2_buf_16
+set tap_buffer          sg13g2_buf_8
 set tap_sinks           350
 set macro_buffer        sg13g2_buf_8
 set pad_buffer          sg13g2_buf_4
@@ -120,22 +117,11 @@ set setup_margin        0.05
 set hold_margin         0.08
 
 # Liberty's fanout limit of 8 holds for clock nets too. A leaf takes 7
-# registers, which leaves room for a macro's clock pin. A group is split
-# further while its half-perimeter exceeds the span, since without a limit a
-# buffer drove children 600 um apart, 0.38 ns later at the far one than at
-# the near ones (trial of this stage on run r20's placement).
-set tree_buffer         sg13g2_buf_8
-set leaf_fanout         7
-set tree_fanout         8
-set leaf_span           [dbu 150]
-set tree_span           [dbu 300]
-
-# The leaves of the trees on a clock port drive through blanking, so they
-# take sg13g2_buf_4, which switches half the internal energy of
-# sg13g2_buf_8 and still drives a leaf of 7 registers at 0.11 ns of slew at
-# the typical corner. A gated tree keeps sg13g2_buf_8 leaves.
-set always_on_leaf_buffer sg13g2_buf_4
-set always_on_tap_buffer  sg13g2_buf_8
+# registers, which leaves room for a macro's clock pin.
+set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size    7
+set cts_cluster_span    60
+set cts_buffer_distance 200
 
 # A leaf driver farther than this from the middle of its sinks moves there,
 # and a sink farther than this from its leaf mates tries another leaf. One
@@ -167,20 +153,16 @@ proc pin_point {port} {
 # =============================================================================
 # Regional gates
 # =============================================================================
-# Each gate moves to the centre of the sinks it drives, where its tree
-# starts. Synthesis left them beside their enable flops, and a gate from
-# synthesis 260 um from its registers across bank 2 put two macro crossings
-# into their clock (run r19).
+# Each gate moves to the centre of the sinks it drives, where its region's
+# local tree starts. Synthesis left them beside their enable flops.
 set gates {}
-set enable_gates {}
 foreach inst [$block getInsts] {
-    if {[is_regional_gate $inst]} { lappend gates $inst } elseif {[is_clock_gate $inst]} { lappend enable_gates $inst }
-}
-foreach inst [concat $enable_gates $gates] {
+    if {![is_regional_gate $inst]} continue
     set loads [clock_loads [[$inst findITerm GCLK] getNet]]
     lassign [pin_centroid $loads] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
+    lappend gates $inst
 }
 
 # A centre can fall on a macro. The gates are legalized before their drive
@@ -194,7 +176,8 @@ detailed_placement
 # The registers that capture a macro's read data (behind a repair buffer or
 # an enable multiplexer, if any) get a buffer of their own, and the macro's
 # clock pin joins the leaf of their tree nearest to it once the tree is
-# built, so that the pin and the registers are one leaf apart at most.
+# built. The tree builder would otherwise clock the macro from the root, a
+# few buffers ahead of them.
 proc capture_pins {macro clock_net} {
     set captures {}
     set pending {}
@@ -245,27 +228,22 @@ foreach {role master pattern tier column} $macro_plan {
 # =============================================================================
 # Taps
 # =============================================================================
-# Sinks that hang on a regional gate with more than tap_sinks of them are
-# split by location into groups of about tap_sinks, each on a tap buffer at
-# its centre. The clock gates that synthesis adds on register enables count
-# as sinks here.
-proc tap_sinks {net prefix {kind all} {size ""}} {
-    global tap_sinks tap_buffer always_on_tap_buffer
-    set master [expr {$kind eq "all" ? $tap_buffer : $always_on_tap_buffer}]
-    if {$size eq ""} { set size $tap_sinks }
+# Sinks that hang straight on a clock port (the always-on sinks of every
+# domain) or on a regional gate with more than tap_sinks of them are split by
+# location into groups of about tap_sinks, each on a tap buffer at its
+# centre. The clock gates that synthesis adds on register enables count as
+# sinks here.
+proc tap_sinks {net prefix} {
+    global tap_sinks tap_buffer
     set sinks {}
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
-        if {[is_regional_gate $inst] || [is_clock_buffer $inst]} continue
-        if {$kind eq "gates" && ![is_clock_gate $inst]} continue
-        if {$kind eq "registers" && [is_clock_gate $inst]} continue
-        lappend sinks $iterm
+        if {![is_regional_gate $inst] && ![is_clock_buffer $inst]} { lappend sinks $iterm }
     }
-    if {![llength $sinks]} { return {} }
-    set count [expr {max(1, round([llength $sinks] / double($size)))}]
+    set count [expr {max(1, round([llength $sinks] / double($tap_sinks)))}]
     set nets {}
     foreach group [cluster_pins $sinks $count] {
-        set buffer [buffer_loads ${prefix}_[llength $nets] $master $group]
+        set buffer [buffer_loads ${prefix}_[llength $nets] $tap_buffer $group]
         lappend nets [[$buffer findITerm X] getNet]
     }
     utl::info FLW 41 "[$net getName]: [llength $sinks] sinks on [llength $nets] taps"
@@ -289,26 +267,8 @@ foreach gate $gates {
         lappend gate_nets [[$drive findITerm X] getNet]
     }
 }
-
-# The sinks on a clock port run through blanking. Its registers and its
-# synthesis gates go on taps of their own, so that each tap can be brought to
-# its domain's target by pads at its input alone. On one shared tap in run
-# r23, the gated registers ended 0.3 ns after the ungated ones on average,
-# and the ungated registers spread over 0.32 ns across the die, which set
-# clk_mac's skew. The registers are split by location into taps of about
-# always_on_tap_sinks and the gates into taps of about always_on_gate_sinks.
-# One tap for all 25 of clk_mac's gates, from the line buffer in the west to
-# the express ingress in the east, put four buffer levels above them, since
-# the spans left the far groups one buffer each (trial on this placement).
-set always_on_tap_sinks 32
-set always_on_gate_sinks 6
-set always_on_gate_taps {}
 foreach port {clk_mac clk_csi clk_rx} {
-    set net [[$block findBTerm $port] getNet]
-    lappend tap_nets {*}[tap_sinks $net clock_tap_$port registers $always_on_tap_sinks]
-    set gate_taps [tap_sinks $net clock_tap_${port}_gates gates $always_on_gate_sinks]
-    lappend tap_nets {*}$gate_taps
-    lappend always_on_gate_taps {*}$gate_taps
+    lappend tap_nets {*}[tap_sinks [[$block findBTerm $port] getNet] clock_tap_$port]
 }
 
 # =============================================================================
@@ -353,18 +313,10 @@ set rx_centre  [build_trunk clk_rx [list [pin_point clk_rx]]]
 # =============================================================================
 # The targets of a trunk (gates, taps and macro groups) are grouped by
 # location, at most branch_fanout to a group, and each group gets a branch
-# buffer at its centre. A trunk with branch_fanout targets or fewer drives
-# them itself. clk_csi's and clk_rx's single branch buffers only repeated
-# their root buffers and added 0.2 ns to domains whose insertion limit
-# clk_rx missed (2.809 ns in run r23).
+# buffer at its centre.
 set branch_nets {}
-set feed_nets {}
 foreach centre [list $mac_centre $csi_centre $rx_centre] {
     set targets [clock_loads $centre]
-    if {[llength $targets] <= $branch_fanout} {
-        lappend feed_nets $centre
-        continue
-    }
     set count [expr {int(ceil([llength $targets] / double($branch_fanout)))}]
     if {$count > 8} {
         flow_error "[$centre getName] needs $count branches, over the fanout limit"
@@ -373,7 +325,6 @@ foreach centre [list $mac_centre $csi_centre $rx_centre] {
     foreach group [cluster_pins $targets $count] {
         set buffer [buffer_loads [regsub {^clknet_} [$centre getName] clock_]_branch_$index $branch_buffer $group]
         lappend branch_nets [[$buffer findITerm X] getNet]
-        lappend feed_nets [[$buffer findITerm X] getNet]
         incr index
     }
 }
@@ -391,13 +342,7 @@ foreach layer {Metal5 TopMetal1} {
     lappend rule_spacing $layer [expr {2 * [microns [$tech_layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $rule_width -spacing $rule_spacing
-
-# A port net runs from its pin to the first buffer beside it and keeps the
-# default rule. With the rule, clk_rx's wide end reached beyond the die (run
-# r13), so the eco stage routed it again without the rule, and the trunk
-# report counted that as a changed trunk net (run r23).
 foreach net [concat $trunk_nets $branch_nets] {
-    if {[llength [$net getBTerms]]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -422,80 +367,43 @@ foreach gate $gates {
 # =============================================================================
 # Only the listed nets get a tree. Everything above them is the script's.
 # Each clock gate from synthesis gets a tree of its own below it.
+set enable_gates {}
+foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && ![is_regional_gate $inst]} { lappend enable_gates $inst }
+}
 set enable_nets [lmap inst $enable_gates { [$inst findITerm GCLK] getNet }]
 set local_nets [concat $gate_nets $macro_nets $tap_nets $enable_nets]
 
-# A local tree groups the sinks into leaves of at most leaf_fanout and the
-# buffers of each level into groups of at most tree_fanout, by cutting the
-# set in halves across its wider side, with a buffer at each group's centre.
-# OpenROAD's tree builder, used before, branched in two at every level, and
-# the deepest registers sat 8 buffers below their gate, at 0.2 to 0.3 ns a
-# level extracted (run r19).
-proc halves {points limit span} {
-    if {[llength $points] < 2} { return [list $points] }
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $points] <= $limit && $width + $height <= $span} { return [list $points] }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-    set groups [expr {max(2, int(ceil([llength $points] / double($limit))))}]
-    set cut [expr {max(1, int(round([llength $points] * ($groups / 2) / double($groups))))}]
-    return [concat [halves [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [halves [lrange $sorted $cut end] $limit $span]]
-}
+clock_tree_synthesis -clk_nets [join [lmap net $local_nets { $net getName }]] \
+    -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_span \
+    -distance_between_buffers $cts_buffer_distance \
+    -apply_ndr none -dont_use_dummy_load
 
-set tree_buffers 0
-# The script's own subtrees (taps and macro groups) stay on the root net.
-proc build_tree {net leaf_master} {
-    global tree_buffer leaf_fanout tree_fanout leaf_span tree_span tree_buffers
-    set limit $leaf_fanout
-    set span $leaf_span
-    set master $leaf_master
-    while 1 {
-        set loads {}
-        set held 0
-        foreach iterm [clock_loads $net] {
-            if {[string match clock_* [[$iterm getInst] getName]]} { incr held } else { lappend loads $iterm }
-        }
-        if {[llength $loads] + $held <= $limit || [llength $loads] < 2} break
-        set points [lmap iterm $loads { list $iterm {*}[pin_centroid [list $iterm]] }]
-        set groups [halves $points $limit $span]
-        if {[llength $groups] == [llength $points]} { set groups [halves $points $limit 1e12] }
-        foreach group $groups {
-            buffer_loads clkbuf_tree_$tree_buffers $master [lmap point $group { lindex $point 0 }]
-            incr tree_buffers
-        }
-        set master $tree_buffer
-        set limit $tree_fanout
-        set span $tree_span
+# The tree builder drives up to 32 sinks of a small gate's net from its one
+# root buffer. Such a net is split west to east into groups of at most 7,
+# each behind a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set loads [clock_loads $net]
+    if {[llength $loads] <= 8} continue
+    set points [lsort -real -index 1 [lmap iterm $loads { list $iterm {*}[pin_centroid [list $iterm]] }]]
+    for {set first 0} {$first < [llength $points]} {incr first 7} {
+        set group [lmap point [lrange $points $first [expr {$first + 6}]] { lindex $point 0 }]
+        buffer_loads clkbuf_split_$split [lindex $cts_buffers end] $group
+        incr split
     }
 }
-
-foreach net $local_nets {
-    if {[regexp {^clknet_tap_clk_(mac|csi|rx)_} [$net getName]]} {
-        build_tree $net $always_on_leaf_buffer
-    } else {
-        build_tree $net $tree_buffer
-    }
-}
-
-# A gate from synthesis drives its tree through a buffer beside it. Its
-# output stage is weak, and took 0.56 ns with eight buffers spread over its
-# registers on it (trial of this stage on run r20's placement).
-foreach gate $enable_gates {
-    set net [[$gate findITerm GCLK] getNet]
-    if {[llength [clock_loads $net]] < 2} continue
-    set root [buffer_loads clkbuf_tree_$tree_buffers $tree_buffer [clock_loads $net]]
-    $root setLocation {*}[$gate getLocation]
-    incr tree_buffers
-}
-utl::info FLW 47 "[llength $local_nets] local trees, $tree_buffers buffers"
-detailed_placement
+utl::info FLW 47 "$split buffers split wide tree nets"
 
 # Every macro clock pin joins the nearest register leaf of the tree it
 # belongs to: its capture registers' tree for a macro group, or else the tree
-# of the tap or gate it was left on. A leaf holds 7 sinks at most, so it can
-# take one pin, and the buffers left without a load go.
+# of the tap or gate it was left on. The tree builder clocks macros apart from
+# registers, from the root. A leaf holds 7 sinks at most, so it can take one
+# pin, and the buffers left without a load go.
 proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
@@ -575,8 +483,8 @@ proc sink_point {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Outlying sinks to a nearer leaf of the same tree. OpenROAD's tree builder
-# kept a few sinks far from the rest of a cluster, such as one command FIFO flop
+# Outlying sinks to a nearer leaf of the same tree. The tree builder's
+# clusters keep a few sinks far from the rest, such as one command FIFO flop
 # 330 um from its four leaf mates, which saw 287 ps of slew at the typical
 # corner (run r11). Such a sink moves to the leaf of its tree whose sinks lie
 # nearest, if that leaf has room under the fanout limit. Otherwise it gets a
@@ -632,8 +540,8 @@ foreach root $local_nets {
 }
 utl::info FLW 49 "$sink_moves outlying sinks moved to a nearer leaf, $sink_buffers given a leaf buffer of their own"
 
-# Leaf drivers to the middle of their sinks. OpenROAD's tree builder left
-# some 280 um away across a bank, from where five flops saw 320 ps of slew at the
+# Leaf drivers to the middle of their sinks. The tree builder left some
+# 280 um away across a bank, from where five flops saw 320 ps of slew at the
 # typical corner (run r09).
 set leaf_moves 0
 foreach root $local_nets {
@@ -674,9 +582,9 @@ proc ancestors {net roots} {
     return $chain
 }
 
-# Loads below a net through its buffers, stopping at clock gates
-proc buffered_loads {net} {
-    set loads {}
+# Ungated sinks below a net
+proc ungated_sinks {net} {
+    set sinks {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -684,16 +592,12 @@ proc buffered_loads {net} {
             set inst [$iterm getInst]
             if {[is_clock_buffer $inst]} {
                 lappend pending [[$inst findITerm X] getNet]
-            } else {
-                lappend loads $iterm
+            } elseif {![is_clock_gate $inst]} {
+                lappend sinks $iterm
             }
         }
     }
-    return $loads
-}
-
-proc ungated_sinks {net} {
-    return [lmap iterm [buffered_loads $net] { if {[is_clock_gate [$iterm getInst]]} continue; set iterm }]
+    return $sinks
 }
 
 # Measure before moving gates
@@ -803,7 +707,7 @@ proc pad_tree {net delay} {
 }
 
 set top_level {}
-foreach net $feed_nets {
+foreach net $branch_nets {
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
         set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
@@ -839,11 +743,11 @@ proc pad_pins {iterms delay} {
 }
 
 # Within every local tree, the branches below each net are brought to the
-# latest of them, from the leaves up. A gate from synthesis and a macro
-# group add levels of their own, so their registers come later than the
-# ungated ones beside them.
+# latest of them, from the leaves up. The tree builder hangs the gates from
+# synthesis and the macro groups apart from the registers, so their
+# registers come later than the ungated ones beside them.
 proc equalize {net latency} {
-    global pad_delay visited goals
+    global pad_delay visited
     if {[dict exists $visited $net]} { return 0 }
     dict set visited $net 1
     set padded 0
@@ -863,8 +767,7 @@ proc equalize {net latency} {
         if {[llength $names]} { lappend children $iterm [mean_of $latency $names] }
     }
     if {[llength $children] < 4} { return $padded }
-    if {![dict exists $goals $net]} { dict set goals $net [tcl::mathfunc::max {*}[dict values $children]] }
-    set latest [dict get $goals $net]
+    set latest [tcl::mathfunc::max {*}[dict values $children]]
     dict for {iterm mean} $children {
         if {$mean > 0 && $latest - $mean > $pad_delay / 2} { incr padded [pad_pins [list $iterm] [expr {$latest - $mean}]] }
     }
@@ -876,12 +779,6 @@ proc equalize {net latency} {
 # ungated sinks stay ahead of the registers behind synthesis gates. The one
 # chain ahead of each always-on tap, below, costs a few pads.
 set roots [lmap net $local_nets { if {$net in $enable_nets || [always_on $net]} continue; set net }]
-
-# A net's goal is its latest branch in the first round. Measured again each
-# round, the latest crept up by the branches that legalizing left a little
-# late, and every round padded the rest after them (93 branches still in
-# the fourth round on a trial of run r23's stage).
-set goals {}
 for {set round 0} {$round < 4} {incr round} {
     set latency [measure_all]
     set padded 0
@@ -894,31 +791,6 @@ for {set round 0} {$round < 4} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
-
-# The synthesis gates on a clock port's gate taps are brought to the latest
-# of them by pads below each gate, which stop with the gate in blanking.
-proc tap_gates {net} {
-    return [lmap iterm [buffered_loads $net] { set inst [$iterm getInst]; if {![is_clock_gate $inst]} continue; set inst }]
-}
-
-set latency [measure_all]
-set padded 0
-foreach tap $always_on_gate_taps {
-    set means {}
-    foreach gate [tap_gates $tap] {
-        set net [[$gate findITerm GCLK] getNet]
-        set mean [mean_of $latency [sink_names $net]]
-        if {$mean > 0} { dict set means $net $mean }
-    }
-    if {[dict size $means] < 2} continue
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    dict for {net mean} $means {
-        if {$latest - $mean > $pad_delay / 2} { incr padded [pad_pins [clock_loads $net] [expr {$latest - $mean}]] }
-    }
-}
-utl::info FLW 62 "$padded synthesis gates on clock port taps padded below the gate"
-detailed_placement
-estimate_parasitics -placement
 
 set domains [dict create clk_mac $clock_target_ns clk_csi 0.0 clk_rx 0.0]
 set targets {}
@@ -940,8 +812,7 @@ for {set round 0} {$round < 5} {incr round} {
             dict set means $sub [mean_of $latency $names]
         }
         set rest [lmap name [sink_names $net] { if {$name in $own} continue; set name }]
-        if {$round == 0} { dict set goals $net [tcl::mathfunc::max {*}[dict values $means] [mean_of $latency $rest]] }
-        set latest [dict get $goals $net]
+        set latest [tcl::mathfunc::max {*}[dict values $means] [mean_of $latency $rest]]
         dict set expected $net $latest
         dict for {sub mean} $means {
             if {$round == 0} { dict set before $sub $mean }
@@ -979,10 +850,7 @@ for {set round 0} {$round < 5} {incr round} {
 # =============================================================================
 # pcs_tx_hold's register samples at every edge, so it stays on the always-on
 # tree, whose ungated sinks now end ahead of its mean. It is padded alone up
-# to the output port flops, since the PCS window holds for all eleven. The
-# pads are rounded up, because the output flops sit near the window's low
-# edge. Rounded to the nearest, one pad left the register at 2.179 ns in run
-# r23, 0.05 ns under the output flops and out of the window.
+# to the output port flops, since the PCS window holds for all eleven.
 set output_flops [port_flops {pcs_txd* pcs_tx_en pcs_tx_er}]
 set hold_flops [port_flops {pcs_tx_hold}]
 set latency [clock_latencies [lmap inst [concat $output_flops $hold_flops] { $inst findITerm CLK }] $report_corner]
@@ -991,7 +859,7 @@ foreach inst $hold_flops {
     set clock_pin [$inst findITerm CLK]
     set early [expr {$output_mean - [dict get $latency [iterm_name $clock_pin]]}]
     utl::info FLW 61 [format "%s: %.3f ns ahead of the output port flops" [plain_name $inst] $early]
-    if {$early > $pad_delay / 4} { pad_pins [list $clock_pin] [expr {ceil($early / $pad_delay) * $pad_delay}] }
+    if {$early > $pad_delay / 2} { pad_pins [list $clock_pin] $early }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -20,8 +20,9 @@ with all 28 checks passed. Among the project's own checks, idle power (16.9%
 of full load), scan shift and the four-state check pass, and the trunk
 report fails on clock insertion, skew and the PCS port flip-flops' window.
 The block is therefore not signed off. The trunk report's misses stand in
-`signoff/pending` after five attempts. The fourth, run r23, closed
-part of the trunk at the cost of idle power and was not kept. The views of
+`signoff/pending` after six attempts. The fourth, run r23, and the sixth,
+run r25, closed most of the trunk at the cost of idle power and were not
+kept. The views of
 the release are those that `make handoff` built from r22's database. A fifth
 attempt at the clock stage (commit 677bbfd, run r24) failed the sign-off
 command on clk_mac's port skew and a macro address hold, so the head of the
@@ -80,7 +81,16 @@ its always-on trees took idle power to 18.8% of full load, so release 1.1
 keeps the old stage (runs/r23_signoff.rst). Run r24 (commit 677bbfd) built the
 always-on trees with about half as many buffers, which left the express
 ingress port registers 0.63 ns ahead of the mean of clk_mac's port registers
-(limit 0.5 ns), so that stage was not kept either.
+(limit 0.5 ns), so that stage was not kept either. Run r25 (commit 8e2b3ad)
+put each domain's always-on registers and synthesis gates on separate taps
+by location and fixed the balancing goals in the first round. It passed the
+sign-off command with all 28 checks, and clk_mac met its
+limits (2.082 to 2.665 ns, skew 0.583 ns) and clk_csi its skew (0.565 ns),
+and only clk_rx's skew (0.628 ns) and the PCS output flip-flops (2.161 to
+2.170 ns, 0.03 ns under the window) missed, but the pads ahead of the
+always-on trees took idle power to 18.3% of full load
+(runs/r25_signoff.rst). Run r26, which built those pad chains from delay
+cells, stopped in the eco stage (runs/r26_eco.rst).
 
 ## Documents
 
