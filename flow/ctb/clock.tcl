@@ -9,9 +9,13 @@ source flow/lib/clock_tree.tcl
 load_stage place
 set block [ord::get_db_block]
 
-# Nets between clock buffers are routed on Metal5 and TopMetal1, so they are
-# estimated with Metal5's figures
-set_wire_rc -clock -layer Metal5
+# Clock nets are estimated with the figures that extraction gave them at the
+# slow corner in run r19 (0.161 fF/um inside the trees, 0.174 fF/um on the
+# leaves). Metal5's own figures, used before, put every level of a local
+# tree 50 to 100% early. The resistance is the value that best predicts
+# r19's extracted latencies from a placement estimate (mean error 0.07 ns
+# late, standard deviation 0.11 ns, against 0.33 ns early and 0.17 ns).
+set_wire_rc -clock -resistance 1.2e-3 -capacitance 1.668e-4
 
 # =============================================================================
 # Cells and nets
@@ -101,15 +105,14 @@ proc cluster_pins {iterms count} {
 # =============================================================================
 # Settings
 # =============================================================================
-# The specification's 2.4 ns holds with extracted parasitics at the slow
-# corner, which read 0.17 to 0.31 ns later than this stage's placement
-# estimate in run r04, so the stage aims lower
-set clock_target_ns     2.15
+# With the wire figures above, the stage's estimate reads the extracted
+# latency, so it aims at the specification's figure
+set clock_target_ns     2.40
 set trunk_buffer        sg13g2_buf_16
 set trunk_spacing       500.0
 set branch_buffer       sg13g2_buf_16
 set branch_fanout       6
-set tap_buffer          sg13g2_buf_8
+set tap_buffer          sg13g2_buf_16
 set tap_sinks           350
 set macro_buffer        sg13g2_buf_8
 set pad_buffer          sg13g2_buf_4
@@ -117,11 +120,22 @@ set setup_margin        0.05
 set hold_margin         0.08
 
 # Liberty's fanout limit of 8 holds for clock nets too. A leaf takes 7
-# registers, which leaves room for a macro's clock pin.
-set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_cluster_size    7
-set cts_cluster_span    60
-set cts_buffer_distance 200
+# registers, which leaves room for a macro's clock pin. A group is split
+# further while its half-perimeter exceeds the span, since without a limit a
+# buffer drove children 600 um apart, 0.38 ns later at the far one than at
+# the near ones (trial of this stage on run r20's placement).
+set tree_buffer         sg13g2_buf_8
+set leaf_fanout         7
+set tree_fanout         8
+set leaf_span           [dbu 150]
+set tree_span           [dbu 300]
+
+# The leaves of the trees on a clock port drive through blanking, so they
+# take sg13g2_buf_4, which switches half the internal energy of
+# sg13g2_buf_8 and still drives a leaf of 7 registers at 0.11 ns of slew at
+# the typical corner. A gated tree keeps sg13g2_buf_8 leaves.
+set always_on_leaf_buffer sg13g2_buf_4
+set always_on_tap_buffer  sg13g2_buf_8
 
 # A leaf driver farther than this from the middle of its sinks moves there,
 # and a sink farther than this from its leaf mates tries another leaf. One
@@ -153,16 +167,20 @@ proc pin_point {port} {
 # =============================================================================
 # Regional gates
 # =============================================================================
-# Each gate moves to the centre of the sinks it drives, where its region's
-# local tree starts. Synthesis left them beside their enable flops.
+# Each gate moves to the centre of the sinks it drives, where its tree
+# starts. Synthesis left them beside their enable flops, and a gate from
+# synthesis 260 um from its registers across bank 2 put two macro crossings
+# into their clock (run r19).
 set gates {}
+set enable_gates {}
 foreach inst [$block getInsts] {
-    if {![is_regional_gate $inst]} continue
+    if {[is_regional_gate $inst]} { lappend gates $inst } elseif {[is_clock_gate $inst]} { lappend enable_gates $inst }
+}
+foreach inst [concat $enable_gates $gates] {
     set loads [clock_loads [[$inst findITerm GCLK] getNet]]
     lassign [pin_centroid $loads] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
-    lappend gates $inst
 }
 
 # A centre can fall on a macro. The gates are legalized before their drive
@@ -176,8 +194,7 @@ detailed_placement
 # The registers that capture a macro's read data (behind a repair buffer or
 # an enable multiplexer, if any) get a buffer of their own, and the macro's
 # clock pin joins the leaf of their tree nearest to it once the tree is
-# built. The tree builder would otherwise clock the macro from the root, a
-# few buffers ahead of them.
+# built, so that the pin and the registers are one leaf apart at most.
 proc capture_pins {macro clock_net} {
     set captures {}
     set pending {}
@@ -228,22 +245,27 @@ foreach {role master pattern tier column} $macro_plan {
 # =============================================================================
 # Taps
 # =============================================================================
-# Sinks that hang straight on a clock port (the always-on sinks of every
-# domain) or on a regional gate with more than tap_sinks of them are split by
-# location into groups of about tap_sinks, each on a tap buffer at its
-# centre. The clock gates that synthesis adds on register enables count as
-# sinks here.
-proc tap_sinks {net prefix} {
-    global tap_sinks tap_buffer
+# Sinks that hang on a regional gate with more than tap_sinks of them are
+# split by location into groups of about tap_sinks, each on a tap buffer at
+# its centre. The clock gates that synthesis adds on register enables count
+# as sinks here.
+proc tap_sinks {net prefix {kind all} {size ""}} {
+    global tap_sinks tap_buffer always_on_tap_buffer
+    set master [expr {$kind eq "all" ? $tap_buffer : $always_on_tap_buffer}]
+    if {$size eq ""} { set size $tap_sinks }
     set sinks {}
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
-        if {![is_regional_gate $inst] && ![is_clock_buffer $inst]} { lappend sinks $iterm }
+        if {[is_regional_gate $inst] || [is_clock_buffer $inst]} continue
+        if {$kind eq "gates" && ![is_clock_gate $inst]} continue
+        if {$kind eq "registers" && [is_clock_gate $inst]} continue
+        lappend sinks $iterm
     }
-    set count [expr {max(1, round([llength $sinks] / double($tap_sinks)))}]
+    if {![llength $sinks]} { return {} }
+    set count [expr {max(1, round([llength $sinks] / double($size)))}]
     set nets {}
     foreach group [cluster_pins $sinks $count] {
-        set buffer [buffer_loads ${prefix}_[llength $nets] $tap_buffer $group]
+        set buffer [buffer_loads ${prefix}_[llength $nets] $master $group]
         lappend nets [[$buffer findITerm X] getNet]
     }
     utl::info FLW 41 "[$net getName]: [llength $sinks] sinks on [llength $nets] taps"
@@ -267,8 +289,26 @@ foreach gate $gates {
         lappend gate_nets [[$drive findITerm X] getNet]
     }
 }
+
+# The sinks on a clock port run through blanking. Its registers and its
+# synthesis gates go on taps of their own, so that each tap can be brought to
+# its domain's target by pads at its input alone. On one shared tap in run
+# r23, the gated registers ended 0.3 ns after the ungated ones on average,
+# and the ungated registers spread over 0.32 ns across the die, which set
+# clk_mac's skew. The registers are split by location into taps of about
+# always_on_tap_sinks and the gates into taps of about always_on_gate_sinks.
+# One tap for all 25 of clk_mac's gates, from the line buffer in the west to
+# the express ingress in the east, put four buffer levels above them, since
+# the spans left the far groups one buffer each (trial on this placement).
+set always_on_tap_sinks 32
+set always_on_gate_sinks 6
+set always_on_gate_taps {}
 foreach port {clk_mac clk_csi clk_rx} {
-    lappend tap_nets {*}[tap_sinks [[$block findBTerm $port] getNet] clock_tap_$port]
+    set net [[$block findBTerm $port] getNet]
+    lappend tap_nets {*}[tap_sinks $net clock_tap_$port registers $always_on_tap_sinks]
+    set gate_taps [tap_sinks $net clock_tap_${port}_gates gates $always_on_gate_sinks]
+    lappend tap_nets {*}$gate_taps
+    lappend always_on_gate_taps {*}$gate_taps
 }
 
 # =============================================================================
@@ -313,10 +353,18 @@ set rx_centre  [build_trunk clk_rx [list [pin_point clk_rx]]]
 # =============================================================================
 # The targets of a trunk (gates, taps and macro groups) are grouped by
 # location, at most branch_fanout to a group, and each group gets a branch
-# buffer at its centre.
+# buffer at its centre. A trunk with branch_fanout targets or fewer drives
+# them itself. clk_csi's and clk_rx's single branch buffers only repeated
+# their root buffers and added 0.2 ns to domains whose insertion limit
+# clk_rx missed (2.809 ns in run r23).
 set branch_nets {}
+set feed_nets {}
 foreach centre [list $mac_centre $csi_centre $rx_centre] {
     set targets [clock_loads $centre]
+    if {[llength $targets] <= $branch_fanout} {
+        lappend feed_nets $centre
+        continue
+    }
     set count [expr {int(ceil([llength $targets] / double($branch_fanout)))}]
     if {$count > 8} {
         flow_error "[$centre getName] needs $count branches, over the fanout limit"
@@ -325,6 +373,7 @@ foreach centre [list $mac_centre $csi_centre $rx_centre] {
     foreach group [cluster_pins $targets $count] {
         set buffer [buffer_loads [regsub {^clknet_} [$centre getName] clock_]_branch_$index $branch_buffer $group]
         lappend branch_nets [[$buffer findITerm X] getNet]
+        lappend feed_nets [[$buffer findITerm X] getNet]
         incr index
     }
 }
@@ -342,7 +391,13 @@ foreach layer {Metal5 TopMetal1} {
     lappend rule_spacing $layer [expr {2 * [microns [$tech_layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $rule_width -spacing $rule_spacing
+
+# A port net runs from its pin to the first buffer beside it and keeps the
+# default rule. With the rule, clk_rx's wide end reached beyond the die (run
+# r13), so the eco stage routed it again without the rule, and the trunk
+# report counted that as a changed trunk net (run r23).
 foreach net [concat $trunk_nets $branch_nets] {
+    if {[llength [$net getBTerms]]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -367,43 +422,80 @@ foreach gate $gates {
 # =============================================================================
 # Only the listed nets get a tree. Everything above them is the script's.
 # Each clock gate from synthesis gets a tree of its own below it.
-set enable_gates {}
-foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst] && ![is_regional_gate $inst]} { lappend enable_gates $inst }
-}
 set enable_nets [lmap inst $enable_gates { [$inst findITerm GCLK] getNet }]
 set local_nets [concat $gate_nets $macro_nets $tap_nets $enable_nets]
 
-clock_tree_synthesis -clk_nets [join [lmap net $local_nets { $net getName }]] \
-    -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
-    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_span \
-    -distance_between_buffers $cts_buffer_distance \
-    -apply_ndr none -dont_use_dummy_load
+# A local tree groups the sinks into leaves of at most leaf_fanout and the
+# buffers of each level into groups of at most tree_fanout, by cutting the
+# set in halves across its wider side, with a buffer at each group's centre.
+# OpenROAD's tree builder, used before, branched in two at every level, and
+# the deepest registers sat 8 buffers below their gate, at 0.2 to 0.3 ns a
+# level extracted (run r19).
+proc halves {points limit span} {
+    if {[llength $points] < 2} { return [list $points] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $limit && $width + $height <= $span} { return [list $points] }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set groups [expr {max(2, int(ceil([llength $points] / double($limit))))}]
+    set cut [expr {max(1, int(round([llength $points] * ($groups / 2) / double($groups))))}]
+    return [concat [halves [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [halves [lrange $sorted $cut end] $limit $span]]
+}
 
-# The tree builder drives up to 32 sinks of a small gate's net from its one
-# root buffer. Such a net is split west to east into groups of at most 7,
-# each behind a buffer of its own.
-set split 0
-foreach net [$block getNets] {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    set loads [clock_loads $net]
-    if {[llength $loads] <= 8} continue
-    set points [lsort -real -index 1 [lmap iterm $loads { list $iterm {*}[pin_centroid [list $iterm]] }]]
-    for {set first 0} {$first < [llength $points]} {incr first 7} {
-        set group [lmap point [lrange $points $first [expr {$first + 6}]] { lindex $point 0 }]
-        buffer_loads clkbuf_split_$split [lindex $cts_buffers end] $group
-        incr split
+set tree_buffers 0
+# The script's own subtrees (taps and macro groups) stay on the root net.
+proc build_tree {net leaf_master} {
+    global tree_buffer leaf_fanout tree_fanout leaf_span tree_span tree_buffers
+    set limit $leaf_fanout
+    set span $leaf_span
+    set master $leaf_master
+    while 1 {
+        set loads {}
+        set held 0
+        foreach iterm [clock_loads $net] {
+            if {[string match clock_* [[$iterm getInst] getName]]} { incr held } else { lappend loads $iterm }
+        }
+        if {[llength $loads] + $held <= $limit || [llength $loads] < 2} break
+        set points [lmap iterm $loads { list $iterm {*}[pin_centroid [list $iterm]] }]
+        set groups [halves $points $limit $span]
+        if {[llength $groups] == [llength $points]} { set groups [halves $points $limit 1e12] }
+        foreach group $groups {
+            buffer_loads clkbuf_tree_$tree_buffers $master [lmap point $group { lindex $point 0 }]
+            incr tree_buffers
+        }
+        set master $tree_buffer
+        set limit $tree_fanout
+        set span $tree_span
     }
 }
-utl::info FLW 47 "$split buffers split wide tree nets"
+
+foreach net $local_nets {
+    if {[regexp {^clknet_tap_clk_(mac|csi|rx)_} [$net getName]]} {
+        build_tree $net $always_on_leaf_buffer
+    } else {
+        build_tree $net $tree_buffer
+    }
+}
+
+# A gate from synthesis drives its tree through a buffer beside it. Its
+# output stage is weak, and took 0.56 ns with eight buffers spread over its
+# registers on it (trial of this stage on run r20's placement).
+foreach gate $enable_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {[llength [clock_loads $net]] < 2} continue
+    set root [buffer_loads clkbuf_tree_$tree_buffers $tree_buffer [clock_loads $net]]
+    $root setLocation {*}[$gate getLocation]
+    incr tree_buffers
+}
+utl::info FLW 47 "[llength $local_nets] local trees, $tree_buffers buffers"
+detailed_placement
 
 # Every macro clock pin joins the nearest register leaf of the tree it
 # belongs to: its capture registers' tree for a macro group, or else the tree
-# of the tap or gate it was left on. The tree builder clocks macros apart from
-# registers, from the root. A leaf holds 7 sinks at most, so it can take one
-# pin, and the buffers left without a load go.
+# of the tap or gate it was left on. A leaf holds 7 sinks at most, so it can
+# take one pin, and the buffers left without a load go.
 proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
@@ -483,8 +575,8 @@ proc sink_point {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# Outlying sinks to a nearer leaf of the same tree. The tree builder's
-# clusters keep a few sinks far from the rest, such as one command FIFO flop
+# Outlying sinks to a nearer leaf of the same tree. OpenROAD's tree builder
+# kept a few sinks far from the rest of a cluster, such as one command FIFO flop
 # 330 um from its four leaf mates, which saw 287 ps of slew at the typical
 # corner (run r11). Such a sink moves to the leaf of its tree whose sinks lie
 # nearest, if that leaf has room under the fanout limit. Otherwise it gets a
@@ -540,8 +632,8 @@ foreach root $local_nets {
 }
 utl::info FLW 49 "$sink_moves outlying sinks moved to a nearer leaf, $sink_buffers given a leaf buffer of their own"
 
-# Leaf drivers to the middle of their sinks. The tree builder left some
-# 280 um away across a bank, from where five flops saw 320 ps of slew at the
+# Leaf drivers to the middle of their sinks. OpenROAD's tree builder left
+# some 280 um away across a bank, from where five flops saw 320 ps of slew at the
 # typical corner (run r09).
 set leaf_moves 0
 foreach root $local_nets {
@@ -582,9 +674,9 @@ proc ancestors {net roots} {
     return $chain
 }
 
-# Ungated sinks below a net
-proc ungated_sinks {net} {
-    set sinks {}
+# Loads below a net through its buffers, stopping at clock gates
+proc buffered_loads {net} {
+    set loads {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -592,12 +684,16 @@ proc ungated_sinks {net} {
             set inst [$iterm getInst]
             if {[is_clock_buffer $inst]} {
                 lappend pending [[$inst findITerm X] getNet]
-            } elseif {![is_clock_gate $inst]} {
-                lappend sinks $iterm
+            } else {
+                lappend loads $iterm
             }
         }
     }
-    return $sinks
+    return $loads
+}
+
+proc ungated_sinks {net} {
+    return [lmap iterm [buffered_loads $net] { if {[is_clock_gate [$iterm getInst]]} continue; set iterm }]
 }
 
 # Measure before moving gates
@@ -698,6 +794,8 @@ proc subtrees {net} {
 }
 
 set pad_delay 0.15
+set delay_pad sg13g2_dlygate4sd3_1
+set delay_pad_ns 0.60
 set pad_count 0
 set pads {}
 proc pad_tree {net delay} {
@@ -707,7 +805,7 @@ proc pad_tree {net delay} {
 }
 
 set top_level {}
-foreach net $branch_nets {
+foreach net $feed_nets {
     foreach iterm [clock_loads $net] {
         set inst [$iterm getInst]
         set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]]
@@ -731,11 +829,19 @@ proc measure_all {} {
 }
 
 # Pad chain ahead of pins
+# A chain of 0.6 ns or more takes sg13g2_dlygate4sd3_1 cells behind its
+# first pad, each for four sg13g2_buf_4 at about the same energy per edge.
+# The pads ahead of the always-on taps and the regional gates run through
+# blanking, and the always-on ones drew 0.65 mW at full toggle on a trial of
+# this stage, 0.44 mW with the delay cells.
 proc pad_pins {iterms delay} {
-    global pad_buffer pad_count pad_delay
+    global pad_buffer pad_count pad_delay delay_pad delay_pad_ns
     set steps [expr {max(1, int(round($delay / $pad_delay)))}]
-    for {set step 0} {$step < $steps} {incr step} {
-        set buffer [buffer_loads clock_pad_$pad_count $pad_buffer $iterms]
+    set long [expr {max(0, int(($steps - 1) * $pad_delay / $delay_pad_ns))}]
+    set steps [expr {$steps - int(round($long * $delay_pad_ns / $pad_delay))}]
+    for {set step 0} {$step < $steps + $long} {incr step} {
+        set master [expr {$step >= 1 && $step <= $long ? $delay_pad : $pad_buffer}]
+        set buffer [buffer_loads clock_pad_$pad_count $master $iterms]
         set iterms [list [$buffer findITerm A]]
         incr pad_count
     }
@@ -743,13 +849,23 @@ proc pad_pins {iterms delay} {
 }
 
 # Within every local tree, the branches below each net are brought to the
-# latest of them, from the leaves up. The tree builder hangs the gates from
-# synthesis and the macro groups apart from the registers, so their
-# registers come later than the ungated ones beside them.
-proc equalize {net latency} {
-    global pad_delay visited
-    if {[dict exists $visited $net]} { return 0 }
-    dict set visited $net 1
+# latest of them, from the leaves up. A gate from synthesis and a macro
+# group add levels of their own, so their registers come later than the
+# ungated ones beside them.
+#
+# On clk_csi and clk_rx a branch counts at the latency that its own pads will
+# give it, and every net with two branches or more is balanced. Counted at
+# its latency before its pads, a padded branch looked early to the net
+# above, and one of three gates from synthesis on a net too small to balance
+# ended 0.4 ns ahead of the other two. clk_rx's receiver spread over 0.63 ns
+# after extraction, against the skew limit of 0.6 (run r25). On clk_mac the
+# same rule raised the latest region, which sets the domain's target, from
+# 2.52 to 2.63 ns on the estimate, and its latest sinks to about 2.74 ns
+# after extraction (trial on r25's placement), over the insertion limit. Its
+# trees keep the first rule, which met clk_mac's limits in r25.
+proc equalize {net latency exact} {
+    global pad_delay visited goals
+    if {[dict exists $visited $net]} { return [dict get $visited $net] }
     set padded 0
     set children {}
     foreach iterm [clock_loads $net] {
@@ -759,19 +875,32 @@ proc equalize {net latency} {
         if {[is_clock_buffer $inst]} { set below [[$inst findITerm X] getNet] }
         if {[is_clock_gate $inst]} { set below [[$inst findITerm GCLK] getNet] }
         if {$below ne ""} {
-            incr padded [equalize $below $latency]
-            set names [sink_names $below]
+            lassign [equalize $below $latency $exact] count mean pads
+            incr padded $pads
         } else {
-            set names [list [iterm_name $iterm]]
+            set name [iterm_name $iterm]
+            set count [dict exists $latency $name]
+            set mean [expr {$count ? [dict get $latency $name] : 0.0}]
         }
-        if {[llength $names]} { lappend children $iterm [mean_of $latency $names] }
+        if {$count} { lappend children [list $iterm $count $mean] }
     }
-    if {[llength $children] < 4} { return $padded }
-    set latest [tcl::mathfunc::max {*}[dict values $children]]
-    dict for {iterm mean} $children {
-        if {$mean > 0 && $latest - $mean > $pad_delay / 2} { incr padded [pad_pins [list $iterm] [expr {$latest - $mean}]] }
+
+    set total [tcl::mathop::+ 0 {*}[lmap child $children { lindex $child 1 }]]
+    set sum [tcl::mathop::+ 0.0 {*}[lmap child $children { expr {[lindex $child 1] * [lindex $child 2]} }]]
+    if {[llength $children] >= ($exact ? 2 : 4)} {
+        if {![dict exists $goals $net]} { dict set goals $net [tcl::mathfunc::max {*}[lmap child $children { lindex $child 2 }]] }
+        set latest [dict get $goals $net]
+        foreach child $children {
+            lassign $child iterm count mean
+            if {$latest - $mean > $pad_delay / 2} {
+                incr padded [pad_pins [list $iterm] [expr {$latest - $mean}]]
+                if {$exact} { set sum [expr {$sum + $count * ($latest - $mean)}] }
+            }
+        }
     }
-    return $padded
+    set mean [expr {$total ? $sum / $total : 0.0}]
+    dict set visited $net [list $total $mean 0]
+    return [list $total $mean $padded]
 }
 
 # Always-on trees are left out. Their pads would run at every edge in
@@ -779,18 +908,50 @@ proc equalize {net latency} {
 # ungated sinks stay ahead of the registers behind synthesis gates. The one
 # chain ahead of each always-on tap, below, costs a few pads.
 set roots [lmap net $local_nets { if {$net in $enable_nets || [always_on $net]} continue; set net }]
+
+# A net's goal is its latest branch in the first round. Measured again each
+# round, the latest crept up by the branches that legalizing left a little
+# late, and every round padded the rest after them (93 branches still in
+# the fourth round on a trial of run r23's stage).
+set goals {}
 for {set round 0} {$round < 4} {incr round} {
     set latency [measure_all]
     set padded 0
     set visited {}
     foreach root $roots {
-        incr padded [equalize $root $latency]
+        set exact [expr {[lindex [clock_region [root_input $root]] 0] ne "clk_mac"}]
+        incr padded [lindex [equalize $root $latency $exact] 2]
     }
     utl::info FLW 46 "local round $round: $padded branches padded"
     if {!$padded} break
     detailed_placement
     estimate_parasitics -placement
 }
+
+# The synthesis gates on a clock port's gate taps are brought to the latest
+# of them by pads below each gate, which stop with the gate in blanking.
+proc tap_gates {net} {
+    return [lmap iterm [buffered_loads $net] { set inst [$iterm getInst]; if {![is_clock_gate $inst]} continue; set inst }]
+}
+
+set latency [measure_all]
+set padded 0
+foreach tap $always_on_gate_taps {
+    set means {}
+    foreach gate [tap_gates $tap] {
+        set net [[$gate findITerm GCLK] getNet]
+        set mean [mean_of $latency [sink_names $net]]
+        if {$mean > 0} { dict set means $net $mean }
+    }
+    if {[dict size $means] < 2} continue
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {net mean} $means {
+        if {$latest - $mean > $pad_delay / 2} { incr padded [pad_pins [clock_loads $net] [expr {$latest - $mean}]] }
+    }
+}
+utl::info FLW 62 "$padded synthesis gates on clock port taps padded below the gate"
+detailed_placement
+estimate_parasitics -placement
 
 set domains [dict create clk_mac $clock_target_ns clk_csi 0.0 clk_rx 0.0]
 set targets {}
@@ -812,7 +973,8 @@ for {set round 0} {$round < 5} {incr round} {
             dict set means $sub [mean_of $latency $names]
         }
         set rest [lmap name [sink_names $net] { if {$name in $own} continue; set name }]
-        set latest [tcl::mathfunc::max {*}[dict values $means] [mean_of $latency $rest]]
+        if {$round == 0} { dict set goals $net [tcl::mathfunc::max {*}[dict values $means] [mean_of $latency $rest]] }
+        set latest [dict get $goals $net]
         dict set expected $net $latest
         dict for {sub mean} $means {
             if {$round == 0} { dict set before $sub $mean }
@@ -848,13 +1010,30 @@ for {set round 0} {$round < 5} {incr round} {
 # =============================================================================
 # PCS port flops
 # =============================================================================
-# pcs_tx_hold's register samples at every edge, so it stays on the always-on
-# tree, whose ungated sinks now end ahead of its mean. It is padded alone up
-# to the output port flops, since the PCS window holds for all eleven.
+# The output port flops hang on a gate from synthesis in the egress region,
+# whose sinks the stage's estimate reads about 0.2 ns late. They ended at
+# 2.16 to 2.17 ns, under the PCS window, while clk_mac's mean was 2.39 ns
+# (run r25). They are padded together, in groups under the fanout limit, up
+# to the domain's target, which sits at the window's middle after
+# extraction. The pads stop with the egress gate in blanking.
 set output_flops [port_flops {pcs_txd* pcs_tx_en pcs_tx_er}]
 set hold_flops [port_flops {pcs_tx_hold}]
-set latency [clock_latencies [lmap inst [concat $output_flops $hold_flops] { $inst findITerm CLK }] $report_corner]
-set output_mean [mean_of $latency [lmap inst $output_flops { iterm_name [$inst findITerm CLK] }]]
+set output_pins [lmap inst $output_flops { $inst findITerm CLK }]
+set latency [clock_latencies $output_pins $report_corner]
+set output_target [dict get $targets clk_mac]
+foreach group [cluster_pins $output_pins [expr {int(ceil([llength $output_pins] / double($leaf_fanout)))}]] {
+    set mean [mean_of $latency [lmap iterm $group { iterm_name $iterm }]]
+    utl::info FLW 63 [format "%d output port flops at %.3f ns, target %.3f ns" [llength $group] $mean $output_target]
+    if {$output_target - $mean > $pad_delay / 2} { pad_pins $group [expr {$output_target - $mean}] }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# pcs_tx_hold's register samples at every edge, so it stays on the always-on
+# tree. It is padded alone to the output port flops' mean, to the nearest
+# pad, since the PCS window holds for all eleven.
+set latency [clock_latencies [concat $output_pins [lmap inst $hold_flops { $inst findITerm CLK }]] $report_corner]
+set output_mean [mean_of $latency [lmap iterm $output_pins { iterm_name $iterm }]]
 foreach inst $hold_flops {
     set clock_pin [$inst findITerm CLK]
     set early [expr {$output_mean - [dict get $latency [iterm_name $clock_pin]]}]

@@ -250,8 +250,11 @@ proc release_trunk {held} {
     if {[llength $changed]} { flow_error "trunk nets changed while held: $changed" }
 }
 
-# The placement check counts a cell under a held net's special wires as
-# blocked, so the trunk is released while antenna diodes are placed.
+# The trunk is held while antenna diodes are placed too. Released, it lost
+# the wires of branch net clknet_trunk_clk_mac_2_branch_0 to the repair's
+# incremental global route, although no diode went on it (run r26). The
+# placement check counts a cell under a held net's special wires as blocked,
+# so it runs after the trunk is released.
 # The router also writes its markers every fourth iteration, since a round
 # that stalled at 12 violations was stopped with none written (run r20).
 proc route_changes {} {
@@ -261,7 +264,9 @@ proc route_changes {} {
     release_trunk $held
 
     if {[check_antennas -report_file $::report_dir/eco_antenna.rpt]} {
+        set held [hold_trunk]
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        release_trunk $held
         check_placement -verbose -report_file_name $::report_dir/eco_violations.rpt
         connect_supplies
         set held [hold_trunk]

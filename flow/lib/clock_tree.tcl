@@ -20,8 +20,9 @@ proc clock_loads {net} {
     return $loads
 }
 
+# Delay cells serve as pads in long chains
 proc is_clock_buffer {inst} {
-    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+    return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
 }
 
 proc is_clock_gate {inst} {
