@@ -856,13 +856,15 @@ proc pad_pins {iterms delay} {
 # On clk_csi and clk_rx a branch counts at the latency that its own pads will
 # give it, and every net with two branches or more is balanced. Counted at
 # its latency before its pads, a padded branch looked early to the net
-# above, and one of three gates from synthesis on a net too small to balance
-# ended 0.4 ns ahead of the other two. clk_rx's receiver spread over 0.63 ns
-# after extraction, against the skew limit of 0.6 (run r25). On clk_mac the
-# same rule raised the latest region, which sets the domain's target, from
-# 2.52 to 2.63 ns on the estimate, and its latest sinks to about 2.74 ns
-# after extraction (trial on r25's placement), over the insertion limit. Its
-# trees keep the first rule, which met clk_mac's limits in r25.
+# above. The receiver's gates from synthesis ended between 1.89 and 2.27 ns
+# on the estimate, and clk_rx's skew came to 0.628 ns after extraction, over
+# the limit of 0.6 (run r25). With the first part alone, one of three gates
+# on a net of three branches ended 0.4 ns ahead of the other two (trial on
+# r25's placement). On clk_mac the same rule raised the latest region, which
+# sets the domain's target, from 2.52 to 2.63 ns on the estimate, and its
+# latest sinks to about 2.74 ns after extraction, over the insertion limit
+# (same trial). Its trees keep the first rule, which met clk_mac's limits in
+# r25.
 proc equalize {net latency exact} {
     global pad_delay visited goals
     if {[dict exists $visited $net]} { return [dict get $visited $net] }
