@@ -1015,15 +1015,19 @@ for {set round 0} {$round < 5} {incr round} {
 # The output port flops hang on a gate from synthesis in the egress region,
 # whose sinks the stage's estimate reads about 0.2 ns late. They ended at
 # 2.16 to 2.17 ns, under the PCS window, while clk_mac's mean was 2.39 ns
-# (run r25). They are padded together, in groups under the fanout limit, up
-# to the domain's target, which sits at the window's middle after
-# extraction. The pads stop with the egress gate in blanking.
+# (run r25). They are padded up to the domain's target, which sits at the
+# window's middle after extraction, in groups cut in halves under the leaf
+# fanout. K-means groups of 9 and 1 put 9 flops on one pad, over the
+# fanout limit of 8 (run r27). The pads stop with the egress gate in
+# blanking.
 set output_flops [port_flops {pcs_txd* pcs_tx_en pcs_tx_er}]
 set hold_flops [port_flops {pcs_tx_hold}]
 set output_pins [lmap inst $output_flops { $inst findITerm CLK }]
 set latency [clock_latencies $output_pins $report_corner]
 set output_target [dict get $targets clk_mac]
-foreach group [cluster_pins $output_pins [expr {int(ceil([llength $output_pins] / double($leaf_fanout)))}]] {
+set points [lmap iterm $output_pins { list $iterm {*}[pin_centroid [list $iterm]] }]
+foreach half [halves $points $leaf_fanout 1e12] {
+    set group [lmap point $half { lindex $point 0 }]
     set mean [mean_of $latency [lmap iterm $group { iterm_name $iterm }]]
     utl::info FLW 63 [format "%d output port flops at %.3f ns, target %.3f ns" [llength $group] $mean $output_target]
     if {$output_target - $mean > $pad_delay / 2} { pad_pins $group [expr {$output_target - $mean}] }

@@ -4,6 +4,7 @@
 
 source flow/ctb/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/clock_tree.tcl
 
 read_kit
 read_db $build_dir/route.odb
@@ -114,6 +115,112 @@ proc cell_states {} {
         dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     return $states
+}
+
+# Clock leaves after extraction. The clock stage balances on a placement
+# estimate. In run r27 five egress registers on their own leaves ended at
+# 2.098 ns against the queue region's latest sink at 2.698 ns, a skew of
+# 0.6001 ns against the limit of 0.6, and the latest sink was 2.709 ns after
+# the route stage, over the insertion limit of 2.7. The wires of the nets
+# that change are removed, and the eco's routing routes them again.
+proc clock_leaves {port} {
+    set sinks [clock_sinks [[[ord::get_db_block] findBTerm $port] getNet]]
+    set latency [clock_latencies $sinks $::report_corner]
+    if {![dict size $latency]} { flow_error "no clock arrival on the sinks of $port" }
+    set leaves {}
+    foreach iterm $sinks {
+        set name [iterm_name $iterm]
+        if {![dict exists $latency $name]} continue
+        set net [$iterm getNet]
+        set value [dict get $latency $name]
+        set early $value
+        set late $value
+        if {[dict exists $leaves $net]} { lassign [dict get $leaves $net] early late }
+        dict set leaves $net [list [expr {min($early, $value)}] [expr {max($late, $value)}]]
+    }
+    return [list [tcl::mathfunc::max {*}[dict values $latency]] $leaves]
+}
+
+# A leaf past the insertion goal loses the last balancing pad above it, if
+# every sink below that pad stays after its domain's earliest sink. A larger
+# leaf driver, tried first on r27's routed database, loaded the net above it
+# and took the latest sink from 2.709 to 2.724 ns.
+proc unpad_late_leaves {} {
+    set count 0
+    set removed {}
+    foreach port {clk_mac clk_csi clk_rx} {
+        set sinks [clock_sinks [[[ord::get_db_block] findBTerm $port] getNet]]
+        set latency [clock_latencies $sinks $::report_corner]
+        set earliest [tcl::mathfunc::min {*}[dict values $latency]]
+        lassign [clock_leaves $port] latest leaves
+        dict for {net range} $leaves {
+            lassign $range early late
+            if {$late <= $::eco_insertion_goal} continue
+            set pad ""
+            set above $net
+            while {[set driver [clock_driver $above]] ne ""} {
+                set inst [$driver getInst]
+                if {[string match clock_pad_* [$inst getName]]} { set pad $inst; break }
+                if {![is_clock_buffer $inst] && ![is_clock_gate $inst]} break
+                set above [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
+            }
+            if {$pad eq "" || [$pad getName] in $removed} {
+                if {$pad eq ""} { utl::warn FLW 64 [format "%s: late leaf %s at %.3f ns has no pad above it" $port [$net getName] $late] }
+                continue
+            }
+            set output [[$pad findITerm X] getNet]
+            set below [dict values [clock_latencies [clock_sinks $output] $::report_corner]]
+            if {[tcl::mathfunc::min {*}$below] - 0.15 < $earliest} {
+                utl::warn FLW 64 [format "%s: late leaf %s at %.3f ns keeps pad %s" $port [$net getName] $late [$pad getName]]
+                continue
+            }
+            set input [[$pad findITerm A] getNet]
+            if {$input in $::held_nets} continue
+            lappend removed [$pad getName]
+            utl::info FLW 65 [format "%s: leaf %s at %.3f ns, pad %s removed" $port [$net getName] $late [$pad getName]]
+            set loads [clock_loads $output]
+            odb::dbInst_destroy $pad
+            foreach iterm $loads {
+                $iterm connect $input
+            }
+            odb::dbNet_destroy $output
+            if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+            incr count
+        }
+    }
+    return $count
+}
+
+# A leaf more than eco_skew_goal ahead of its domain's latest sink gets pads
+# ahead of its driver, unless they would take its own latest sink past the
+# domain's latest
+proc pad_early_leaves {} {
+    set count 0
+    foreach port {clk_mac clk_csi clk_rx} {
+        lassign [clock_leaves $port] latest leaves
+        dict for {net range} $leaves {
+            lassign $range early late
+            set deficit [expr {$latest - $::eco_skew_goal - $early}]
+            if {$deficit <= 0} continue
+            set steps [expr {int(ceil($deficit / $::eco_pad_delay))}]
+            set driver [clock_driver $net]
+            if {$driver eq "" || $late + $steps * $::eco_pad_delay > $latest} {
+                utl::warn FLW 58 [format "%s: early leaf %s at %.3f ns left as it is" $port [$net getName] $early]
+                continue
+            }
+            set inst [$driver getInst]
+            set input [$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]]
+            lassign [pin_middle $input] x y
+            for {set step 0} {$step < $steps} {incr step} {
+                set pad [insert_buffer -buffer_cell $::eco_pad_buffer -load_pins [get_pins [pin_name $input]] -location [list $x $y] \
+                    -buffer_name clock_pad_eco_$count -net_name clknet_pad_eco_$count]
+                set input [[sta::sta_to_db_inst $pad] findITerm A]
+                incr count
+            }
+            utl::info FLW 57 [format "%s: leaf %s at %.3f to %.3f ns, latest %.3f ns, %d pads" $port [$net getName] $early $late $latest $steps]
+        }
+    }
+    return $count
 }
 
 # Setup is repaired with the test pins at their functional values, as
@@ -315,6 +422,8 @@ foreach net $outside {
 }
 set before [cell_states]
 
+utl::info FLW 66 "[unpad_late_leaves] pads removed above late clock leaves"
+utl::info FLW 59 "[pad_early_leaves] clock pads ahead of early leaves"
 repair_design -slew_margin 0 -cap_margin 0
 utl::info FLW 52 "[buffer_slew_violators] buffers placed or resized for slew"
 repair_setup

@@ -181,6 +181,16 @@ set eco_hold_margin     0.05
 # Buffer for nets that keep a slew miss after repair_design
 set slew_buffer         sg13g2_buf_4
 
+# A clock leaf whose latest sink is past eco_insertion_goal loses a
+# balancing pad, and one more than eco_skew_goal ahead of its domain's latest sink
+# takes one sg13g2_buf_4 pad for each eco_pad_delay it is short. The goals
+# keep 0.03 ns of the insertion limit (2.7 ns) and 0.05 ns of the skew
+# limit (0.6 ns) for the routing of the changes.
+set eco_insertion_goal  2.67
+set eco_skew_goal       0.55
+set eco_pad_delay       0.08
+set eco_pad_buffer      sg13g2_buf_4
+
 # =============================================================================
 # Scan
 # =============================================================================
