@@ -40,6 +40,7 @@ r23     16be9d5  signoff   0.276    0.000     0.003     0         0       1,017,
 r24     677bbfd  signoff   -        -         -0.059    0         0       -            r24_signoff.rst
 r25     8e2b3ad  signoff   0.243    0.000     0.021     0         0       1,014,241    r25_signoff.rst
 r26     040e49d  eco       failed   -         -         0         0       1,008,699    r26_eco.rst
+r27     aac8723  signoff   0.320    0.000     0.046     0         0       1,009,775    r27_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that

@@ -7,10 +7,10 @@ spine by a buffered trunk to a centre at the middle of the queue column. From
 the centre, branch buffers feed the regional gates, the always-on taps and
 the express queue's macro group. Each regional gate sits at the centre of its
 region and each tap at the centre of its group of always-on sinks, and the
-tree builder grows a local tree below every gate, tap, macro group and clock
-gate from synthesis. The trees are then padded at their inputs until their
-mean latencies meet. clk_csi is built the same way from a root buffer beside
-its pin, without a trunk, and clk_rx gets one local tree from its port. The
+stage grows a local tree below every gate, tap, macro group and clock gate
+from synthesis. The trees are then padded at their inputs until their
+mean latencies meet. clk_csi and clk_rx are built the same way from a root
+buffer beside each pin, without a trunk or branches. The
 clock stage (flow/ctb/clock.tcl) builds all of this on the placed database,
 finding every object by query, and writes build/flow/ctb/cts.odb.
 
@@ -53,7 +53,10 @@ The loads of the trunk centre (regional gates, taps and macro groups) are
 grouped by location with k-means, at most six to a group. Each group gets a
 branch buffer (sg13g2_buf_16) at its centre, so the centre drives at most
 eight branches and each branch at most six loads, within the library's
-fanout limit of 8.
+fanout limit of 8. A trunk with six loads or fewer drives them itself, which
+is the case of clk_csi and clk_rx. Their single branch buffers only repeated
+the root buffer and added about 0.2 ns to clk_rx, which missed its
+insertion limit in run r23 (2.809 ns).
 
 1.3 Regional gates
 ------------------
@@ -72,10 +75,29 @@ because most of a region's registers sit behind clock gates from synthesis
 ------------------
 
 The sinks that hang directly on a clock port are the always-on part of that
-domain. They are split by location with k-means into groups of about 350
-sinks, and each group gets a tap buffer (sg13g2_buf_8) at its centre. On
-run r02 the 968 loads left on clk_mac take three taps and the 142 on clk_csi
-one.
+domain. Its registers (and macro clock pins) and its clock gates from
+synthesis go on separate taps, the registers in groups of about 32 and the
+gates in groups of about 6, split by location with k-means. Each tap is an
+sg13g2_buf_8 at the centre of its group. A gate with more than 350 loads
+splits them the same way into groups of about 350 on sg13g2_buf_16 taps.
+
+=========  ===========================  ===========================
+Clock      Register taps (sinks)        Gate taps (gates)
+=========  ===========================  ===========================
+clk_mac    3 (99)                       4 (25)
+clk_csi    1 (24)                       1 (5)
+clk_rx     1 (15)                       none
+=========  ===========================  ===========================
+
+The table gives the split on the placement of run r23. On one shared tap in
+r23 the registers behind synthesis gates ended 0.3 ns after the ungated
+ones on average, and the ungated registers spread over 0.32 ns across the
+die, which set clk_mac's skew. One tap for all 25 of clk_mac's gates, from
+the line buffer in the west to the express ingress in the east, put four
+buffer levels above them on a trial, because the span limits of section 1.7
+left the far groups one buffer each. Separate taps let each group be
+brought to its domain's target by pads at the tap's input alone
+(section 3.2).
 
 1.5 Macro groups
 ----------------
@@ -89,8 +111,7 @@ pin and some of its capture registers therefore share one leaf driver, and
 all of them one macro group. A macro clock pin without capture registers
 (the line buffers' write ports, and read ports whose capture registers sit
 behind a clock gate) joins the nearest register leaf of the tree it was left
-on. The tree builder would otherwise clock every macro from the root of its
-net, a few buffers ahead of the registers.
+on.
 
 1.6 Clock gates from synthesis
 ------------------------------
@@ -98,7 +119,11 @@ net, a few buffers ahead of the registers.
 Synthesis puts a clock gate (sg13g2_slgcp_1) on every set of eight or more
 registers that load on one enable, 209 of them on run r02 besides the seven
 regional gates. Such a gate is a sink of the tap or region tree that it sits
-in, and gets a local tree of its own below it. Its registers then come a gate
+in, and gets a local tree of its own below it. Before any tree is built,
+each of these gates moves to the centre of its registers, and once its tree
+is built it drives the tree through an sg13g2_buf_8 beside it. In run r19 a
+gate left beside its enable logic in the spine clocked bank 3's write buffer
+260 um away across bank 2, and its tree crossed the macro twice. Its registers then come a gate
 and a few buffers after the ungated sinks beside them, so after the trees
 are built each gate's clock pin moves up the tree that it hangs on, to the
 level at which its registers land nearest the mean of that tree's ungated
@@ -107,31 +132,45 @@ sinks, on a net with room under the fanout limit. On r02, 104 gates moved.
 1.7 Local trees
 ---------------
 
-The nets below the regional gates' drive buffers, the taps, the macro groups,
-the clock gates from synthesis and clk_rx are passed to the tree builder by
-name (clock_tree_synthesis -clk_nets), which builds a tree under each of them
-and nothing above. The settings are given below.
+The stage builds a tree under the nets below the regional gates' drive
+buffers, the taps, the macro groups, the clock gates from synthesis and
+clk_rx's port, and nothing above them. The loads of such a net are cut in
+halves across the wider side of their bounding box until each group holds
+at most 7 sinks within a span, and each group gets a buffer at its centre.
+The buffers of that level are then grouped the same way, at most 8 to a
+group, until the net itself drives 8 loads or fewer. The taps and macro
+groups that hang on a drive buffer stay on it. The settings are given
+below.
 
 =====================================  =========================================
 Setting                                Value
 =====================================  =========================================
-Buffers                                sg13g2_buf_2, sg13g2_buf_4, sg13g2_buf_8
-Root buffer                            sg13g2_buf_8
+Buffer above the leaves                sg13g2_buf_8
+Leaf buffer                            sg13g2_buf_8, always-on taps sg13g2_buf_4
 Sinks per leaf                         7
-Leaf cluster diameter                  60 um
-Distance between buffers               200 um
+Buffers per level                      8
+Leaf span (half-perimeter)             150 um
+Level span (half-perimeter)            300 um
 Non-default rule                       none
-Dummy loads                            none
 =====================================  =========================================
 
-A leaf takes at most 7 sinks, so that a macro's clock pin can join one
-without passing the fanout limit of 8. The tree builder drives the 9 to 32
-sinks of some small gates' nets from one root buffer, and such a net is
-split west to east into groups of at most 7, each behind a buffer of its
-own.
+The leaves under the clock ports' taps drive through blanking, so they take
+sg13g2_buf_4, which switches half the internal energy of sg13g2_buf_8 and
+drives a leaf of 7 registers at about 0.11 ns of slew at the typical corner.
+In run r23, with sg13g2_buf_8 at every level, the always-on trees held 109
+buffers more than r22's from OpenROAD's builder and idle power rose from
+16.9 to 18.8% of full load. Run r24 tried wider always-on leaves without a
+span above them instead, and their spread failed the port skew limit.
 
-The builder's clusters can keep a sink far from the rest of its leaf. In
-run r11 one command FIFO flop sat 330 um from its four leaf mates and saw
+A leaf takes at most 7 sinks, so that a macro's clock pin can join one
+without passing the fanout limit of 8. Without the span limits, a buffer on
+a trial of the stage drove children 600 um apart, and the far one came
+0.38 ns after the near ones. OpenROAD's tree builder, used up to run r22,
+branched in two at every level, and the deepest registers sat 8 buffers
+below their gate at 0.2 to 0.3 ns a level extracted (r19).
+
+A leaf can keep a sink far from the rest of its leaf mates. In run r11,
+with OpenROAD's tree builder, one command FIFO flop sat 330 um from its four leaf mates and saw
 287 ps of slew at the typical corner. After the trees are built, a sink that
 lies more than 120 um (Manhattan) from the middle of its leaf mates moves to
 the leaf of the same tree whose sinks lie nearest to it, if that leaf has
@@ -142,16 +181,21 @@ from it.
 1.8 clk_csi and clk_rx
 ----------------------
 
-clk_csi gets one root buffer beside its pin on the west edge, which feeds
-branch buffers for the unpacker gate and the always-on taps, as on clk_mac.
-clk_rx has no regional gate and gets one local tree from its port, with its
-synthesis gates handled as in section 1.6.
+clk_csi gets one root buffer beside its pin on the west edge, which drives
+the line write and unpacker gates and the always-on taps directly. clk_rx
+gets one root buffer beside its pin on the north edge, which drives the
+receiver gate and its always-on tap.
 
 2. Routing rule
 ===============
 
 Trunk and branch nets carry the non-default rule clock_trunk, at twice the
-layer's width and spacing.
+layer's width and spacing. A port net, which runs from its pin to the
+buffer beside it, keeps the default rule. With the rule, the route stage ran
+clk_rx up to TopMetal1 0.84 um below the north edge, where the rule's
+1.64 um wire end reached beyond the die (r13). The eco stage then routed it
+again without the rule, which the trunk report counts as a changed net
+(r23).
 
 ==========  ===========  ============
 Layer       Width (um)   Spacing (um)
@@ -164,8 +208,28 @@ The route stage sets the layer range of clock nets to Metal5 and TopMetal1.
 The global router applies that range to every clock net that drives no
 register, so the trunk, the branches and the upper levels of the local trees
 run on Metal5 (horizontal) and TopMetal1 (vertical), and only leaf nets use
-the lower layers. The clock stage estimates those nets with Metal5's
-resistance and capacitance for the same reason.
+the lower layers.
+
+The clock stage estimates every clock net with one pair of wire figures,
+fitted to the extraction of run r19 at the slow corner. The table below
+gives r19's extracted figures per class of net, which include the vias and
+the corner's 12% on capacitance.
+
+==================  =======  ============  ===========  ============  ===============
+Nets                Count    Length (mm)   C (fF/um)    R (ohm/um)    Metal5, TM1
+==================  =======  ============  ===========  ============  ===============
+Trunk and branch    12       7.0           0.124        0.83          57%, 24%
+Inside the trees    1,703    268.6         0.161        1.81          64%, 14%
+Leaves              2,020    220.6         0.174        2.70          1%, 0%
+==================  =======  ============  ===========  ============  ===============
+
+Metal5's own figures (0.086 fF/um and 0.68 ohm/um), which the stage used
+before, put every level of a local tree 50 to 100% early. With 0.167 fF/um
+and 1.2 ohm/um, a placement estimate of r19's routed database gives the
+extracted clock pin latencies with a mean error of 0.07 ns late and a
+standard deviation of 0.11 ns, against 0.33 ns early and 0.17 ns with
+Metal5's figures. The resistance is the value of best fit, lower than the
+extracted one because the estimate's wires are shorter than the routes.
 
 The global router counts the rule's wide tracks as overflow beside the
 buffers' pins and relaxes the rule for one net per round of its iterations. On
@@ -200,33 +264,65 @@ register.
 
 Latency is measured at the slow corner with placement parasitics, as the
 arrival of the rising edge midway between early and late, which is how
-sign-off takes it. A tree is raised by sg13g2_buf_4 pad buffers ahead of its
-input, one for each 0.15 ns of shortfall, and a shortfall under 0.075 ns is
-left. Pads are placed at the pins that they take over, and a macro counts by
-its clock pin. Placed at the macro's middle, the five pads ahead of a line
-buffer's read clock were legalized by turns above and below the macro, 280
-um apart, and made the pin 1.8 ns late on run r13. Balancing runs in three
-steps, each in rounds that stop when nothing needs a pad.
+sign-off takes it. A tree is raised by pads ahead of its input, one
+sg13g2_buf_4 for each 0.15 ns of shortfall, and a shortfall under 0.075 ns is
+left. A chain of 0.6 ns or more takes an sg13g2_dlygate4sd3_1 behind its
+first pad for each four sg13g2_buf_4, at about the same energy per edge, so
+that the pads that run in blanking switch less. On a trial of the stage on
+run r25's placement the always-on pads drew 0.44 mW at full toggle with the
+delay cells, against 0.65 mW without. Pads are placed at the pins that they
+take over, and a macro counts by its clock pin. Placed at the macro's
+middle, the five pads ahead of a line buffer's read clock were legalized by
+turns above and below the macro, 280 um apart, and made the pin 1.8 ns late
+on run r13. Balancing runs in the steps below, each in rounds that stop when
+nothing needs a pad.
 
 - Within every local tree of a gated region, the branches below each net
   (buffers, clock gates and sinks) are brought to the latest of them, from
-  the leaves up, in at most four rounds. The always-on trees are left out,
-  because their pads would run at every edge in blanking (101 pads and
-  0.59 mW on clk_mac in run r17). Their ungated sinks therefore end ahead of
-  the registers behind synthesis gates beside them.
+  the leaves up, in at most four rounds. The latest branch below a net is
+  taken in the first round and kept as that net's goal. Measured again in
+  every round, it crept up by the branches that legalizing left a little
+  late, and 93 branches were still padded in the fourth round of a trial of
+  r23's stage, against none with fixed goals. The always-on trees are left
+  out, because their pads would run at every edge in blanking (101 pads and
+  0.59 mW on clk_mac in run r17).
+- On clk_csi and clk_rx, every net with two branches or more is balanced,
+  and a branch counts at the latency that its own pads will give it. On
+  clk_mac only nets with four branches or more are balanced, and a branch
+  counts at its latency before its pads. Counted that way, a padded branch
+  looks early to the net above. In r25 the receiver's synthesis gates ended
+  between 1.89 and 2.27 ns on the estimate, and clk_rx's skew came to
+  0.628 ns after extraction. With the first part of the rule alone, one of
+  three synthesis gates on a net of three branches ended 0.4 ns ahead of
+  the other two on a trial on r25's placement. The exact rule took the
+  receiver from 1.914 to 2.323 ns to 2.122 to 2.371 ns on the trial's
+  estimate. On clk_mac it raised the latest region, which sets the domain's
+  target, from 2.52 to 2.63 ns, and its latest sinks to about 2.74 ns after
+  extraction, over the insertion limit, so clk_mac keeps the first rule,
+  with which it met its limits in r25.
+- On each gate tap of a clock port, the synthesis gates' registers are
+  brought to the latest of them by pads below each gate, which stop with the
+  gate in blanking.
 - Within every gated region, the taps and macro groups are brought to the
-  latest of them or of the gate's own tree.
+  latest of them or of the gate's own tree, as taken in the first round.
 - Every regional gate, tap and macro group fed by a branch is brought to its
   domain's target, in at most five rounds. An always-on tap keeps this one
-  chain, which costs a few pads (5 on clk_mac in run r19).
+  chain ahead of its input.
+- The ten PCS output flip-flops hang on a synthesis gate in the egress
+  region, whose sinks the estimate reads about 0.2 ns late. In r25 they
+  ended at 2.16 to 2.17 ns, under the window. They are padded to clk_mac's
+  target in groups cut in halves of at most seven, and the pads stop with
+  the egress gate in blanking. K-means groups of 9 and 1 put nine
+  flip-flops on one pad in r27, over the fanout limit of 8.
 - pcs_tx_hold's register, which samples at every edge on the always-on tree,
-  is brought alone to the mean of the output port flip-flops, since the PCS
-  window holds for all eleven.
+  is brought alone to the mean of the output port flip-flops, to the
+  nearest pad, since the PCS window holds for all eleven.
 
-The target of clk_mac is 2.15 ns, or its latest region where that is later.
-Placement estimates read 0.17 to 0.31 ns under the extracted slow-corner
-figures on run r04, so the stage aims below the specification's 2.4 ns.
-clk_csi and clk_rx are balanced to their own latest regions.
+The target of clk_mac is 2.40 ns, or its latest region where that is later.
+With the wire figures of section 2 the estimate reads the extracted latency,
+so the stage aims at the specification's figure. Up to run r22 it used
+Metal5's figures and aimed at 2.15 ns. clk_csi and clk_rx are balanced to
+their own latest regions.
 
 3.3 Budget
 ----------
@@ -279,8 +375,7 @@ follows.
   took 0.357 ns in bank 1 and 0.435 ns in bank 0, but 0.734 ns in the
   packetizer and 0.791 ns in bank 3, whose buffers ended about 160 and
   300 um from their gates (section 5.2).
-- Local tree. The tree builder's levels of sg13g2_buf_8 down to the leaf
-  drivers, together with the pads that equalize the branches inside the
+- Local tree. The levels of sg13g2_buf_8 down to the leaf drivers, together with the pads that equalize the branches inside the
   tree. The egress tree, of about the packetizer's size with one pad
   inside, took 0.460 ns on r09, and the budget leaves 0.12 ns for pads
   inside a tree on top of that.
@@ -369,29 +464,30 @@ slack and 0.59 to 0.98 ns of hold slack.
 5.2 Routed runs
 ---------------
 
-Runs r09, r17, r19, r22 and r23 were routed, extracted and reported by the
-trunk report in both modes at both corners (r04's and r14's figures are in
-their records). Their figures at the slow corner in func mode are given
-below. r14 and later carry the RTL of the idle-power change, whose control
-and queue regions did not exist before. r19 and later carry the second
-idle-power change, with no pads inside the always-on trees. r22 is release
-1.1. r23 is the trial of the stage's own local trees (section 5.3).
+Runs r09 to r27 were routed, extracted and reported by the trunk report in
+both modes at both corners. The figures of r19 and the later runs at the
+slow corner in func mode are given below, and those of the earlier runs are
+in their records. r14 and later carry the RTL of the idle-power change,
+whose control and queue regions did not exist before. r19 and later carry
+the second idle-power change, with no pads inside the always-on trees. r22
+is release 1.1. r23 is the first run of the stage's own local trees, r25
+the sixth attempt and r27 the seventh (section 5.3).
 
 =================================  ==============  ==============  ==============  ==============  ==============
-Region (mean, max in ns)           r09             r17             r19             r22             r23
+Region (mean, max in ns)           r19             r22             r23             r25             r27
 =================================  ==============  ==============  ==============  ==============  ==============
-clk_mac always-on                  3.000, 3.665    2.898, 3.169    2.793, 3.157    2.791, 3.129    2.390, 2.618
-clk_mac banks 0 to 2 (latest)      2.842, 2.896    2.747, 2.800    2.779, 2.812    2.777, 2.821    2.468, 2.500
-clk_mac bank 3                     3.333, 3.421    2.885, 3.015    3.146, 3.227    3.035, 3.262    2.637, 2.687
-clk_mac egress                     2.943, 3.023    2.505, 2.586    2.606, 2.751    2.605, 2.755    2.296, 2.348
-clk_mac packetizer                 3.101, 3.269    2.768, 2.950    2.791, 2.954    2.765, 2.902    2.518, 2.667
-clk_mac control                    none            2.974, 3.609    2.894, 3.268    2.891, 3.264    2.461, 2.668
-clk_mac queue                      none            2.668, 2.927    2.949, 3.354    2.896, 3.273    2.479, 2.689
-clk_mac skew, all sinks            1.103           1.209           0.950           0.880           0.690
-PCS port flip-flops                2.890 to 2.987  2.532 to 2.696  2.589 to 2.625  2.585 to 2.709  2.179 to 2.232
-clk_csi, clk_rx max                2.084, 1.826    2.415, 2.672    2.433, 2.340    2.388, 2.392    2.473, 2.809
-clk_csi, clk_rx skew               not recorded    0.404, 0.763    0.692, 0.647    0.648, 0.675    0.691, 0.447
-Enable slack, worst setup, hold    4.57, 0.74      4.00, 0.50      4.58, 0.46      4.49, 0.50      4.35, 0.26
+clk_mac always-on                  2.793, 3.157    2.791, 3.129    2.390, 2.618    2.417, 2.551    2.366, 2.558
+clk_mac banks 0 to 2 (latest)      2.779, 2.812    2.777, 2.821    2.468, 2.500    2.511, 2.546    2.495, 2.543
+clk_mac bank 3                     3.146, 3.227    3.035, 3.262    2.637, 2.687    2.487, 2.538    2.358, 2.401
+clk_mac egress                     2.606, 2.751    2.605, 2.755    2.296, 2.348    2.224, 2.319    2.243, 2.337
+clk_mac packetizer                 2.791, 2.954    2.765, 2.902    2.518, 2.667    2.419, 2.547    2.377, 2.511
+clk_mac control                    2.894, 3.268    2.891, 3.264    2.461, 2.668    2.366, 2.625    2.326, 2.615
+clk_mac queue                      2.949, 3.354    2.896, 3.273    2.479, 2.689    2.406, 2.665    2.432, 2.698
+clk_mac skew, all sinks            0.950           0.880           0.690           0.583           0.600
+PCS port flip-flops                2.589 to 2.625  2.585 to 2.709  2.179 to 2.232  2.161 to 2.374  2.298 to 2.483
+clk_csi, clk_rx max                2.433, 2.340    2.388, 2.392    2.473, 2.809    2.100, 2.483    2.027, 2.580
+clk_csi, clk_rx skew               0.692, 0.647    0.648, 0.675    0.691, 0.447    0.565, 0.628    0.464, 0.423
+Enable slack, worst setup, hold    4.58, 0.46      4.49, 0.50      4.35, 0.26      4.40, 0.40      4.46, 0.46
 =================================  ==============  ==============  ==============  ==============  ==============
 
 In r04 and r09 bank 3's and the packetizer's drive buffers ended 300 and
@@ -419,55 +515,48 @@ which raises clk_csi's skew to 0.692 ns.
 
 The items below are open.
 
-- The targets of section 3.1 are not met with extracted parasitics
-  (section 5.2). The stage balances on a placement estimate that uses
-  Metal5's resistance and capacitance for every clock net and sees the deep
-  local trees up to 1.1 ns earlier than they are. Every other region is then
-  padded up to the latest estimate, and each pad ahead of a gate costs idle
-  power.
-- Run r23 tried a stage (commit 16be9d5) that estimates clock nets with the
-  figures that extraction gave r19 (0.167 fF/um, 1.2 ohm/um, which predict
-  r19's extracted latencies with a standard deviation of 0.11 ns against
-  0.17 ns), aims at 2.40 ns, moves each synthesis clock gate to the centre
-  of its registers, and builds the local trees itself by halving, 7 sinks
-  to a leaf, 8 buffers to a level, within spans of 150 and 300 um. clk_mac
-  met its insertion limit (2.689 ns) and the PCS output flip-flops their
-  window, with 8 trunk limits missed against r22's 12. The span limits gave
-  the always-on trees more buffers, which took idle power to 18.8% of full
-  load, over its limit, so the release keeps this chapter's stage
-  (runs/r23_signoff.rst). Run r24 (commit 677bbfd) built r23's always-on
-  trees with wider leaves and failed the sign-off command on port skew.
-- Run r25 (commit 8e2b3ad) took r23's stage with the always-on sinks on
-  separate taps of registers and of synthesis gates by location,
-  sg13g2_buf_4 leaves in those trees, pads below the gates on the gate taps,
-  balancing goals fixed in the first round, no branch level on clk_csi and
-  clk_rx, and no rule on the port nets. It passed the sign-off command, met
-  the insertion and skew limits of clk_mac (2.665 and 0.583 ns) and clk_csi
-  (2.100 and 0.565 ns), and kept every trunk net as routed. It missed
-  clk_rx's skew (0.628 ns), the PCS output flip-flops' window (2.161 to
-  2.170 ns), and idle power (18.3% of full load), so it was not kept
-  (runs/r25_signoff.rst). The pads ahead of the always-on taps and the
-  regional gates draw 0.58 mW in blanking there. Run r26 (commit 040e49d)
-  built the long pad chains from delay cells and stopped in the eco stage,
-  whose antenna repair put a diode on a held branch net
-  (runs/r26_eco.rst).
-- Since r19 the stage pads the pcs_tx_hold register alone up to the PCS
-  output flip-flops. On r19 it comes at 2.625 ns and three output
-  flip-flops at 2.605 to 2.606 ns, up to 25 ps outside the window.
-- Inner pads on clk_csi's always-on tree alone would restore its skew at a
-  cost of about 0.05 mW in blanking. That has not been run.
-- The route stage ran clk_rx, a port net with the double-width rule, up to
-  TopMetal1 0.84 um below the north edge, where the rule's 1.64 um wire end
-  reached 0.8 um beyond the die (r13, r14). The eco stage routes such a net
-  again at the default width and leaves it without the rule, so the trunk
-  report's routing part shows it. Run r25 took the rule off the port nets
-  in the clock stage, and every trunk net came out of its eco stage as
-  routed.
+- Release 1.1 keeps the stage of run r22 (commit af20bd3), with OpenROAD's
+  tree builder and Metal5's wire figures, which misses the targets of
+  section 3.1 with extracted parasitics (clk_mac 2.394 to 3.273 ns).
+- The stage of this chapter is the seventh attempt. Run r27 (commit
+  aac8723) met every limit of section 3.1 but clk_mac's skew, 0.6001 ns
+  from five egress registers at 2.098 ns to three queue registers at
+  2.698 ns, with idle power at 17.4% of full load. It failed the sign-off
+  command on one fanout pin, the pad of nine PCS output flip-flops, which
+  the head now splits (section 3.2).
+- The head's eco stage balances the clock leaves on the extracted database
+  (section 6). It has been run on r27's routed database up to its changes,
+  before they were routed, and not yet in a full run.
+- The stage balances on a placement estimate, which reads the egress
+  region about 0.2 ns late and the receiver up to 0.15 ns early against
+  extraction, so the extracted skew of a domain is 0.1 to 0.15 ns over the
+  estimate's.
 
-The eco stage holds the trunk as routed. While it routes, every trunk and
-branch net is a special net whose wires and minimum-area patches are special
+6. Eco stage
+============
+
+The eco stage holds the trunk as routed. While it routes and while it
+places antenna diodes, every trunk and branch net is a special net whose wires and minimum-area patches are special
 wires, with its global routes cleared (with them the router stopped,
 DRT-0053), and it gets its own wires back afterwards. The stage stops if a
-held net's shapes changed. The patches are read from a DEF of the routed
+held net's shapes changed. In run r26 the trunk was released for antenna
+repair, whose incremental global route took the wires of branch net
+clknet_trunk_clk_mac_2_branch_0 although no diode went on it, and the stage
+stopped. The patches are read from a DEF of the routed
 database, because the odb path iterator leaves them out, and without them
 the router passed a signal 0.2 um from a Metal4 patch (r13).
+
+Before its first repair, the eco stage measures every clock sink at the
+slow corner with the route stage's extraction and changes the leaves at the
+ends of each domain. A leaf whose latest sink is past 2.67 ns loses the last
+balancing pad above it, if every sink below that pad stays after the
+domain's earliest sink. A leaf more than 0.55 ns ahead of its domain's
+latest sink gets one sg13g2_buf_4 ahead of its driver for each 0.08 ns that
+it is short, unless they would take its own latest sink past the domain's
+latest. The goals keep 0.03 ns of the insertion limit and 0.05 ns of the
+skew limit for the routing of the changes, which the stage routes with its
+other repairs. On r27's routed database this removed two pads above the
+queue's late leaves and added one pad on each of two early egress leaves,
+and clk_mac read 2.149 to 2.669 ns before the changes were routed. A larger
+driver on the late leaves, tried first, loaded the net above them and took
+the latest sink from 2.709 to 2.724 ns.

@@ -20,13 +20,11 @@ with all 28 checks passed. Among the project's own checks, idle power (16.9%
 of full load), scan shift and the four-state check pass, and the trunk
 report fails on clock insertion, skew and the PCS port flip-flops' window.
 The block is therefore not signed off. The trunk report's misses stand in
-`signoff/pending` after six attempts. The fourth, run r23, and the sixth,
-run r25, closed most of the trunk at the cost of idle power and were not
-kept. The views of
-the release are those that `make handoff` built from r22's database. A fifth
-attempt at the clock stage (commit 677bbfd, run r24) failed the sign-off
-command on clk_mac's port skew and a macro address hold, so the head of the
-repository carries release 1.1's clock stage again (runs/r24_signoff.rst). The RTL is frozen at commit 864b144
+`signoff/pending` after seven attempts. The views of the release are those
+that `make handoff` built from r22's database. The head of the repository
+differs from the release in its clock and eco stages, which carry the
+seventh attempt with a fix made after its run (run r27, below), and no full
+run of the head has finished. The RTL is frozen at commit 864b144
 (specification, section 9). Release 1.0 (commit bf9e866, run r17) was the
 first release that passed the sign-off command.
 
@@ -90,7 +88,17 @@ and only clk_rx's skew (0.628 ns) and the PCS output flip-flops (2.161 to
 2.170 ns, 0.03 ns under the window) missed, but the pads ahead of the
 always-on trees took idle power to 18.3% of full load
 (runs/r25_signoff.rst). Run r26, which built those pad chains from delay
-cells, stopped in the eco stage (runs/r26_eco.rst).
+cells, stopped in the eco stage (runs/r26_eco.rst). Run r27 (commit aac8723)
+took r26's stage, balanced clk_csi's and clk_rx's trees exactly and padded
+the PCS output flip-flops to clk_mac's target. Its trunk report missed only
+clk_mac's skew, 0.6001 ns against 0.6 (2.098 to 2.698 ns), with clk_rx's
+skew at 0.423 ns, the PCS flip-flops at 2.298 to 2.483 ns and idle power at
+17.4% of full load, but the sign-off command failed on one fanout pin, a
+pad that drove nine PCS output flip-flops (runs/r27_signoff.rst). The head
+(commit f403979) splits that group and adds a step to the eco stage that
+removes a balancing pad above clock leaves past 2.67 ns and pads leaves more
+than 0.55 ns ahead of their domain's latest sink, which took clk_mac to
+2.149 to 2.669 ns on r27's routed database before the changes were routed.
 
 ## Documents
 
