@@ -134,7 +134,8 @@ W-8     Idle power, run r04: 72.9% of full load       Architecture change made a
         and the balancing pads                        1,404 to 15 on clk_rx (synthesis); about 13%
                                                       estimated. r17 measured 24.7%. The second
                                                       change (section 5) gave 16.8% on r19
-W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open after seven attempts. r10 (drive buffers  trunk report
+W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Fixed at the seventh attempt, r28 (below).     trunk report,
+                                                      r10 (drive buffers                             r28
         against 2.4 plus or minus 0.25. Extracted     held beside their gates): 2.43 to 3.35 ns.
         latency runs 0.17 to 0.31 ns over the clock   r11 (RTL of the idle-power change, leaf
         stage's estimate, and the latest region       drivers at their sinks): 2.49 to 3.70 ns. r14
@@ -170,8 +171,11 @@ W-9     Routed r04: clk_mac sinks 2.54 to 3.28 ns     Open after seven attempts.
                                                       balance on clk_csi and clk_rx, PCS outputs
                                                       padded to clk_mac's target. Every limit met
                                                       but clk_mac skew (0.6001 ns), idle 17.4%,
-                                                      one fanout pin over. The head adds a leaf
-                                                      step to the eco stage, not yet run in full
+                                                      one fanout pin over. r28 (commit f403979)
+                                                      adds a leaf step to the eco stage and
+                                                      splits the PCS pad: clk_mac 2.15 to 2.66
+                                                      ns, skew 0.51 ns, every limit met, idle
+                                                      17.4%, SIGNOFF PASS
 W-10    Mutants on 1e265a2 and later: the credit      Open. None changes a port: the first only      ``signoff`` mutants;
         gate's wake stuck at 1, bit 14 of the         keeps the credit clock running and the gap     ``make idle-power``
         unpacker's payload count, and two write       steps loading, the second ends a packet one    sees the first as power;

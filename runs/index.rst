@@ -41,10 +41,11 @@ r24     677bbfd  signoff   -        -         -0.059    0         0       -     
 r25     8e2b3ad  signoff   0.243    0.000     0.021     0         0       1,014,241    r25_signoff.rst
 r26     040e49d  eco       failed   -         -         0         0       1,008,699    r26_eco.rst
 r27     aac8723  signoff   0.320    0.000     0.046     0         0       1,009,775    r27_signoff.rst
+r28     f403979  signoff   0.287    0.000     0.050     0         0       1,009,913    r28_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
 passed. It is written by ``signoff run --record`` and read by its record
-check. Run r22, the run of release 1.1, wrote it. Runs r19 and r21 wrote
+check. Run r28, the run of release 1.2, wrote it. Runs r19 and r21 wrote
 their own figures in their clones, and they were not copied, since those
 runs failed.

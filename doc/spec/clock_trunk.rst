@@ -438,7 +438,7 @@ and the wire length per layer that they were routed with.
 The figures below come from a trial of the clock stage on the placement of
 run r02 (STREAMS = 8, 8,748 scan flip-flops, 216 clock gates), with the scan
 chains inserted by the hooks that the flow is to call and the express pins
-moved east of bank 3 (section 5.3). They are placement estimates at the slow
+moved east of bank 3. They are placement estimates at the slow
 corner from reports/clock_tree_cts.rpt of that trial, not sign-off figures.
 
 =================================  ======  =========  =========  =========  ======
@@ -457,8 +457,8 @@ clk_rx, all sinks                  1,404   1.195      1.340      1.437      0.24
 The stage took 436 s on 4 threads. After the tree, setup at the slow corner
 has 0.040 ns of slack and no slew, capacitance or fanout limit is broken. The
 only hold miss left, -1.26 ns, is pcs_tx_hold into the merge's hold register
-at the slow corner, which the flow times with the fast corner's PCS edge
-(section 5.3). The enables of the regional gates have 4.8 to 7.3 ns of setup
+at the slow corner, which the flow then timed with the fast corner's PCS
+edge. The enables of the regional gates have 4.8 to 7.3 ns of setup
 slack and 0.59 to 0.98 ns of hold slack.
 
 5.2 Routed runs
@@ -471,7 +471,7 @@ in their records. r14 and later carry the RTL of the idle-power change,
 whose control and queue regions did not exist before. r19 and later carry
 the second idle-power change, with no pads inside the always-on trees. r22
 is release 1.1. r23 is the first run of the stage's own local trees, r25
-the sixth attempt and r27 the seventh (section 5.3).
+the sixth attempt, and r27 and r28 the seventh (section 5.3).
 
 =================================  ==============  ==============  ==============  ==============  ==============
 Region (mean, max in ns)           r19             r22             r23             r25             r27
@@ -505,32 +505,40 @@ the synthesis gate hangs 370 um from the leaf that clocks it. A global route
 of the clock stage's database put the control region's latest sink at 2.98
 ns, between the estimate (2.46 ns) and extraction (3.53 ns). The eco stage
 kept 11 of the 12 trunk and branch nets as routed; clk_rx was routed again
-without its rule (section 5.3). In r19 the latest sinks are the queue
+without its rule. In r19 the latest sinks are the queue
 region's, 0.9 ns after the stage's 2.46 ns target, and clk_csi's always-on
 tree, without its inner pads, starts at 1.741 ns against 2.133 ns in r17,
 which raises clk_csi's skew to 0.692 ns.
 
-5.3 Open items
---------------
+5.3 Release 1.2
+---------------
 
-The items below are open.
+Run r28 (commit f403979) is r27's flow with the PCS output flip-flops cut in
+halves and the eco stage's leaf step (section 6). It met every limit of
+section 3.1 with extracted parasitics, and it is release 1.2. Its figures at
+the slow corner in func mode are given below.
 
-- Release 1.1 keeps the stage of run r22 (commit af20bd3), with OpenROAD's
-  tree builder and Metal5's wire figures, which misses the targets of
-  section 3.1 with extracted parasitics (clk_mac 2.394 to 3.273 ns).
-- The stage of this chapter is the seventh attempt. Run r27 (commit
-  aac8723) met every limit of section 3.1 but clk_mac's skew, 0.6001 ns
-  from five egress registers at 2.098 ns to three queue registers at
-  2.698 ns, with idle power at 17.4% of full load. It failed the sign-off
-  command on one fanout pin, the pad of nine PCS output flip-flops, which
-  the head now splits (section 3.2).
-- The head's eco stage balances the clock leaves on the extracted database
-  (section 6). It has been run on r27's routed database up to its changes,
-  before they were routed, and not yet in a full run.
-- The stage balances on a placement estimate, which reads the egress
-  region about 0.2 ns late and the receiver up to 0.15 ns early against
-  extraction, so the extracted skew of a domain is 0.1 to 0.15 ns over the
-  estimate's.
+=================================  ==============
+Region (mean, max in ns)           r28
+=================================  ==============
+clk_mac always-on                  2.372, 2.566
+clk_mac banks 0 to 2 (latest)      2.498, 2.547
+clk_mac bank 3                     2.350, 2.386
+clk_mac egress                     2.248, 2.364
+clk_mac packetizer                 2.375, 2.507
+clk_mac control                    2.324, 2.614
+clk_mac queue                      2.439, 2.660
+clk_mac skew, all sinks            0.513
+PCS port flip-flops                2.313 to 2.491
+clk_csi, clk_rx max                2.028, 2.578
+clk_csi, clk_rx skew               0.461, 0.425
+Enable slack, worst setup, hold    4.46, 0.46
+=================================  ==============
+
+The stage still balances on a placement estimate, which reads the egress
+region about 0.2 ns late and the receiver up to 0.15 ns early against
+extraction. The eco stage's leaf step takes up what is left at a domain's
+ends, and it changed two pads at each end of clk_mac in r28.
 
 6. Eco stage
 ============
