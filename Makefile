@@ -38,11 +38,12 @@ ci:
 	scripts/ci.sh
 
 # The project's checks run beside sign-off, whatever its verdict, each one
-# even where another fails (-k), and either failure fails the target
+# even where another fails (-k), and either failure fails the target. The
+# release bars leave nothing open.
 signoff: handoff signoff/ctb.sources.toml
 	mkdir -p build; \
-	$(MAKE) -k checks checks-cases > build/checks.log 2>&1 & checks_pid=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record; verdict=$$?; \
+	$(MAKE) -k checks checks-cases checks-view-cases > build/checks.log 2>&1 & checks_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --release; verdict=$$?; \
 	wait $$checks_pid; checks=$$?; cat build/checks.log; \
 	echo "project checks: exit $$checks"; \
 	test $$verdict -eq 0 -a $$checks -eq 0

@@ -63,7 +63,9 @@ $(BACKEND_HANDOFF)/ctb.gds: $(FLOW_BUILD)/finish.odb
 # writes beside the database.
 BACKEND_VIEW_CORNERS := slow typical fast
 BACKEND_VIEW_SPEF    := $(foreach corner,$(BACKEND_VIEW_CORNERS),$(BACKEND_HANDOFF)/ctb_$(corner).spef)
-BACKEND_VIEW_LIB     := $(foreach corner,$(BACKEND_VIEW_CORNERS),$(BACKEND_HANDOFF)/ctb_$(corner).lib)
+BACKEND_VIEW_LIB     := $(foreach corner,$(BACKEND_VIEW_CORNERS),$(BACKEND_HANDOFF)/ctb_$(corner)_early.lib \
+                                                               $(BACKEND_HANDOFF)/ctb_$(corner)_late.lib)
+BACKEND_READBACK     := scripts/views/liberty_readback.tcl scripts/views/port_timing.tcl constraints/ctb_func.sdc
 
 define backend_view
 $(FLOW_BUILD)/reports/clock_tree_$(1)_$(2).rpt: $(FLOW_BUILD)/finish.odb $(BACKEND_HANDOFF)/ctb_$(2).spef constraints/ctb_$(1).sdc
@@ -78,21 +80,39 @@ $(BACKEND_HANDOFF)/ctb_slow.spef $(BACKEND_HANDOFF)/ctb_fast.spef: $(FLOW_BUILD)
 $(BACKEND_HANDOFF)/ctb_typical.spef: $(FLOW_BUILD)/finish.odb
 	cp $(FLOW_BUILD)/finish.spef $@
 
-# Liberty model and port figures
-$(BACKEND_HANDOFF)/ctb_%.lib: $(FLOW_BUILD)/finish.odb $(BACKEND_HANDOFF)/ctb_%.spef constraints/ctb_func.sdc \
-                              scripts/views/port_timing.tcl scripts/views/liberty_view.py
+# Timing model and the database's port figures, in one session
+$(FLOW_BUILD)/reports/liberty_%_database.txt: $(FLOW_BUILD)/finish.odb $(BACKEND_HANDOFF)/ctb_%.spef constraints/ctb_func.sdc \
+                                              scripts/views/port_timing.tcl
 	$(call flow_run,FLOW_VIEW_MODE=liberty FLOW_VIEW_CORNER=$* $(FLOW_OPENROAD),flow/ctb/finish.tcl,view_liberty_$*)
-	python3 scripts/views/liberty_view.py $(FLOW_BUILD)/ctb_$*_model.lib $@ --source "$(FLOW_BUILD)/finish.odb at $*"
 
-# Liberty readback timing
-$(FLOW_BUILD)/reports/liberty_%_model.txt: $(BACKEND_HANDOFF)/ctb_%.lib $(BACKEND_HANDOFF)/ctb.v constraints/ctb_func.sdc \
-                                           scripts/views/liberty_readback.tcl scripts/views/port_timing.tcl
-	$(call flow_run,VIEW_CORNER=$* VIEW_LIBERTY=$< VIEW_NETLIST=$(BACKEND_HANDOFF)/ctb.v VIEW_REPORT=$@ \
+$(FLOW_BUILD)/ctb_%_model.lib: $(FLOW_BUILD)/reports/liberty_%_database.txt
+	@test -s $@ || { echo "$@ is missing, the model's session writes it"; exit 1; }
+
+# The model read back as it stands
+$(FLOW_BUILD)/reports/liberty_%_raw.txt: $(FLOW_BUILD)/ctb_%_model.lib $(BACKEND_HANDOFF)/ctb.v $(BACKEND_READBACK)
+	$(call flow_run,VIEW_CORNER=$* VIEW_EARLY=$< VIEW_LATE=$< VIEW_NETLIST=$(BACKEND_HANDOFF)/ctb.v VIEW_REPORT=$@ \
+	    VIEW_WRAPPER=$(FLOW_BUILD)/ctb_readback_raw_$*.v sta -no_init -no_splash -exit,scripts/views/liberty_readback.tcl,readback_raw_$*)
+
+# Early and late views, each arc moved to the database's figure
+$(BACKEND_HANDOFF)/ctb_%_early.lib $(BACKEND_HANDOFF)/ctb_%_late.lib: $(FLOW_BUILD)/ctb_%_model.lib \
+        $(FLOW_BUILD)/reports/liberty_%_database.txt $(FLOW_BUILD)/reports/liberty_%_raw.txt \
+        scripts/views/liberty_view.py scripts/views/port_figures.py
+	python3 scripts/views/liberty_view.py $< --database $(FLOW_BUILD)/reports/liberty_$*_database.txt \
+	    --readback $(FLOW_BUILD)/reports/liberty_$*_raw.txt --sdc constraints/ctb_func.sdc \
+	    --early $(BACKEND_HANDOFF)/ctb_$*_early.lib --late $(BACKEND_HANDOFF)/ctb_$*_late.lib \
+	    --source "$(FLOW_BUILD)/finish.odb at $*"
+
+# Kept for the SDC's header and the views' check
+.SECONDARY: $(foreach corner,$(BACKEND_VIEW_CORNERS),$(FLOW_BUILD)/ctb_$(corner)_model.lib \
+                $(FLOW_BUILD)/reports/liberty_$(corner)_database.txt $(FLOW_BUILD)/reports/liberty_$(corner)_raw.txt \
+                $(FLOW_BUILD)/reports/liberty_$(corner)_model.txt)
+
+# The views read back as the chip reads them
+$(FLOW_BUILD)/reports/liberty_%_model.txt: $(BACKEND_HANDOFF)/ctb_%_early.lib $(BACKEND_HANDOFF)/ctb_%_late.lib \
+                                           $(BACKEND_HANDOFF)/ctb.v $(BACKEND_READBACK)
+	$(call flow_run,VIEW_CORNER=$* VIEW_EARLY=$(BACKEND_HANDOFF)/ctb_$*_early.lib VIEW_LATE=$(BACKEND_HANDOFF)/ctb_$*_late.lib \
+	    VIEW_NETLIST=$(BACKEND_HANDOFF)/ctb.v VIEW_REPORT=$@ \
 	    VIEW_WRAPPER=$(FLOW_BUILD)/ctb_readback_$*.v sta -no_init -no_splash -exit,scripts/views/liberty_readback.tcl,readback_$*)
-
-$(FLOW_BUILD)/reports/liberty_check.rpt: $(foreach corner,$(BACKEND_VIEW_CORNERS),$(FLOW_BUILD)/reports/liberty_$(corner)_model.txt) \
-                                         scripts/views/compare_liberty.py
-	python3 scripts/views/compare_liberty.py --reports $(@D) --corners $(BACKEND_VIEW_CORNERS) --out $@
 
 # =============================================================================
 # Feed points of the static drop analysis
@@ -130,7 +150,5 @@ $(BACKEND_HANDOFF)/ctb_shift.sdc: constraints/ctb_shift.sdc scripts/views/handof
 handoff: $(BACKEND_HANDOFF)/ctb.gds $(BACKEND_HANDOFF)/ctb.lef $(BACKEND_HANDOFF)/ctb.v $(BACKEND_HANDOFF)/ctb_pg.v \
          $(BACKEND_VIEW_LIB) $(BACKEND_VIEW_SPEF) \
          $(foreach mode,$(BACKEND_MODES),$(BACKEND_HANDOFF)/ctb_$(mode).sdc) \
-         $(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_VIEW_CORNERS),$(FLOW_BUILD)/reports/clock_tree_$(mode)_$(corner).rpt)) \
-         $(FLOW_BUILD)/reports/liberty_check.rpt
+         $(foreach mode,$(BACKEND_MODES),$(foreach corner,$(BACKEND_VIEW_CORNERS),$(FLOW_BUILD)/reports/clock_tree_$(mode)_$(corner).rpt))
 	@ls -l $(BACKEND_HANDOFF)
-	@sed -n '/^Summary/,/marked/p' $(FLOW_BUILD)/reports/liberty_check.rpt

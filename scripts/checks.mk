@@ -11,13 +11,19 @@ TRUNK_SPEF     ?= $(CHECKS_FLOW)/handoff/ctb_{corner}.spef
 TRUNK_ROUTED   ?= $(CHECKS_FLOW)/route.odb
 TRUNK_THREADS  ?= 4
 POWER_SPEF     ?= $(CHECKS_FLOW)/finish.spef
+VIEW_CORNERS   ?= slow typical fast
+VIEW_REPORTS   ?= $(CHECKS_FLOW)/reports
 
 .PHONY: checks checks-cases four-state four-state-case scan-shift scan-shift-case \
-        trunk-report trunk-report-case trunk-routing-case idle-power idle-power-case
+        trunk-report trunk-report-case trunk-routing-case idle-power idle-power-case liberty-check liberty-check-case \
+        checks-view-cases
 
-checks: four-state scan-shift trunk-report idle-power
+checks: four-state scan-shift trunk-report idle-power liberty-check
 
 checks-cases: four-state-case scan-shift-case trunk-report-case trunk-routing-case idle-power-case
+
+# Needs the hand-off views, so it runs beside sign-off and not in CI
+checks-view-cases: liberty-check-case
 
 # =============================================================================
 # Checks
@@ -35,6 +41,10 @@ trunk-report:
 
 idle-power:
 	python3 scripts/idle_power.py --odb $(CHECKS_ODB) --spef $(POWER_SPEF) --out $(CHECKS_BUILD)/idle_power
+
+liberty-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/liberty_$(corner)_model.txt)
+	python3 scripts/views/compare_liberty.py --reports $(VIEW_REPORTS) --corners $(VIEW_CORNERS) \
+	    --out $(VIEW_REPORTS)/liberty_check.rpt
 
 # =============================================================================
 # Failing cases
@@ -80,3 +90,22 @@ idle-power-case:
 	$(call checks_case,idle_power_case,\
 	    python3 scripts/idle_power.py --measured tests/cases/idle_power_over_limit.tsv,\
 	    ^idle-power: FAIL idle standard-cell power is 31.0% of full load)
+
+# The slow early view with pcs_tx_hold's hold arc 0.1 ns optimistic, read back
+# as the release views are
+LIBERTY_CASE := $(CHECKS_BUILD)/liberty_case
+
+liberty-check-case: $(VIEW_REPORTS)/liberty_slow_database.txt $(CHECKS_FLOW)/handoff/ctb_slow_early.lib \
+                    $(CHECKS_FLOW)/handoff/ctb_slow_late.lib
+	@mkdir -p $(LIBERTY_CASE)
+	cp $< $(LIBERTY_CASE)/
+	python3 scripts/views/optimistic_arc.py $(CHECKS_FLOW)/handoff/ctb_slow_early.lib $(LIBERTY_CASE)/ctb_slow_early.lib \
+	    --pin pcs_tx_hold --by 0.1
+	VIEW_CORNER=slow VIEW_EARLY=$(LIBERTY_CASE)/ctb_slow_early.lib VIEW_LATE=$(CHECKS_FLOW)/handoff/ctb_slow_late.lib \
+	    VIEW_NETLIST=$(CHECKS_FLOW)/handoff/ctb.v VIEW_REPORT=$(LIBERTY_CASE)/liberty_slow_model.txt \
+	    VIEW_WRAPPER=$(LIBERTY_CASE)/ctb_readback.v sta -no_init -no_splash -exit scripts/views/liberty_readback.tcl \
+	    > $(LIBERTY_CASE)/readback.log 2>&1
+	$(call checks_case,liberty_check_case,\
+	    python3 scripts/views/compare_liberty.py --reports $(LIBERTY_CASE) --corners slow \
+	        --out $(LIBERTY_CASE)/liberty_check.rpt,\
+	    ^liberty-check: slow pcs_tx_hold hold clk_mac rise: optimistic by 0.09)

@@ -24,8 +24,8 @@ def pcs_arrivals(path):
     found = {}
     for line in path.read_text().splitlines():
         words = line.split()
-        if words[0] == PCS_INPUT and words[2:4] == ["clk_mac", "rise"]:
-            found[words[1]] = float(words[5])
+        if words and words[0] == PCS_INPUT and words[2:4] == ["clk_mac", "rise"]:
+            found[words[1]] = float(words[6])
     for kind in ("hold", "setup"):
         if kind not in found:
             fail(f"{path} has no {kind} figure of {PCS_INPUT}")

@@ -2,7 +2,8 @@
 # liberty_readback.tcl : port figures of the hand-off Liberty, timed in sta
 # =============================================================================
 
-set liberty  $::env(VIEW_LIBERTY)
+set early    $::env(VIEW_EARLY)
+set late     $::env(VIEW_LATE)
 set netlist  $::env(VIEW_NETLIST)
 set wrapper  $::env(VIEW_WRAPPER)
 set report   $::env(VIEW_REPORT)
@@ -36,7 +37,14 @@ puts $file "  ctb u_block ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
 
-read_liberty $liberty
+# The late view times setup and the latest clock-to-output, the early view
+# hold and the earliest, as the chip reads them
+if {$early eq $late} {
+    read_liberty $late
+} else {
+    read_liberty -max $late
+    read_liberty -min $early
+}
 read_verilog $wrapper
 link_design ctb_readback
 
