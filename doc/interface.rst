@@ -197,6 +197,9 @@ can be mapped by either the old or the new map.
 4. Status port
 ==============
 
+4.1 Read timing and address map
+-------------------------------
+
 The status port is a registered read port with a latency of two cycles.
 sts_addr is registered at clk_mac edge k, and sts_rdata after edge k + 1
 holds the value that the addressed register had just before edge k + 1. An
@@ -224,13 +227,157 @@ Address       Name                Content
 0x1C          LINE_TIME_LOW       ptp_time[31:0] at the last accepted line start
 0x1D          LINE_TIME_HIGH      ptp_time[63:32] at the same event
 0x1E          MAC_CTRL            As written
-0x1F          STATUS              [0] CSI-side map valid (synchronized)
+0x1F          STATUS              [0] CSI-side map valid (synchronized),
+                                  [8 + s] stream s queued, [16] express
+                                  queued (section 4.2)
 0x20 + a      register a          Register a (0x00 to 0x1F) as written
 ============  ==================  =============================================
 
 The CSI-side counters (0x10 to 0x15) and CONFIG_DROPPED count in their own
 domains and cross to clk_mac as Gray codes, so a read can lag an event by up
 to four clk_mac cycles.
+
+4.2 STATUS queue bits
+---------------------
+
+ECO 1 adds the queue bits below to STATUS, so that software can see that a
+stream's queue has drained before it disables the stream or changes its
+template. Bit 0 and every other register read as before.
+
+=====  ==============  ======================================================
+Bit    Field           Set while
+=====  ==============  ======================================================
+0      Map valid       The CSI-side map is valid (synchronized), as before
+8 + s  Stream queued   Stream s has a frame of which the frame queue has
+                       taken at least one word and which has not been sent
+                       whole
+16     Express queued  The express queue holds at least one word
+=====  ==============  ======================================================
+
+Bits 8 + s of streams at and above ``STREAMS`` read zero, as do bits 1 to 7
+and 17 to 31. A build with ``STREAMS`` = 4 therefore has bits 0, 8 to 11 and
+16, and its bits 12 to 15 read zero.
+
+A word counts as written when the frame queue takes it from the packetizer
+into its bank's write buffer, not when it reaches the macro. That edge
+changes the stream's free count in the queue, while the macro write comes
+one or more bank edges later and is not recorded per stream. A frame is sent
+whole at the edge at which FRAMES_SENT counts it. This is the edge that puts
+the last FCS byte of its final fragment on the lane. When pcs_tx_hold was
+high at the edge before, the count still comes at that edge and the byte
+follows at the next edge at which the lane advances. A line that waits in
+the line buffer or for queue room has no word in the queue and does not set
+its stream's bit.
+
+The events that change bit 8 + s are given below. A change at edge k is seen
+by a read whose address is registered at edge k or later, as for a counter.
+
+=========================================  ==============  =====================
+Event of stream s                          Edge            Bit 8 + s after it
+=========================================  ==============  =====================
+The queue takes the first word of a        The take        Set
+frame (its control word)
+A frame is sent whole                      FRAMES_SENT     Clear, unless another
+                                           count           frame of the stream
+                                                           holds it set
+A frame is preempted                       PREEMPTIONS     Unchanged until the
+                                           count           final fragment is
+                                                           counted
+A line is abandoned after the queue        LINES_DROPPED   Clear, unless another
+took some of its words                     count           frame holds it set
+A line is skipped, dropped or abandoned    -               Unchanged
+before its first word is taken
+=========================================  ==============  =====================
+
+The packetizer's abandon (section 6.4) is the only event that removes a
+partly written frame, and it removes the words already taken at the edge at
+which LINES_DROPPED counts the line. rst_csi_n alone does not touch the
+queue, because a line cut by it never reaches the packetizer and a line
+whose descriptor was written before it is written and sent whole. A frame
+that the merge has read from the queue but not yet sent whole keeps the bit
+set, and so does a preempted frame through the express frames between its
+fragments.
+
+Bit 16 follows the express queue's fill level directly. A change of the
+queue at edge k is seen by a read whose address is registered at edge k or
+later, as for bit 8 + s. A word enters the queue at its handshake, unless it is
+discarded after rst_mac_n alone (section 7), and leaves it at the edge at
+which the merge reads it or the ingress steps over it after an underrun. A
+word taken at the edge at which the last word leaves keeps the bit set. The
+bit clears when the queue is empty, which comes before the last bytes of the
+frame are on the lane. Each edge that changes the fill level also opens the
+status gate for the next edge, so that a read whose address stays at 0x1F
+follows the bit.
+
+With the lane not held and the source keeping to the rule of section 7, the
+merge reads word j of a frame (j of 2 or more) at edge p + 4j + 3, with p as
+in section 7. A frame of n words queued alone therefore clears bit 16 at
+edge p + 4n. After an underrun counted in EXPRESS_UNDERRUNS at edge c, the
+ingress steps over the rest of the frame one word per edge. The first step
+comes between edges c + 1 and c + 4, and each word is stepped over no
+earlier than the second edge after its handshake. Bit 16 therefore stays set
+while the source delivers the rest one word per cycle, and clears one edge
+after the step over the word with tlast, unless a word of a later frame has
+been taken. The words discarded after rst_mac_n alone, up to and including
+the first tlast, never set it.
+
+4.3 STATUS queue bits under resets and gates
+--------------------------------------------
+
+The effect on STATUS of a reset of one domain alone is given below.
+
+=============  ==============================================================
+Reset          Effect
+=============  ==============================================================
+rst_mac_n      sts_rdata and all bits are cleared at the edge at which the
+               reset takes effect, and the queued frames are lost (section
+               1.2). Bit 0 rises again once the map has been reloaded.
+rst_csi_n      Bits 8 + s and 16 are unchanged. Bit 0 falls and rises again
+               once the map has been reloaded.
+rst_rx_n       No bit changes.
+=============  ==============================================================
+
+Let edge r be the first clk_mac edge after the release of rst_mac_n. The
+read address register restarts at 0x00, whose counter is zero, so sts_rdata
+reads zero up to edge r + 1 whatever sts_addr holds. The first address that
+counts is the one registered at edge r, and its data follows after edge
+r + 1. After rst_mac_n alone, a read of STATUS registered at edge r or
+r + 1 returns zero in bits 8 + s and 16, since the queues are empty, no
+stream frame can reach the queue that early, and the express words up to
+the first tlast are discarded without entering the queue.
+
+A status read opens the status gate through the address compare, as for any
+other address, because the read data register is clocked behind it. This
+cannot be avoided without moving the read register to the always-on clock,
+so a read in blanking adds the status region's clock power for the cycles of
+the read, and the idle power check measures it with a STATUS read in the
+blanking window. A read must open no other regional gate, because the idle
+power limit (project checks chapter, section 4.3) relies on those gates
+staying closed in blanking. Bits 8 + s come from the stream's free count in the
+frame queue and the frame state of the merge, both behind gates. Those
+registers hold while their gates are closed and change only at edges that
+the packetizer or egress gate passes, and the status gate passes the edge
+after each of them. Bit 16 comes from the express ingress on the ungated
+clk_mac. A read therefore returns the bits of section 4.2 whether the gates
+are open or closed, and no gate is opened for it. A read whose address stays
+at 0x1F follows the bits by the same rule. In blanking, with the queue and
+egress gates closed, bits 8 + s and 16 read zero.
+
+The outcome where two events on one bit meet at one edge is given below. A
+read and a change at one edge are covered in section 8.
+
+==============================================  ================================
+Case at one edge                                Outcome
+==============================================  ================================
+First word of a frame taken and the stream's    Bit 8 + s stays set
+last frame counted in FRAMES_SENT
+Abandon of a partly written frame and a         Bit 8 + s clears at that edge
+FRAMES_SENT count of the same stream, nothing
+else queued
+Express word taken and the last word read or    Bit 16 stays set
+stepped over
+rst_mac_n and any event                         All bits are cleared
+==============================================  ================================
 
 5. Frames on the byte lane
 ==========================
@@ -461,7 +608,8 @@ Express queue read and write               A word can be read from the cycle
 Configuration frame and rst_rx_n           Committed frames apply, others
                                            are dropped.
 Configuration frame and rst_mac_n          All are dropped, registers reset.
-Status read and counter event, same edge   The read returns the old value.
+Status read and counter event or STATUS    The read returns the old value.
+change, same edge
 Two writes to one register in one frame    The later value stays.
 STREAM_CTRL write and a line in progress   The line finishes with the old
                                            settings.
@@ -474,3 +622,16 @@ Access in the first cycle after a reset    Accepted if the port is ready in
                                            that cycle (exp_tready high, PPI
                                            burst start, cfg_rx_dv rising).
 =========================================  ===================================
+
+9. Engineering changes
+======================
+
+The changes specified after release 1.2 are listed below.
+
+=====  ==============  ======================================================
+ECO    Sections        Change
+=====  ==============  ======================================================
+1      4.1 to 4.3, 8   STATUS gains bit 8 + s for each stream's queue and
+                       bit 16 for the express queue. Specified ahead of its
+                       RTL. Release 1.2 reads bits 1 to 31 of STATUS as zero.
+=====  ==============  ======================================================

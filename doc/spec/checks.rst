@@ -2,12 +2,13 @@
 Project checks
 =============================================================================
 
-The sign-off command judges function, logic, layout and timing. Four short
+The sign-off command judges function, logic, layout and timing. Five short
 checks of the project cover the targets that it does not measure: no control
 output of ctb is unknown after reset, a pattern shifts through every scan
 chain in exactly the chain's length, the clock trunk meets its insertion,
-skew, port flop and enable targets, and standard-cell power in blanking stays
-within its share of full load. Each check is a make target of
+skew, port flop and enable targets, standard-cell power in blanking stays
+within its share of full load, and the hand-off Liberty views are nowhere
+optimistic against the routed database. Each check is a make target of
 ``scripts/checks.mk`` and writes under ``build/checks/`` (``CHECKS_BUILD``).
 
 The targets and their inputs are listed below.
@@ -23,6 +24,8 @@ trunk-report    scripts/trunk_report.py     Routed database, SPEF of each corner
                                                                                           TRUNK_ROUTED
 idle-power      scripts/idle_power.py       Routed database, nominal SPEF, bench of       CHECKS_ODB,
                                             design.json                                   POWER_SPEF
+liberty-check   scripts/views/              Port figures of the database and of the       VIEW_REPORTS
+                compare_liberty.py          views read back, at each corner
 ==============  ==========================  ============================================  ===============
 
 Every input defaults to the flow's output under ``build/flow/ctb/``
@@ -38,9 +41,10 @@ TRUNK_SPEF       build/flow/ctb/handoff/ctb_{corner}.spef
 TRUNK_ROUTED     build/flow/ctb/route.odb
 TRUNK_THREADS    4, the threads of each trunk report session
 POWER_SPEF       build/flow/ctb/finish.spef
+VIEW_REPORTS     build/flow/ctb/reports
 ===============  ==========================================
 
-``make checks`` runs all four. A check that cannot run fails. A missing tool,
+``make checks`` runs all five. A check that cannot run fails. A missing tool,
 input file or report section, a line of tool output that the script does not
 parse, a crash and a time-out each end the target with ``FAIL`` and a
 non-zero exit, never with a pass or a skip.
@@ -361,7 +365,61 @@ that the script writes, with blanking at 31% of full load.
 ``make idle-power-case`` judges these rows (``--measured``) and expects
 ``idle-power: FAIL idle standard-cell power is 31.0% of full load``.
 
-5. Run times
+5. Liberty view check
+=====================
+
+5.1 Views
+---------
+
+The hand-off Liberty views are written for each corner (slow, typical, fast)
+as an early and a late view, ``ctb_CORNER_early.lib`` and
+``ctb_CORNER_late.lib``. The chip's timer takes setup and the latest
+clock-to-output from the late view, and hold and the earliest clock-to-output
+from the early view (OpenSTA: ``read_liberty -max`` and ``-min``).
+
+One OpenROAD session per corner reads the final database with that corner's
+SPEF and the functional SDC without its driving cells and source latency,
+writes OpenROAD's timing model (``write_timing_model``) and measures the
+database's port figures with the SDC's 5% derates
+(``scripts/views/port_timing.tcl``). Each figure is taken for each port,
+kind, clock and port transition. An input's setup figure is its data arrival
+less the capture clock latency plus the setup time, and its hold figure the
+capture latency less the data arrival plus the hold time. An output's
+figures are its latest and earliest arrival after the launching edge.
+
+The model is then read back in OpenSTA, alone, with the same SDC, and the
+same figures are measured on it. ``scripts/views/liberty_view.py`` moves every
+table of every arc by a constant, so that the read-back figure becomes the
+database's figure plus 2 ps on the pessimistic side. A setup or hold
+constraint moves the figure one for one, because the timer does not derate a
+check arc. A clock-to-output table moves it by the derate (1.05 late, 0.95
+early), because it is a cell delay. The late view takes the offsets of the
+latest clock-to-output and the early view those of the earliest. The clock
+tree path arcs are left as the model gives them.
+
+5.2 Limit
+---------
+
+``make liberty-check`` reads both views of each corner back as the chip
+reads them and measures the same figures again.
+``scripts/views/compare_liberty.py`` writes
+``build/flow/ctb/reports/liberty_check.rpt`` and fails when any figure of
+the views is optimistic against the database's, more than 0.050 ns
+pessimistic, or has no counterpart on the other side. Pessimism is the
+view's figure less the database's, and the reverse for the earliest
+clock-to-output.
+
+5.3 Bad input
+-------------
+
+``make liberty-check-case`` copies the slow early view with the hold
+constraint of pcs_tx_hold's rising data lowered by 0.1 ns
+(``scripts/views/optimistic_arc.py``), reads it back with the slow late view
+and expects ``liberty-check: slow pcs_tx_hold hold clk_mac rise: optimistic
+by 0.09``. It needs the views of a routed database, so it runs beside the
+sign-off run (``make checks-view-cases``) and not in CI.
+
+6. Run times
 ============
 
 The checks were last run on the routed database of run r09
