@@ -242,7 +242,12 @@ to four clk_mac cycles.
 
 ECO 1 adds the queue bits below to STATUS, so that software can see that a
 stream's queue has drained before it disables the stream or changes its
-template. Bit 0 and every other register read as before.
+template. Bit 0 and every other register read as before. The bits show the
+frame queue and the express queue only. A line that the unpacker has
+accepted and that is still in the line buffer, waits for queue room or is
+being packetized sets no bit, so a zero read shows that no frame of the
+stream is queued, not that no line of it is still to come. Such a line is
+built with the settings in force when the packetizer starts it (section 8).
 
 =====  ==============  ======================================================
 Bit    Field           Set while
@@ -262,9 +267,10 @@ A word counts as written when the frame queue takes it from the packetizer
 into its bank's write buffer, not when it reaches the macro. That edge
 changes the stream's free count in the queue, while the macro write comes
 one or more bank edges later and is not recorded per stream. A frame is sent
-whole at the edge at which FRAMES_SENT counts it. This is the edge that puts
-the last FCS byte of its final fragment on the lane. When pcs_tx_hold was
-high at the edge before, the count still comes at that edge and the byte
+whole at the edge at which FRAMES_SENT counts it, which is the edge after
+the one that puts the second-to-last FCS byte of its final fragment on the
+lane. With pcs_tx_hold low at the edge before, this is the edge that puts the
+last FCS byte on the lane. Otherwise the count comes first and the last byte
 follows at the next edge at which the lane advances. A line that waits in
 the line buffer or for queue room has no word in the queue and does not set
 its stream's bit.
@@ -296,7 +302,9 @@ queue, because a line cut by it never reaches the packetizer and a line
 whose descriptor was written before it is written and sent whole. A frame
 that the merge has read from the queue but not yet sent whole keeps the bit
 set, and so does a preempted frame through the express frames between its
-fragments.
+fragments. A stream's frames leave the queue only while its IDLE_SLOPE is
+above zero (section 5.3), so software that stops a stream clears IDLE_SLOPE
+only after bit 8 + s has read zero.
 
 Bit 16 follows the express queue's fill level directly. A change of the
 queue at edge k is seen by a read whose address is registered at edge k or
@@ -310,14 +318,15 @@ status gate for the next edge, so that a read whose address stays at 0x1F
 follows the bit.
 
 With the lane not held and the source keeping to the rule of section 7, the
-merge reads word j of a frame (j of 2 or more) at edge p + 4j + 3, with p as
-in section 7. A frame of n words queued alone therefore clears bit 16 at
-edge p + 4n. After an underrun counted in EXPRESS_UNDERRUNS at edge c, the
+merge reads word j of a frame (j of 2 or more) at edge p + 4j + 3, with p and
+the word numbers as in section 7. A frame of n words (n of 3 or more) queued
+alone therefore clears bit 16 at edge p + 4n - 1, at which its last word is
+read. After an underrun counted in EXPRESS_UNDERRUNS at edge c, the
 ingress steps over the rest of the frame one word per edge. The first step
 comes between edges c + 1 and c + 4, and each word is stepped over no
 earlier than the second edge after its handshake. Bit 16 therefore stays set
-while the source delivers the rest one word per cycle, and clears one edge
-after the step over the word with tlast, unless a word of a later frame has
+while the source delivers the rest one word per cycle, and clears at the
+edge of the step over the word with tlast, unless a word of a later frame has
 been taken. The words discarded after rst_mac_n alone, up to and including
 the first tlast, never set it.
 
@@ -337,31 +346,36 @@ rst_csi_n      Bits 8 + s and 16 are unchanged. Bit 0 falls and rises again
 rst_rx_n       No bit changes.
 =============  ==============================================================
 
-Let edge r be the first clk_mac edge after the release of rst_mac_n. The
-read address register restarts at 0x00, whose counter is zero, so sts_rdata
-reads zero up to edge r + 1 whatever sts_addr holds. The first address that
-counts is the one registered at edge r, and its data follows after edge
-r + 1. After rst_mac_n alone, a read of STATUS registered at edge r or
-r + 1 returns zero in bits 8 + s and 16, since the queues are empty, no
-stream frame can reach the queue that early, and the express words up to
-the first tlast are discarded without entering the queue.
+Let edge r be the first clk_mac edge at which the clk_mac logic is out of
+reset, two to three edges after rst_mac_n rises (section 1.2). The read
+address register restarts at 0x00, whose counter is zero, so sts_rdata reads
+zero up to edge r + 1 whatever sts_addr holds. The first address that counts
+is the one registered at edge r, and its data follows after edge r + 1. A
+read of STATUS registered at edge r or r + 1 returns zero in bits 8 + s,
+since the queues are empty and no stream frame can reach the queue that
+early. Bit 16 follows section 4.2 from edge r on. It stays zero through the
+words that are discarded when the source was inside a frame at the reset,
+while a word taken at edge r from a source that was between frames, which
+section 8 allows, is seen by a read registered at edge r.
 
-A status read opens the status gate through the address compare, as for any
-other address, because the read data register is clocked behind it. This
-cannot be avoided without moving the read register to the always-on clock,
-so a read in blanking adds the status region's clock power for the cycles of
-the read, and the idle power check measures it with a STATUS read in the
-blanking window. A read must open no other regional gate, because the idle
-power limit (project checks chapter, section 4.3) relies on those gates
-staying closed in blanking. Bits 8 + s come from the stream's free count in the
+A change of the read address opens the status gate for one edge through the
+address compare, as for any other address, because the read data register
+is clocked behind it. This cannot be avoided without moving the read
+register to the always-on clock, so reads in blanking add the status
+region's clock power for those edges. The idle power check measures a
+blanking window that holds a STATUS read. Software that polls in blanking
+must keep the address held at 0x1F between polls, since every change of the
+address opens the gate again. A read must open no gate other than the
+status gate, because the idle power limit (project checks chapter, section
+4.3) relies on the others staying closed in blanking. Bits 8 + s come from the stream's free count in the
 frame queue and the frame state of the merge, both behind gates. Those
 registers hold while their gates are closed and change only at edges that
 the packetizer or egress gate passes, and the status gate passes the edge
 after each of them. Bit 16 comes from the express ingress on the ungated
 clk_mac. A read therefore returns the bits of section 4.2 whether the gates
-are open or closed, and no gate is opened for it. A read whose address stays
-at 0x1F follows the bits by the same rule. In blanking, with the queue and
-egress gates closed, bits 8 + s and 16 read zero.
+are open or closed, and no gate other than the status gate is opened for it.
+A read whose address stays at 0x1F follows the bits by the same rule. In
+blanking, with the queues drained, bits 8 + s and 16 read zero.
 
 The outcome where two events on one bit meet at one edge is given below. A
 read and a change at one edge are covered in section 8.
@@ -608,8 +622,10 @@ Express queue read and write               A word can be read from the cycle
 Configuration frame and rst_rx_n           Committed frames apply, others
                                            are dropped.
 Configuration frame and rst_mac_n          All are dropped, registers reset.
-Status read and counter event or STATUS    The read returns the old value.
-change, same edge
+Status read and counter event or STATUS    A change at the edge that
+change, same edge                          registers the address is seen. A
+                                           change at the next edge, which
+                                           loads sts_rdata, is not.
 Two writes to one register in one frame    The later value stays.
 STREAM_CTRL write and a line in progress   The line finishes with the old
                                            settings.
