@@ -15,6 +15,7 @@ include flow/backend.mk
 -include model/model.mk
 -include tb/sweep/sweep.mk
 include scripts/checks.mk
+-include eco/eco.mk
 
 # =============================================================================
 # Function
@@ -39,11 +40,12 @@ ci:
 
 # The project's checks run beside sign-off, whatever its verdict, each one
 # even where another fails (-k), and either failure fails the target. The
-# release bars leave nothing open.
+# release bars leave nothing open and compare the figures with
+# runs/signoff.csv, which only a run of its own may write (--record).
 signoff: handoff signoff/ctb.sources.toml
 	mkdir -p build; \
 	$(MAKE) -k checks checks-cases checks-view-cases > build/checks.log 2>&1 & checks_pid=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --release; verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release; verdict=$$?; \
 	wait $$checks_pid; checks=$$?; cat build/checks.log; \
 	echo "project checks: exit $$checks"; \
 	test $$verdict -eq 0 -a $$checks -eq 0
