@@ -322,9 +322,10 @@ merge reads word j of a frame (j of 2 or more) at edge p + 4j + 3, with p and
 the word numbers as in section 7. A frame of n words (n of 3 or more) queued
 alone therefore clears bit 16 at edge p + 4n - 1, at which its last word is
 read. After an underrun counted in EXPRESS_UNDERRUNS at edge c, the
-ingress steps over the rest of the frame one word per edge. The first step
-comes between edges c + 1 and c + 4, and each word is stepped over no
-earlier than the second edge after its handshake. Bit 16 therefore stays set
+ingress steps over the rest of the frame one word per edge. Where the rest
+is already in the queue, the first step comes between edges c + 1 and c + 4.
+A word taken later is stepped over no earlier than the second edge after its
+handshake. Bit 16 therefore stays set
 while the source delivers the rest one word per cycle, and clears at the
 edge of the step over the word with tlast, unless a word of a later frame has
 been taken. The words discarded after rst_mac_n alone, up to and including
