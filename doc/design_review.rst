@@ -299,3 +299,69 @@ included. On the routed run r19 the idle share was 16.8%. The always-on
 tap's sinks ended at 2.404 to 3.157 ns, inside the domain's range, and
 pcs_tx_hold's register at 2.625 ns, 19 ps after the latest output flip-flop
 and 25 ps beyond the window, which stays open in the trunk report.
+
+6. Review of ECO 1
+==================
+
+ECO 1 adds the queue bits of STATUS (interface specification, sections 4.2
+and 4.3). Its text was reviewed before its RTL, from the requirements, the
+changed interface text and the status and queue chapters alone, apart from
+the change's writing. The cases below were worked through it edge by edge:
+a read in the cycle that a stream's first word is taken and in the cycle
+that its last byte leaves, with and without pcs_tx_hold, a frame preempted
+with its rest queued and an express frame between its fragments, an express
+frame dropped by an underrun, a read in blanking with every queue drained,
+each domain's reset alone with a frame queued and a read in the first cycle
+after rst_mac_n, a build at STREAMS = 4, and software's own use of the bit
+before it disables a stream or rewrites its template. The findings are
+listed below.
+
+======  ========  ============================================  =============================================  ==========================
+Case    Severity  Failing case                                  Fix                                            Covered by
+======  ========  ============================================  =============================================  ==========================
+E1-1    serious   A line of the stream that is still in the     Kept as ECO 1 defines the bit, which is the    not covered: no bench run
+                  line buffer or waits for queue room sets no   queue's own state. The text now says that the  can show a line that the
+                  bit, so software that rewrites the template   bit shows the queues only and that such a      bit does not promise to
+                  at the first zero read changes the settings   line takes the settings in force when it       show
+                  of a line accepted before the write           starts. Covering the line buffer needs a
+                                                                count of accepted lines per stream across
+                                                                the clock crossing, a new register that is
+                                                                not part of this ECO
+E1-2    serious   The status chapter still gave STATUS as the   The status chapter's read path and wake        bench ``express``, address
+                  map bit alone, and its wake table had no      table name the new bits and the wake term of   held at 0x1F through
+                  term for the express queue, so a read with    the express queue                              express traffic
+                  the address held would miss bit 16 for
+                  several edges
+E1-3    minor     The edge at which bit 16 clears was stated    One rule: a word leaves at the edge of its     bench ``express``,
+                  two ways (p + 4n against the last word's      read or step-over, so n words clear the bit    ``underrun``
+                  read at p + 4n - 1, and one edge after the    at p + 4n - 1 and an underrun tail at the
+                  step over the tlast word)                     step over its tlast word
+E1-4    minor     The read after rst_mac_n counted edge r from  r is the first edge with the clk_mac logic     bench ``reset_mac``
+                  the port, and bit 16 was said to read zero    out of reset, and bit 16 follows section 4.2
+                  although a source between frames may hand     from it, zero only through the discarded
+                  over a word at the first edge                 words
+E1-5    minor     With pcs_tx_hold high the text named the      The count edge is the one after the edge that  bench ``hold``
+                  edge that puts the last FCS byte on the lane  puts the second-to-last FCS byte on the lane,  with holds over the last
+                  as the count edge, which it is not            and the last byte follows                      FCS bytes
+E1-6    minor     Section 8 said a read returns the old value   Section 8 names the edges: a change at the     bench ``express``
+                  when a bit changes at the same edge, while    address edge is seen, one at the data edge is
+                  section 4.2 said a change at the address      not
+                  edge is seen
+E1-7    minor     The text said both that a read opens the      Every change of the read address opens the     ``make idle-power`` with a
+                  status gate and that no gate opens, and a     status gate for one edge. Software that polls  STATUS read in blanking
+                  host that changes the address every cycle in  in blanking keeps the address at 0x1F. The
+                  blanking keeps that gate open                 idle check measures a blanking read
+E1-8    minor     With IDLE_SLOPE at zero a stream's frames     The text says that frames leave only while     not covered by a run: a
+                  never leave, so software that clears it       IDLE_SLOPE is above zero, so software clears   software sequence
+                  first waits for the bit forever               it after the bit reads zero
+======  ========  ============================================  =============================================  ==========================
+
+Cases 1 to 10 of the review that the text decided correctly were the read
+in the take cycle and in the count cycle, the preempted frame, the underrun,
+the blanking read, each reset alone, STREAMS = 4 and the same-edge table.
+
+The bench patch of ECO 1 checks the bits on every cycle with the status
+address held at 0x1F, from port events alone, in the ``express``, ``hold``,
+``preempt``, ``underrun``, ``reset_mac`` and ``workload`` runs. On the
+unpatched RTL its checks fail in five runs, and on the patched copy every
+run passes. Coverage and mutants were not yet run on the patched copy.

@@ -313,9 +313,9 @@ discarded after rst_mac_n alone (section 7), and leaves it at the edge at
 which the merge reads it or the ingress steps over it after an underrun. A
 word taken at the edge at which the last word leaves keeps the bit set. The
 bit clears when the queue is empty, which comes before the last bytes of the
-frame are on the lane. Each edge that changes the fill level also opens the
-status gate for the next edge, so that a read whose address stays at 0x1F
-follows the bit.
+frame are on the lane. While the express source offers a word (exp_tvalid
+high) or the queue holds one, the status gate is open for the next edge, so
+that a read whose address stays at 0x1F follows the bit.
 
 With the lane not held and the source keeping to the rule of section 7, the
 merge reads word j of a frame (j of 2 or more) at edge p + 4j + 3, with p and

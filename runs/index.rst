@@ -42,6 +42,7 @@ r25     8e2b3ad  signoff   0.243    0.000     0.021     0         0       1,014,
 r26     040e49d  eco       failed   -         -         0         0       1,008,699    r26_eco.rst
 r27     aac8723  signoff   0.320    0.000     0.046     0         0       1,009,775    r27_signoff.rst
 r28     f403979  signoff   0.287    0.000     0.050     0         0       1,009,913    r28_signoff.rst
+r29     659b826  checks    -        -         -         0         -       1,009,913    r29_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that

@@ -11,6 +11,7 @@ TRUNK_SPEF     ?= $(CHECKS_FLOW)/handoff/ctb_{corner}.spef
 TRUNK_ROUTED   ?= $(CHECKS_FLOW)/route.odb
 TRUNK_THREADS  ?= 4
 POWER_SPEF     ?= $(CHECKS_FLOW)/finish.spef
+CHECKS_DESIGN  ?= design.json
 VIEW_CORNERS   ?= slow typical fast
 VIEW_REPORTS   ?= $(CHECKS_FLOW)/reports
 
@@ -29,7 +30,7 @@ checks-view-cases: liberty-check-case
 # Checks
 # =============================================================================
 four-state:
-	python3 scripts/four_state_sim.py --out $(CHECKS_BUILD)/four_state
+	python3 scripts/four_state_sim.py --design $(CHECKS_DESIGN) --out $(CHECKS_BUILD)/four_state
 
 scan-shift:
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
@@ -40,7 +41,8 @@ trunk-report:
 	    --threads $(TRUNK_THREADS) --out $(CHECKS_BUILD)/trunk_report --table $(CHECKS_BUILD)/trunk_report.rst
 
 idle-power:
-	python3 scripts/idle_power.py --odb $(CHECKS_ODB) --spef $(POWER_SPEF) --out $(CHECKS_BUILD)/idle_power
+	python3 scripts/idle_power.py --odb $(CHECKS_ODB) --spef $(POWER_SPEF) --design $(CHECKS_DESIGN) \
+	    --out $(CHECKS_BUILD)/idle_power
 
 liberty-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/liberty_$(corner)_model.txt)
 	python3 scripts/views/compare_liberty.py --reports $(VIEW_REPORTS) --corners $(VIEW_CORNERS) \

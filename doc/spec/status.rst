@@ -82,7 +82,9 @@ Status address  reg_rd_addr         Data
                                     reg_rd_data not used
 0x1E            0x1F                MAC_CTRL, bits [2:0]
 0x1F            0x1F                STATUS, map_valid through a two-flop
-                                    synchronizer and one more register
+                                    synchronizer and one more register, and
+                                    from ECO 1 the queue bits
+
 0x20 + a        a                   Register a, zero for a = 3 + 4s
 ==============  ==================  ================================================
 
@@ -92,6 +94,15 @@ at its last select. WAIT_LIMIT comes straight from its register in
 config_registers into the counter multiplexer, in the word that was reserved
 before it. STATUS is read from a copy of the synchronized map_valid taken
 one clk_mac edge later on the ungated clk_mac (section 4).
+
+ECO 1 adds the queue bits of STATUS in a unit of its own, status_queue,
+which is pure logic on existing registers. For each stream it takes the free
+count of the frame queue (words taken and not yet read) and the merge
+sequencer's state (a frame picked, open, preempted, in its FCS bytes, or
+counted in FRAMES_SENT at this edge), and for the express queue its fill
+level. Its word is ANDed with the decode of address 0x1F and joins the read
+value with an OR after the last select, so the slowest path from the
+address register gains one gate.
 
 4. Status gate
 ==============
@@ -116,6 +127,8 @@ Line-start event (start toggle seen on         LINE_TIME_LOW and LINE_TIME_HIGH 
 clk_mac and not yet taken)                     edge
 The synchronized map_valid differs from the    The STATUS copy changes at that edge
 STATUS copy
+exp_tvalid high, or the express queue not      Bit 16 of STATUS can change at that edge
+empty                                          (ECO 1)
 =============================================  ==============================================
 
 status_tail is an always-on 2-bit count, set to 3 at every edge at which
@@ -124,6 +137,17 @@ second synchronizer stages change at the third edge after a crossing Gray
 count changes, at the latest, and the tail keeps the gate open for three
 edges beyond that, so the read register always takes the settled count
 before the gate closes.
+
+The queue bits for the streams need no term of their own. The free counts
+change only at edges that the packetizer or egress wake opens, and the
+sequencer only at egress edges, and both wakes are terms of control_enable,
+so the status gate passes the edge after each change. The express fill
+level can change only while the source offers a word or the queue holds
+one, and the term is those two alone. A term of the change itself would
+start at exp_tvalid with the port's 4.0 ns input delay and pass the
+ingress's next-level logic, which missed setup at the enable flip-flop by
+2.55 ns in a trial of the ECO on the released layout. The term costs no
+power in blanking, when both are low.
 
 The STATUS copy exists only for this term. The synchronizer's first stage
 is inside the synchronizer wrapper and cannot feed a wake, so the copy adds
