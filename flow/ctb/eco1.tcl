@@ -275,6 +275,7 @@ exec openroad -exit -no_init -threads 1 flow/ctb/extract.tcl >@ stdout 2>@ stder
 read_extracted eco1_round1
 global_route -start_incremental
 set before [cell_states]
+set ::slew_buffers 0
 set slew_fixes [buffer_slew_violators]
 count_line slew_buffers $slew_fixes
 if {$slew_fixes} {
