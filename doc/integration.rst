@@ -6,9 +6,9 @@ Cadair-CTB integration notes
 and power grid, routed on Metal2 to TopMetal1. TopMetal2 is left to the chip,
 which feeds the block's supplies from it. Ports and registers are specified
 in the interface specification. The outline is fixed by the specification's
-limits. The other figures come from r22, the run of release 1.1, which
-passed the sign-off command in both modes. The block is not signed off,
-because the project's clock tree check fails on it (section 9).
+limits. Every figure below comes from r30, the run of release 1.3 (commit
+3cae858), which passed the sign-off command with its release bars in both
+modes and every check of the project, so the block is signed off.
 
 1. Outline and pins
 ===================
@@ -16,7 +16,7 @@ because the project's clock tree check fails on it (section 9).
 The block is 2,375.52 x 1,583.82 um, as in every run from commit 0cea417 on.
 Every signal pin is a 0.20 x 0.72 um rectangle on the block's edge, on
 Metal3 on the east and west edges and on Metal4 on the north and south
-edges. The pin groups of r22 are listed below, with the centre of each pin
+edges. The pin groups of r30 are listed below, with the centre of each pin
 along the edge counted from the south-west corner.
 
 =====================================  ======  ==========  =====  ======================
@@ -58,16 +58,24 @@ exp_tkeep[0] reaches no cell and carries neither figure.
 VDD and VSS are the block's TopMetal1 straps, which are also its supply pins
 in the LEF (USE POWER and USE GROUND). The straps run north to south between
 y = 10.71 and 1,573.11 um, 2.2 um wide, with VDD and VSS alternating every
-37.8 um. There are 31 VDD and 31 VSS straps in r22.
+37.8 um. There are 31 VDD and 31 VSS straps.
 
 The chip's TopMetal2 straps must cross the block every 200 um, at y = 111.34
 um and every 200 um above it up to 1,511.34 um, and be joined to every
 TopMetal1 strap of their net at each crossing. The static drop was computed
 with exactly these feed points, 248 on each net, which are listed in the
 sign-off configuration's source file. The specification allows 3% static
-drop on each rail of this flat block, taken from the feed points. On r22 the
-worst drop is 0.128% (1.54 mV) on VDD, at 22.04 mW. The chip's own grid up to the
-feed points is not part of these figures.
+drop on each rail of this flat block, taken from the feed points. The drop of
+r30 at the sign-off power of section 6 is given below.
+
+=====  ==========  ========  ===========================================
+Rail   Worst drop  Share     Place
+=====  ==========  ========  ===========================================
+VDD    4.48 mV     0.374%    clkbuf_tree_300 (1,479.32, 301.95 um)
+VSS    1.35 mV     0.113%    output6638 (2,363.01, 820.47 um)
+=====  ==========  ========  ===========================================
+
+The chip's own grid up to the feed points is not part of these figures.
 
 3. Clocks and resets
 ====================
@@ -88,8 +96,25 @@ clk_rx   north   7.999 ns        Receive MAC clock, 125 MHz +-100 ppm
 
 clk_mac must be taken to the east pin from the same point as the PCS's own
 clock, because the byte lane budgets count from the clk_mac pin (section 5).
-The block's clock insertion from each pin is given in the Liberty views as
-the clock tree path of that pin.
+
+The clock insertion from each pin is given in the Liberty views as the
+clock tree path of that pin, the earliest and latest arrival at the block's
+sinks for a rising edge at the pin. The chip's clock tree must allow for it
+where it balances the block against its own registers. The figures of
+release 1.3 are listed below in ns.
+
+=======  ==============  ==============  ==============
+Clock    Slow            Typical         Fast
+=======  ==============  ==============  ==============
+clk_mac  2.071 to 2.636  1.322 to 1.663  0.891 to 1.180
+clk_csi  1.483 to 1.998  0.987 to 1.273  0.692 to 0.867
+clk_rx   2.059 to 2.526  1.294 to 1.621  0.866 to 1.103
+=======  ==============  ==============  ==============
+
+For comparison, the project's trunk report takes the mean of each sink's
+early and late arrival under the 5% derate, which gives 2.147 to 2.660 ns for clk_mac, 1.567 to
+2.028 ns for clk_csi and 2.153 to 2.578 ns for clk_rx at the slow corner
+(``runs/r30_trunk_report.rst``).
 
 3.2 Resets
 ----------
@@ -119,8 +144,8 @@ directly.
 4. Test
 =======
 
-Scan has eight chains from scan_in[7:0] to scan_out[7:0]. Its chain lengths
-in r22 are listed below. Lockup latches join segments on different clock
+Scan has eight chains from scan_in[7:0] to scan_out[7:0]. Their lengths in
+r30 are listed below. Lockup latches join segments on different clock
 branches and hold no scan bit.
 
 =====  =======  =====  =======
@@ -137,7 +162,7 @@ Chain  Clock    Flops  Lockups
 =====  =======  =====  =======
 
 The chains hold 8,929 flip-flops, and the longest holds 1,418. The scan
-shift check passed every chain on r22 in 1,482 shift cycles.
+shift check passed every chain on r30 in 1,482 shift cycles.
 In shift both scan_en and test_mode are held high and all three clocks run
 at 25 MHz (40 ns). test_mode bypasses the reset synchronizers and turns the
 SRAM macros off, so their BIST ports are tied off and memory test is left to
@@ -155,8 +180,9 @@ views of each are given below.
 ==========  =================  ====================================================
 Mode        SDC                Liberty
 ==========  =================  ====================================================
-Functional  ``ctb_func.sdc``   ``ctb_slow.lib``, ``ctb_typical.lib``,
-                               ``ctb_fast.lib``
+Functional  ``ctb_func.sdc``   ``ctb_slow_late.lib``, ``ctb_slow_early.lib``,
+                               ``ctb_typical_late.lib``, ``ctb_typical_early.lib``,
+                               ``ctb_fast_late.lib``, ``ctb_fast_early.lib``
 Scan shift  ``ctb_shift.sdc``  none. The block is timed flat in this mode, from
                                the netlist and the SPEF of the corner
 ==========  =================  ====================================================
@@ -176,20 +202,23 @@ pcs_tx_hold therefore arrives by 7.6 ns and the outputs are due 2.8 ns
 before the next edge. On the hold side the earliest change of pcs_tx_hold
 is taken at the PCS's edge, and an output must not change before that edge.
 At the fast and typical corners the PCS's edge is taken at the mean arrival
-of the block's own port flip-flops, no later than 2.4 ns. The PCS's edge
-that the SDC sets at each corner of r22 is given below, with the latest
-arrival of pcs_tx_hold.
+of the block's own port flip-flops, no later than 2.4 ns. These budgets
+assume that the PCS is clocked from the same clk_mac point as the block's
+pin, with its 2.4 ns of insertion at the slow corner, and that the wire
+between the block's pins and the PCS is part of the PCS's 5.2 ns. The PCS's
+edge that the SDC sets at each corner of r30 is given below, with the
+latest arrival of pcs_tx_hold.
 
 =======  ========  ==============
 Corner   PCS edge  pcs_tx_hold by
 =======  ========  ==============
 slow     2.400 ns  7.600 ns
-typical  1.722 ns  7.600 ns
-fast     1.154 ns  7.600 ns
+typical  1.471 ns  7.600 ns
+fast     0.995 ns  7.600 ns
 =======  ========  ==============
 
 If the chip's PCS is clocked elsewhere, the hold sides must be checked
-again.
+again. The byte lane has no timing exception.
 
 The other port groups are timed against the mean arrival of their domain's
 registers, with the budgets of the interface specification.
@@ -197,81 +226,89 @@ registers, with the budgets of the interface specification.
 5.3 Liberty views
 -----------------
 
-The Liberty views hold setup and hold arcs of the inputs and clock-to-output
-arcs of the outputs against clk_mac, clk_csi and clk_rx, with the PCS byte
-lane among them, and the clock tree path of each clock. scan_en and
-test_mode have no arcs, since the functional SDC holds them low.
-They were written from the functional SDC without its driving cells, one
-corner in a session, and the clocks must be propagated where they are used.
+Each corner has a late and an early view. Both hold setup and hold arcs of
+the inputs and clock-to-output arcs of the outputs against clk_mac, clk_csi
+and clk_rx, with the PCS byte lane among them, and the clock tree path of
+each clock. The late view's clock-to-output arcs give each output's latest
+change, and the early view's its earliest. scan_en and test_mode have no
+arcs, since the functional SDC holds them low. The reset ports carry setup
+arcs, which stand for the SDC's maximum delay on them.
 
-Each view was read back in OpenSTA, timed with the same SDC and its 5%
-derates, and its arcs were compared with the routed database at the same
-corner with that corner's SPEF. On r22 every timed port has its arcs on both
-sides, and every setup, hold and earliest clock-to-output figure differs by
-more than 20 ps. The differences are given below as the Liberty's figure
-less the database's.
+The chip reads the late view for setup and the latest clock-to-output, and
+the early view for hold and the earliest clock-to-output, with the clocks
+propagated and the same 5% on-chip variation derate on cell delays that the
+block's SDC sets (``set_timing_derate -early 0.95`` and ``-late 1.05``). In
+OpenSTA this is ``read_liberty -corner C -max ctb_C_late.lib`` and
+``read_liberty -corner C -min ctb_C_early.lib``. No further margin is needed
+at the block's ports.
 
-=======  ==========================  ==================  ==================
-Corner   Arc                         All ports (ns)      PCS byte lane (ns)
-=======  ==========================  ==================  ==================
-slow     Input setup                 -0.248 to -0.072    -0.201
-slow     Input hold                  -0.200 to -0.089    -0.200
-slow     Clock-to-output, latest     +0.046 to +0.104    +0.095 to +0.097
-slow     Clock-to-output, earliest   +0.071 to +0.138    +0.135 to +0.138
-typical  Input setup                 -0.155 to -0.045    -0.125
-typical  Input hold                  -0.126 to -0.055    -0.126
-typical  Clock-to-output, latest     +0.029 to +0.066    +0.062
-typical  Clock-to-output, earliest   +0.048 to +0.093    +0.092 to +0.093
-fast     Input setup                 -0.098 to -0.031    -0.084
-fast     Input hold                  -0.085 to -0.038    -0.085
-fast     Clock-to-output, latest     +0.019 to +0.042    +0.040
-fast     Clock-to-output, earliest   +0.036 to +0.068    +0.066 to +0.067
-=======  ==========================  ==================  ==================
+The views start from OpenROAD's timing model of the final database, written
+in a session with one corner loaded. That model leaves the derate out of its
+setup and hold arcs, because the timer does not derate a check arc, and it
+has one clock-to-output arc per output, from the latest path. Every table is
+therefore moved by a constant, so that the views read back with the
+functional SDC give the routed database's derated figure plus 2 ps, on the
+pessimistic side. The construction and the comparison are given in the
+project checks' chapter, section 5.
 
-The model's setup and hold arcs carry no on-chip variation derate, while the
-block's SDC derates the paths behind them by 5%, and the timer does not
-derate a check arc. The chip must therefore add the setup and hold
-differences above as margin at each input, up to 0.248 ns at slow. The
-model has a single clock-to-output arc for each output, taken from the
-latest path, so the earliest change of an output comes up to 0.138 ns sooner
-than the model says. A hold check at the receiving side, the PCS among them,
-must allow for that or be timed flat. The latest clock-to-output is
-pessimistic by at most 0.104 ns. The reset ports carry setup arcs in the
-model, while the SDC bounds them with a maximum delay only. These differ by
-up to 0.167 ns in the same direction as the input setup arcs. The
-comparison is written to the flow's reports as ``liberty_check.rpt``.
+On r30 every figure of the three corners read back between 0 and 0.050 ns
+pessimistic, as listed below (``make liberty-check``, written to
+``liberty_check.rpt``).
+
+=======  ==========================  =====  ============
+Corner   Figure                      Arcs   Pessimism
+=======  ==========================  =====  ============
+slow     Input setup                 310    0.002 ns
+slow     Input hold                  296    0.002 ns
+slow     Clock-to-output, latest     102    0.002 ns
+slow     Clock-to-output, earliest   102    0.002 ns
+typical  every figure as at slow     810    0.002 ns
+fast     every figure as at slow     810    0.002 ns
+=======  ==========================  =====  ============
+
+Each count takes the rising and falling data of a port apart, and input
+setup includes the 14 maximum-delay figures of the resets. The views are
+exact only where the chip's conditions are those of the block's SDC. The
+input arcs are scalars taken with an ideal input transition, so an input
+driven with a slower edge than the SDC's sg13g2_buf_4 inside the block can
+need more setup or hold than the view gives. The output tables keep the
+model's slope with load, and were matched at the SDC's 20 fF. A chip that
+derates by other than 5% gets the difference on the clock-to-output arcs.
 
 6. Power figures
 ================
 
-Sign-off gave 22.04 mW for r22 at the typical corner, in the full-load
-window of the bench's sustained workload (``+test=workload``). The
-project's idle-power check measured 21.60 mW of standard-cell power in that
-window and 3.65 mW in vertical blanking, a share of 16.9% against the
-specification's 18%. The blanking window covers 2,500 clk_mac cycles after
-the link has gone quiet.
+Sign-off gave 21.09 mW for r30 at the typical corner, in the full-load
+window of the bench's sustained workload (``+test=workload``): 16.05 mW
+internal, 5.02 mW switching and 0.02 mW leakage, with 10.32 mW in the clock
+network and 0.61 mW in the macros. The project's idle-power check measured
+20.65 mW of standard-cell power in that window and 3.60 mW in vertical
+blanking, a share of 17.4% against the specification's 18%. The blanking
+window covers 2,500 clk_mac cycles after the link has gone quiet.
 
-In blanking the clock network draws 2.10 of the 3.65 mW. The always-on part
-of each clock tree keeps running and takes 2.05 mW of it, while the 13 gated
-trees take 0.05 mW together. The largest rows of the check's clock table are
-given below.
+The clock network draws 10.46 mW at full load and 2.05 mW in blanking. The
+always-on part of each clock tree keeps running and takes 2.01 mW of it in
+blanking, while the gated trees below the 13 regional gates take 0.04 mW
+together. The check's clock table, summed by tree and cell kind, is given
+below.
 
-=================  ======  =====  =============
-Tree               Cells   Count  Blanking (mW)
-=================  ======  =====  =============
-clk_mac always-on  buffer  283    1.031
-clk_mac always-on  pad     46     0.257
-clk_mac always-on  trunk   5      0.210
-clk_csi always-on  buffer  64     0.161
-clk_rx always-on   buffer  6      0.107
-clk_mac always-on  gate    35     0.067
-All clock trees                   2.102
-=================  ======  =====  =============
+====================  ======  =====  ==============  =============
+Tree                  Cells   Count  Full load (mW)  Blanking (mW)
+====================  ======  =====  ==============  =============
+clk_mac always-on     buffer  317    0.980           1.000
+clk_mac always-on     trunk   6      0.295           0.295
+clk_mac always-on     pad     75     0.295           0.295
+clk_mac always-on     gate    35     0.096           0.067
+clk_csi always-on     all     75     0.307           0.199
+clk_rx always-on      all     16     0.155           0.155
+Gated trees           buffer  2,886  6.203           0.041
+Gated trees           pad     533    1.787           0.000
+Gated trees           gate    212    0.344           0.000
+All clock trees                      10.461          2.052
+====================  ======  =====  ==============  =============
 
-The 46 pads on the always-on part of clk_mac are the chains ahead of the
-regional gates and of the always-on tap (45), and pcs_tx_hold's one. Moved
-behind their gates, the gates' chains would stop in blanking (about 0.2 mW).
-That was not tried.
+The 75 pads on the always-on part of clk_mac are balancing pads ahead of the
+regional gates and inside the always-on taps.
 
 7. Views
 ========
@@ -279,28 +316,30 @@ That was not tried.
 ``make handoff`` writes the views below from the final database into the
 flow's hand-off folder. Each was checked as its last column says.
 
-==================  ======================================  ========================================
-View                Content                                 Checked with
-==================  ======================================  ========================================
-``ctb.gds``         Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r22)
-                    and SRAM layouts merged, top cell ctb
-``ctb.lef``         Abstract with pins, supply straps,      ``abstract_lef.py`` (r22): outline,
-                    obstructions and antenna areas          every pin on an edge, supplies on
-                                                            TopMetal1 only, nothing on TopMetal2,
-                                                            every cell on a port net found in the
-                                                            cell LEF
-``ctb_*.lib``       Functional timing model at slow,        Read back in OpenSTA and compared with
-                    typical and fast                        the database (r22, section 5.3)
-``ctb.v``           Netlist with scan, without fill         Scan shift check (r22). Sign-off's gate
-                                                            simulation and RTL match ran on the
-                                                            same database (r22)
-``ctb_pg.v``        The same netlist with VDD and VSS       Written in the same session as
-                    connections                             ``ctb.v``. Not checked on its own
-``ctb_*.spef``      Parasitics at slow, typical and fast    Read by the Liberty sessions. Not
-                                                            compared with sign-off's own extraction
-``ctb_func.sdc``,   Constraints of each mode, as committed  Sign-off's constraint checks on the
-``ctb_shift.sdc``   with a header of corner figures         committed files (r22)
-==================  ======================================  ========================================
+====================  ======================================  ========================================
+View                  Content                                 Checked with
+====================  ======================================  ========================================
+``ctb.gds``           Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r30)
+                      and SRAM layouts merged, top cell ctb
+``ctb.lef``           Abstract with pins, supply straps,      ``abstract_lef.py`` (r30): outline,
+                      obstructions and antenna areas          every pin on an edge, supplies on
+                                                              TopMetal1 only, nothing on TopMetal2,
+                                                              every cell on a port net found in the
+                                                              cell LEF
+``ctb_*_late.lib``    Functional timing views at slow,        ``make liberty-check`` (r30, section
+``ctb_*_early.lib``   typical and fast, late and early        5.3), and its case with one optimistic
+                                                              arc, which fails as it must (r30)
+``ctb.v``             Netlist with scan, without fill         Scan shift check (r30). Sign-off's gate
+                                                              simulation and RTL match ran on the
+                                                              same database (r30)
+``ctb_pg.v``          The same netlist with VDD and VSS       Written in the same session as
+                      connections                             ``ctb.v``. Not checked on its own
+``ctb_*.spef``        Parasitics at slow, typical and fast    Read by the views' sessions and the
+                                                              project's checks. Not compared with
+                                                              sign-off's own extraction
+``ctb_func.sdc``,     Constraints of each mode, as committed  Sign-off's constraint checks on the
+``ctb_shift.sdc``     with a header of corner figures         committed files (r30)
+====================  ======================================  ========================================
 
 The slow and fast SPEF are the nominal extraction with the capacitance scaled
 by 1.12 and 0.88, as sign-off scales it. The typical SPEF is the nominal
@@ -314,28 +353,30 @@ specification, section 7. The configuration frames come from the receive
 MAC on clk_rx with the destination address 02-43-54-42-00-01 and EtherType
 0x88B5, at least 2 us apart.
 
-9. Open items
-=============
+9. Changes after hand-off
+=========================
 
-The block is not signed off. On r22 the sign-off command passed every
-check in both modes. The project's trunk report fails, and its idle-power,
-scan shift and four-state checks pass. The open items on r22 are listed
-below.
+The block holds no spare cells. Every site that no cell needs holds fill, so
+a functional change after hand-off must place new cells on freed fill sites
+and is an all-layer ECO, with new base layers, and not a metal-only one. The
+chip must then take a new GDS, netlist, LEF and Liberty views of the block.
+
+10. Open items
+==============
+
+The block is signed off. The items below stay open on r30 without failing
+a check.
 
 =============================  ====================================================
-Item                           State on r22
+Item                           State on r30
 =============================  ====================================================
-clk_mac insertion and skew     2.394 to 3.273 ns against 2.7 ns, skew 0.880 ns
-(slow)                         against 0.6 ns. clk_csi skew 0.648 ns, clk_rx
-                               skew 0.675 ns
-PCS port flip-flops (slow)     2.585 to 2.604 ns for the outputs and 2.709 ns for
-                               pcs_tx_hold, against 2.2 to 2.6 ns
-Liberty views                  Setup and hold arcs without derate, to be widened by
-                               up to 0.248 ns at slow, and a single clock-to-output
-                               arc per output, whose earliest change comes up to
-                               0.138 ns sooner (section 5.3)
 LEF antenna figures            The abstract's areas leave out the block's own wire
                                on each port net (section 1)
 DRC density                    Sign-off's DRC did not check density, and the fill
-                               was not measured against the kit's density rules
+                               was not measured against the kit's density rules.
+                               The SRAM macros are black boxes in it
+Liberty views                  Exact at the SDC's input transition and output
+                               load only (section 5.3)
+Surviving mutants              Four of 50 mutants survive the bench (design
+                               review, W-10)
 =============================  ====================================================

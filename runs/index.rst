@@ -43,10 +43,13 @@ r26     040e49d  eco       failed   -         -         0         0       1,008,
 r27     aac8723  signoff   0.320    0.000     0.046     0         0       1,009,775    r27_signoff.rst
 r28     f403979  signoff   0.287    0.000     0.050     0         0       1,009,913    r28_signoff.rst
 r29     659b826  checks    -        -         -         0         -       1,009,913    r29_signoff.rst
+r30     3cae858  signoff   0.287    0.000     0.050     0         0       1,009,913    r30_signoff.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
 passed. It is written by ``signoff run --record`` and read by its record
-check. Run r28, the run of release 1.2, wrote it. Runs r19 and r21 wrote
+check. Run r28, the run of release 1.2, wrote it. Run r30, the release run of
+release 1.3, was compared with it by the record check and passed, since a
+release run may not write it. Runs r19 and r21 wrote
 their own figures in their clones, and they were not copied, since those
 runs failed.

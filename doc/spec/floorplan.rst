@@ -327,7 +327,7 @@ set_case_analysis      test_mode and scan_en                           The mode'
 6.1 Stages
 ----------
 
-Each stage runs ``openroad -exit -no_init -threads 4`` (Yosys for
+Each stage runs ``openroad -exit -no_init -threads 8`` (Yosys for
 synthesis) from the repository root, reads the previous stage's database and
 writes build/flow/ctb/STAGE.odb, with its log in logs/ and its reports in
 reports/. make reruns a stage when the sha256 of its inputs changes, which
@@ -392,6 +392,29 @@ scan_chains    8 chains, chain k from scan_in[k] to scan_out[k] on one clock (0 
 ``make check-floorplan-case`` runs the check on
 tests/cases/floorplan_pin_side.json, a set of facts with pcs_tx_hold on the
 west edge, and passes only when the check fails on that pin.
+
+6.3 Repeatability
+-----------------
+
+A rebuild from a clean checkout gives the same databases, and so the same
+figures, as the run that it repeats, when three things hold: the commit is the
+same, the tools are the same builds (OpenROAD 26Q2, Yosys 0.69 with its
+built-in read_slang, and the kit's ihp-sg13g2 0.3.0), and the thread counts
+are those that the Makefiles fix. Those counts are 8 for every OpenROAD stage
+and hand-off session (``FLOW_THREADS``), 4 for each trunk report session
+(``TRUNK_THREADS``) and 8 for the sign-off command (``SIGNOFF_CORES``).
+OpenROAD's parallel steps are not known to give the same result at another
+thread count, so the counts must not be changed for a rebuild. Neither tool
+documents its results as repeatable, so this rests on the runs below rather
+than on a guarantee.
+
+Runs r29 and r30 (commits 659b826 and 3cae858) repeated run r28 (commit
+f403979), whose stages up to the final database are the same. Every stage
+database, the final DEF and the netlist were equal byte for byte, the stage
+logs equal but for their run times, and the trunk report equal line for
+line (runs/r29_signoff.rst and runs/r30_signoff.rst). The clock stage of release 1.0
+had built slightly different trees from one placed database in runs r15 to
+r17. That stage has since been replaced, and the cause was not traced.
 
 7. Results
 ==========

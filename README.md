@@ -9,60 +9,78 @@ control processor by IEEE 802.3br frame preemption, and drives the
 1000BASE-T1 PCS one byte per 125 MHz clock. It is one flat block, `ctb`, in
 IHP SG13G2, with eight SRAM macros and a gated clk_mac trunk.
 
-![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r28_signoff.png)
+![ctb after routing: macros in blue, cell density in grey, clock gates in red](runs/r30_signoff.png)
 
-*Run r28 (RTL 864b144, flow and constraints f403979), 2,376 x 1,584 um, from `make signoff` on a clean checkout (runs/r28_signoff.rst).*
+*Run r30 (RTL 864b144, flow and constraints 3cae858), 2,376 x 1,584 um, from `make signoff` on a clean checkout (runs/r30_signoff.rst).*
 
-**Status: release 1.2, signed off.** Run r28 is `make signoff` of commit
-f403979 from a clean checkout with an empty build folder, which took
-10,009 s (2 h 47 min). The sign-off command gave SIGNOFF PASS for ctb in both
-modes, with all 28 checks passed, and the project's own checks passed: the
-trunk report (every clock limit met), idle power (17.4% of full load), scan
-shift and the four-state check. The views of the release are those that
-`make handoff` built from r28's database. The commits after f403979 change
-only documents and run records. The RTL is frozen at commit 864b144
-(specification, section 9). Release 1.1 (commit af20bd3, run r22) passed
-the sign-off command but missed the clock tree's limits, and release 1.0
-(commit bf9e866, run r17) was the first release that passed the sign-off
-command.
+**Status: release 1.3, signed off.** Run r30 is `make signoff` of commit
+3cae858 from a clean checkout with an empty build folder and the lock in
+place, with the sign-off command's release bars (`--release`). It took
+8,902 s (2 h 28 min). The sign-off command gave SIGNOFF PASS for ctb in both modes, with
+all 30 checks passed, the lock check among them, and the project's own
+checks passed: the trunk report (every clock limit met), idle power (17.4% of
+full load), scan shift, the four-state check and the Liberty view check. Its
+stage databases are byte for byte those of release 1.2 (run r28), as were
+those of run r29, an earlier release run whose sign-off step stopped on its
+options (runs/r29_signoff.rst, runs/r30_signoff.rst). The views of the
+release are those that `make handoff` builds from r30's database, and its
+trunk report is `runs/r30_trunk_report.rst`. The commits after 3cae858
+change documents and run records and add the files of ECO 1, which no stage
+of the release reads. The RTL is frozen at commit 864b144 (specification,
+section 9). Release 1.2 (commit f403979, run r28) was the first signed-off
+release. Its Liberty views were optimistic by up to 0.255 ns against the
+routed database, which release 1.3 corrects.
 
 ## Targets and results
 
-The figures below come from run r28 at commit f403979 unless the last column
-names another run. Runs are recorded under `runs/`, and every open item
-stands in `signoff/pending` with its figure and cause.
+Every figure below comes from run r30 at commit 3cae858, from the sign-off
+command's report or the project's checks in the same run. Runs are recorded
+under `runs/`, and `signoff/pending` lists no open item.
 
-| Target | Limit | Measured | State | Run |
+| Target | Limit | Measured | State | Source in r30 |
 |---|---|---|---|---|
-| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload`, r28 |
-| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | met | bench `express`, `idle_express`, r28 |
-| Bench runs, RTL | all pass | 17 of 17 items | met | signoff r28 |
-| Bench on both netlists (gatesim) | all pass | 24 of 24 items | met | signoff r28 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.87% of branches (r22); passed again on the same RTL and bench | met | signoff r22, r28 |
-| Mutants caught, all and control logic | 85% and 70% | 93% (28 of 30) and 90% (18 of 20) in r22; r28 passed with the same survivors (0, 11, 94, 98), listed in W-10 | met | signoff r22, r28 |
-| Equivalence, structure | pass | pass | met | signoff r28 |
-| Crossings | every crossing listed | pass | met | signoff r28 |
-| Setup, func, slow corner | at least 0 | 0.287 ns | met | signoff r28 |
-| Hold, func and shift, all corners | at least 0 | 0.050 ns at worst (func, fast) | met | signoff r28 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass | met | signoff r28 |
-| Clock slew | at most 150 ps at typical | pass (22 of 22 clock items) | met | signoff r28 |
-| Antenna | no violation | pass | met | signoff r28 |
-| Routing | no marker, open or short | pass | met | signoff r28 |
-| Placement, grid, parasitics | clean | clean | met | signoff r28 |
-| LVS | clean | clean | met | signoff r28 |
-| DRC | clean | clean (density not checked, SRAM macros as black boxes) | met | signoff r28 |
-| Static IR drop per rail | at most 3% | pass | met | signoff r28 |
-| Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,396 um2 (2,375.52 x 1,583.82 um), 3:2 within a site | met | r28 |
-| Utilization after routing | 53% | 54.7% | met | r28 |
-| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 2.660 ns, clk_csi 2.028, clk_rx 2.578 | met | trunk report r28 |
-| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 0.513 ns, clk_csi 0.461, clk_rx 0.425 | met | trunk report r28 |
-| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.313 to 2.364 ns, pcs_tx_hold's 2.491 ns | met | trunk report r28 |
-| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.462 ns, hold 0.462 ns at worst | met | trunk report r28 |
-| Idle standard-cell power in blanking | at most 18% of full load | 17.4% (3.60 of 20.65 mW) | met | `make idle-power` r28 |
-| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` r28 |
-| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state` r28 |
-| Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, RTL 864b144 |
-| Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 |
+| Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | met | bench `workload` |
+| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | met | bench `express`, `idle_express` |
+| Bench runs, RTL | all pass | 17 of 17 items | met | sign-off `bench` |
+| Bench on both netlists | all pass | 24 of 24 items | met | sign-off `gatesim` |
+| Coverage | 90% of lines and branches | 100% of lines (1,901), 99.87% of branches (771 of 772) | met | sign-off `coverage` |
+| Mutants caught, all and control logic | 85% and 70% | 93.3% (28 of 30) and 90% (18 of 20); survivors 0, 11, 94 and 98 are listed in W-10 | met | sign-off `mutants` |
+| Cells against the planned 31,000 | sign-off's bar, 1.5 times the planned count | 34,363 synthesized, 32,290 logic (1.04 times 31,000), 50,601 placed | met | sign-off `size`, `placement` |
+| Equivalence, structure | pass | pass | met | sign-off |
+| Crossings | every crossing listed | pass | met | sign-off |
+| Setup, func, slow corner | at least 0 | 0.287 ns | met | sign-off `slack` |
+| Hold, func | at least 0 | 0.176 ns slow, 0.103 ns typical, 0.050 ns fast | met | sign-off `slack` |
+| Hold, shift | at least 0 | 0.205 ns slow, 0.125 ns typical, 0.067 ns fast | met | sign-off `slack` |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | met | sign-off `electrical` |
+| Clock slew at the registers, typical | at most 150 ps | 64.5 ps | met | sign-off `clocks` |
+| Antenna | no violation | none | met | sign-off `antenna` |
+| Routing | no marker, open or short | none | met | sign-off `routing` |
+| Placement, grid, parasitics | clean | clean | met | sign-off |
+| LVS | clean | clean | met | sign-off `lvs` |
+| DRC | clean | clean, 590 rules (the kit's extra rules are left out at a release of over 10,000 cells; density not checked, SRAM macros as black boxes) | met | sign-off `drc` |
+| Static IR drop per rail | at most 3% | VDD 0.374% (4.48 mV), VSS 0.113% (1.35 mV) | met | sign-off `ir` |
+| Power at full load, typical | none | 21.09 mW (10.32 mW clock network, 0.61 mW macros) | | sign-off `power` |
+| Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,396 um2 (2,375.52 x 1,583.82 um), 3:2 within a site | met | sign-off `placement` |
+| Utilization after routing | 53% | 54.7% | met | sign-off `placement` |
+| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 2.660 ns, clk_csi 2.028, clk_rx 2.578 | met | trunk report |
+| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 0.513 ns, clk_csi 0.461, clk_rx 0.425 | met | trunk report |
+| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.313 to 2.364 ns, pcs_tx_hold's 2.491 ns | met | trunk report |
+| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.462 ns, hold 0.462 ns at worst | met | trunk report |
+| Idle standard-cell power in blanking | at most 18% of full load | 17.4% (3.60 of 20.65 mW) | met | `make idle-power` |
+| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | met | `make scan-shift` |
+| Four-state reset simulation | no unknown control output | pass, 400 cycles | met | `make four-state` |
+| Liberty views against the routed database | no arc optimistic, at most 0.05 ns pessimistic | every arc 0.002 ns pessimistic, three corners | met | `make liberty-check` |
+| Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | met | `make sweep`, RTL 864b144 (not part of r30) |
+| Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | met | `make model`, 5ac5117 (not part of r30) |
+
+The three cell counts differ in what they hold: the synthesized count is
+every cell of the synthesis netlist, the logic count leaves out its buffers
+and tie cells, and the placed count is every cell of the routed database but
+fill, so it adds the clock trees, the timing, hold and port buffers, the
+antenna diodes and the tie cells that the logic count leaves out. The
+sign-off limits give 62,000 as the planned count, twice the specification's
+31,000, so the command's bar is 93,000 cells. Against 31,000 the bar would
+be 46,500, which the 32,290 logic cells also meet.
 
 The clock tree took seven attempts. The stage of release 1.1 balanced on a
 placement estimate with Metal5's wire figures and OpenROAD's tree builder,
@@ -81,7 +99,9 @@ runs/r27_signoff.rst, and the clock chapter of the specification, section
 The specification is `doc/plan.rst` with its chapters under `doc/spec/`.
 What is seen at the ports and registers is in `doc/interface.rst`, and the
 findings of the design reviews with the runs that cover them are in
-`doc/design_review.rst`. Run records are under `runs/`.
+`doc/design_review.rst`. Chip integration's notes, with the hand-off views,
+budgets, power and open items, are in `doc/integration.rst`. Run records
+are under `runs/`.
 
 ## Tools
 
@@ -101,5 +121,5 @@ off. The Murphi models need Debian's `rumur` package.
 | `make model` | The Murphi models of the preemption merge (outside CI) |
 | `make sweep` | The queue simulation at 4 to 8 streams (outside CI) |
 | `make cts`, `make route`, `make eco`, `make finish`, `make handoff` | Clock tree, routing, timing repair on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make checks`, `make checks-cases` | The project's own checks, and each on its bad input |
-| `make signoff` | Every stage to GDS, the full sign-off run and the project's checks (hours) |
+| `make checks`, `make checks-cases` | The project's own checks, and each on its bad input (the Liberty view check's case, `make checks-view-cases`, needs the hand-off views) |
+| `make signoff` | Every stage to GDS, the full sign-off run with the release bars and the project's checks (hours) |
