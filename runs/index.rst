@@ -50,12 +50,14 @@ r31     aa92f33  eco1      0.087    0.000     -         0         0       -     
 r32     aa92f33  signoff   failed   -         -         0         0       -            r32_eco1.rst
 r33     d144c77  eco1      0.190    0.000     -         0         0       -            r33_eco1.rst
 r34     849b7f6  eco1      0.147    0.000     -         0         0       -            r33_eco1.rst
+r35     18d2037  signoff   0.195    0.000     0.051     0         0       1,014,491    r35_eco1.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
 passed. It is written by ``signoff run --record`` and read by its record
-check. Run r28, the run of release 1.2, wrote it. Run r30, the release run of
-release 1.3, was compared with it by the record check and passed, since a
-release run may not write it. Runs r19 and r21 wrote
+check. Run r28, the run of release 1.2, wrote the rows of ctb. Run r30, the
+release run of release 1.3, was compared with them by the record check and
+passed, since a release run may not write them. Run r35, the sign-off of
+ECO 1 as make builds it, wrote the rows of ctb_eco1. Runs r19 and r21 wrote
 their own figures in their clones, and they were not copied, since those
 runs failed.

@@ -51,9 +51,14 @@ final netlist, because two of their registers are stored inverted
 hold on every changed path (status read 0.190 ns in the flow's timing,
 0.141 ns before) but stopped on two slew misses that its own slew round
 left. Run r34, with one slew buffer a driver, passed every check of the
-stage (status read 0.147 ns in the flow's timing), and no sign-off has run
-on it yet (`runs/r33_eco1.rst`). Release 1.4 needs that sign-off and
-`make eco1` from a clean checkout, which has not been run.
+stage (status read 0.147 ns in the flow's timing, `runs/r33_eco1.rst`).
+Run r35 built the stage with make from an empty build folder on a new
+machine and signed it off: SIGNOFF PASS for ctb_eco1 with 30 checks, the
+frozen table unchanged, 322 cells added, none moved, 564 nets routed
+again, the status read at 0.195 ns (0.287 ns in release 1.3), and the
+project's checks passed on its database, idle power at 17.4%
+(`runs/r35_eco1.rst`). Release 1.4 needs `make eco1` from a clean checkout
+with the release bars, which has not been run.
 
 ## Targets and results
 
