@@ -8,7 +8,9 @@ which feeds the block's supplies from it. Ports and registers are specified
 in the interface specification. The outline is fixed by the specification's
 limits. Every figure below comes from r30, the run of release 1.3 (commit
 3cae858), which passed the sign-off command with its release bars in both
-modes and every check of the project, so the block is signed off.
+modes and every check of the project, so the block is signed off. Release
+1.4 adds ECO 1 (run r36, section 9), whose figures that differ are given
+there.
 
 1. Outline and pins
 ===================
@@ -362,23 +364,47 @@ and is an all-layer ECO, with new base layers, and not a metal-only one. The
 chip must then take a new GDS, netlist, LEF and Liberty views of the block.
 
 ECO 1 adds the queue bits of STATUS (interface specification, section 4.2)
-in this way. Its pins, outline, supply straps, clock tree and every placed
-cell of release 1.3 stay where they are, which the sign-off command's frozen
-check holds against release 1.3's database, so the block's LEF keeps its
-pins and the chip's floorplan does not change. The GDS, netlists, SPEF and
-Liberty views change. ``make eco1-handoff`` builds them from the ECO's
-database into ``build/eco1/flow/handoff``, and ``make handoff`` still builds
-those of release 1.3. ECO 1 is not released. The figures of this document
-are those of release 1.3.
+in this way, and release 1.4 is release 1.3 with ECO 1 (run r36). Its pins,
+outline, supply straps, clock tree and every placed cell of release 1.3 stay
+where they are, which the sign-off command's frozen check holds against
+release 1.3's database. The block's LEF of release 1.4 equals that of
+release 1.3 but for its header line, so the chip's floorplan does not
+change. The GDS, netlists, SPEF and Liberty views change. ``make
+eco1-handoff`` builds them from the ECO's database into
+``build/eco1/flow/handoff``, and ``make handoff`` still builds those of
+release 1.3 into ``build/flow/ctb/handoff``.
+
+The figures of the sections above are those of release 1.3 (r30). The main
+figures of release 1.4 are given below against them, from run r36. The
+clock latencies of the trunk report moved by at most 9 ps. The other
+figures of the sections above were not compared one by one for release
+1.4.
+
+===================================  ===================  ===================
+Figure                               Release 1.3 (r30)    Release 1.4 (r36)
+===================================  ===================  ===================
+Setup slack, func, slow (status      0.287 ns             0.195 ns
+read, the worst path)
+Hold slack, func, fast               0.050 ns             0.051 ns
+Power at full load, typical          21.091 mW            21.091 mW
+Clock network power                  10.321 mW            10.328 mW
+Idle standard-cell power             3.60 of 20.65 mW     3.60 of 20.65 mW
+                                     (17.4%)              (17.4%)
+Static IR drop, VDD                  0.374%               0.372%
+PCS port flip-flops after the pin,   2.313 to 2.364 ns    2.314 to 2.365 ns
+slow
+Placed cells (fill aside)            50,601               50,930
+Utilization after routing            54.7%                54.8%
+===================================  ===================  ===================
 
 10. Open items
 ==============
 
-The block is signed off. The items below stay open on r30 without failing
-a check.
+The block is signed off in both releases. The items below stay open on r30
+and r36 without failing a check.
 
 =============================  ====================================================
-Item                           State on r30
+Item                           State on r30 and r36
 =============================  ====================================================
 LEF antenna figures            The abstract's areas leave out the block's own wire
                                on each port net (section 1)

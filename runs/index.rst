@@ -51,6 +51,7 @@ r32     aa92f33  signoff   failed   -         -         0         0       -     
 r33     d144c77  eco1      0.190    0.000     -         0         0       -            r33_eco1.rst
 r34     849b7f6  eco1      0.147    0.000     -         0         0       -            r33_eco1.rst
 r35     18d2037  signoff   0.195    0.000     0.051     0         0       1,014,491    r35_eco1.rst
+r36     a694d12  signoff   0.195    0.000     0.051     0         0       1,014,491    r36_release.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
@@ -58,6 +59,7 @@ passed. It is written by ``signoff run --record`` and read by its record
 check. Run r28, the run of release 1.2, wrote the rows of ctb. Run r30, the
 release run of release 1.3, was compared with them by the record check and
 passed, since a release run may not write them. Run r35, the sign-off of
-ECO 1 as make builds it, wrote the rows of ctb_eco1. Runs r19 and r21 wrote
+ECO 1 as make builds it, wrote the rows of ctb_eco1, and run r36, the
+release run of release 1.4, passed against them. Runs r19 and r21 wrote
 their own figures in their clones, and they were not copied, since those
 runs failed.

@@ -112,8 +112,9 @@ timing, and this run sized none and gave 0.048 ns. The rest is close:
 450. Every other count is equal (8 inverters, 171 unit cells, 10 OR gates,
 9 fanout, 121 long-net and 3 slew buffers, 0 start cells moved). Run r34
 took its unit cell list from a trial folder and not from ``make``, and that
-list was not kept, so the cause was not found. The release run will show
-whether the stage repeats from a clean checkout.
+list was not kept, so the cause was not found. The release run r36
+repeated this run's stage byte for byte from a clean checkout
+(runs/r36_release.rst).
 
 5. Not run or not read
 ======================

@@ -412,9 +412,15 @@ Runs r29 and r30 (commits 659b826 and 3cae858) repeated run r28 (commit
 f403979), whose stages up to the final database are the same. Every stage
 database, the final DEF and the netlist were equal byte for byte, the stage
 logs equal but for their run times, and the trunk report equal line for
-line (runs/r29_signoff.rst and runs/r30_signoff.rst). The clock stage of release 1.0
-had built slightly different trees from one placed database in runs r15 to
-r17. That stage has since been replaced, and the cause was not traced.
+line (runs/r29_signoff.rst and runs/r30_signoff.rst). Run r35 rebuilt
+release 1.3 on a new machine of the same kind. The earlier databases were
+lost with the old machine, so only the sign-off figures could be compared,
+and its 19 recorded figures equal r30's to six digits. Run r36, the release
+run of ECO 1 on that machine, then repeated r35: every stage database of
+release 1.3, both synthesis netlists and the ECO's final database were
+equal byte for byte (runs/r35_eco1.rst and runs/r36_release.rst). The
+clock stage of release 1.0 had built slightly different trees from one
+placed database in runs r15 to r17. That stage has since been replaced, and the cause was not traced.
 
 7. Results
 ==========
