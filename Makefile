@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/ctb.toml
 SIGNOFF_CORES  := 8
 
-.PHONY: all bench mutants early ci signoff signoff-base clean
+.PHONY: all bench mutants early ci signoff clean
 .DEFAULT_GOAL := all
 
 all: place
@@ -15,7 +15,6 @@ include flow/backend.mk
 -include model/model.mk
 -include tb/sweep/sweep.mk
 include scripts/checks.mk
--include eco/eco.mk
 
 # =============================================================================
 # Function
@@ -41,12 +40,8 @@ ci:
 # The project's checks run beside sign-off, whatever its verdict, each one
 # even where another fails (-k), and either failure fails the target. The
 # release bars leave nothing open and compare the figures with
-# runs/signoff.csv, which only a run of its own may write (--record). ECO 1
-# follows the release's own sign-off, from the same database.
-signoff: signoff-base
-	$(MAKE) eco1
-
-signoff-base: handoff signoff/ctb.sources.toml
+# runs/signoff.csv, which only a run of its own may write (--record).
+signoff: handoff signoff/ctb.sources.toml
 	mkdir -p build; \
 	$(MAKE) -k checks checks-cases checks-view-cases > build/checks.log 2>&1 & checks_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release; verdict=$$?; \

@@ -54,6 +54,7 @@
     "rtl/status_port.sv",
     "rtl/stream_shaper.sv",
     "rtl/synchronizer.sv",
+    "rtl/status_queue.sv",
     "rtl/ctb.sv"
   ],
   "inc": [],

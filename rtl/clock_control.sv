@@ -23,6 +23,7 @@ module clock_control (
   input  logic       frame_applied,
   input  logic       recovering,
   input  logic       status_change,
+  input  logic       express_wake,
   input  logic       read_source,
   input  logic       write_pending,
   input  logic       receiver_wake,
@@ -163,6 +164,7 @@ module clock_control (
                      | rx_active
                      | (status_tail != 2'd0)
                      | status_change
+                     | express_wake
                      | control_enable;
 
   assign line_write_wake = unpack_wake

@@ -88,6 +88,7 @@ module ctb
   logic                cfg_ev_frame_applied;
   logic                shaper_recovering;
   logic                sts_status_change;
+  logic                sts_express_wake;
   logic                lb_read_pending;
   logic                lb_write_pending;
   logic                cfg_parser_wake;
@@ -128,6 +129,7 @@ module ctb
     .frame_applied   (cfg_ev_frame_applied),
     .recovering      (shaper_recovering),
     .status_change   (sts_status_change),
+    .express_wake    (sts_express_wake),
     .read_source     (lb_read_pending),
     .write_pending   (lb_write_pending),
     .receiver_wake   (receiver_wake),
@@ -435,6 +437,7 @@ module ctb
   logic [3:0]             x_rd_keep;
   logic                   x_rd_last;
   logic                   x_abort;
+  logic [EXP_ADDR_BITS:0] x_fill_level;
 
   express_ingress u_express_ingress (
     .clk_mac       (clk_mac),
@@ -452,7 +455,8 @@ module ctb
     .x_rd_data     (x_rd_data),
     .x_rd_keep     (x_rd_keep),
     .x_rd_last     (x_rd_last),
-    .x_abort       (x_abort)
+    .x_abort       (x_abort),
+    .used          (x_fill_level)
   );
 
   // ===========================================================================
@@ -471,6 +475,13 @@ module ctb
   logic                   merge_ev_express;
   logic                   merge_ev_preemption;
   logic                   merge_ev_underrun;
+  logic                   merge_next_valid;
+  logic [STREAM_BITS-1:0] merge_next_stream;
+  logic                   merge_stream_open;
+  logic                   merge_preempted;
+  logic [2:0]             merge_phase;
+  logic                   merge_express;
+  logic [STREAM_BITS-1:0] merge_stream;
 
   stream_shaper #(
     .STREAMS (STREAMS)
@@ -530,12 +541,42 @@ module ctb
     .ev_stream      (merge_ev_stream),
     .ev_express     (merge_ev_express),
     .ev_preemption  (merge_ev_preemption),
-    .ev_underrun    (merge_ev_underrun)
+    .ev_underrun    (merge_ev_underrun),
+    .state_next_valid  (merge_next_valid),
+    .state_next_stream (merge_next_stream),
+    .state_stream_open (merge_stream_open),
+    .state_preempted   (merge_preempted),
+    .state_phase       (merge_phase),
+    .state_express     (merge_express),
+    .state_stream      (merge_stream)
   );
 
   // ===========================================================================
   // Status port
   // ===========================================================================
+  logic [5:0]  sts_read_address;
+  logic [31:0] sts_queue_word;
+
+  status_queue #(
+    .STREAMS (STREAMS)
+  ) u_status_queue (
+    .read_address      (sts_read_address),
+    .queue_word        (sts_queue_word),
+    .free_words        (q_free_words),
+    .next_valid        (merge_next_valid),
+    .next_stream       (merge_next_stream),
+    .stream_open       (merge_stream_open),
+    .preempted         (merge_preempted),
+    .phase             (merge_phase),
+    .express           (merge_express),
+    .stream            (merge_stream),
+    .frame_sent        (merge_ev_frame_sent),
+    .frame_sent_stream (merge_ev_stream),
+    .express_valid     (exp_tvalid),
+    .express_used      (x_fill_level),
+    .express_wake      (sts_express_wake)
+  );
+
   status_port #(
     .STREAMS (STREAMS)
   ) u_status_port (
@@ -565,6 +606,8 @@ module ctb
     .wait_limit          (cfg_wait_limit),
     .reg_rd_addr         (reg_rd_addr),
     .reg_rd_data         (reg_rd_data),
+    .status_address      (sts_read_address),
+    .queue_word          (sts_queue_word),
     .status_change       (sts_status_change)
   );
 

@@ -24,7 +24,10 @@ module express_ingress
   output logic [31:0]            x_rd_data,
   output logic [3:0]             x_rd_keep,
   output logic                   x_rd_last,
-  input  logic                   x_abort
+  input  logic                   x_abort,
+
+  // Status, the fill level register itself, so that it keeps its name
+  output logic [EXP_ADDR_BITS:0] used
 );
 
   localparam int DESCRIPTORS = 4;
@@ -103,7 +106,6 @@ module express_ingress
   logic [EXP_ADDR_BITS-1:0] write_pointer;
   logic [EXP_ADDR_BITS-1:0] written_pointer;
   logic [EXP_ADDR_BITS-1:0] read_pointer;
-  logic [EXP_ADDR_BITS:0]   used;
   logic [EXP_ADDR_BITS:0]   used_next;
   logic [EXP_ADDR_BITS:0]   avail;
   logic                     read_advance;

@@ -54,7 +54,16 @@ module merge_sequencer
   output logic                   ev_express,
   output logic                   ev_preemption,
   output logic                   ev_underrun,
-  output logic                   busy
+  output logic                   busy,
+
+  // Status
+  output logic                   state_next_valid,
+  output logic [STREAM_BITS-1:0] state_next_stream,
+  output logic                   state_stream_open,
+  output logic                   state_preempted,
+  output logic [2:0]             state_phase,
+  output logic                   state_express,
+  output logic [STREAM_BITS-1:0] state_stream
 );
 
   typedef enum logic [2:0] {
@@ -499,5 +508,14 @@ module merge_sequencer
 
   assign busy = (phase != IDLE) | next_valid | stream_open | preempted
               | ev_frame_sent | ev_express | ev_preemption | ev_underrun;
+
+  // State for the status port
+  assign state_next_valid  = next_valid;
+  assign state_next_stream = next_stream;
+  assign state_stream_open = stream_open;
+  assign state_preempted   = preempted;
+  assign state_phase       = phase;
+  assign state_express     = express;
+  assign state_stream      = stream;
 
 endmodule

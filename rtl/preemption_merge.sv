@@ -52,7 +52,16 @@ module preemption_merge
   output logic [STREAM_BITS-1:0] ev_stream,
   output logic                   ev_express,
   output logic                   ev_preemption,
-  output logic                   ev_underrun
+  output logic                   ev_underrun,
+
+  // Status
+  output logic                   state_next_valid,
+  output logic [STREAM_BITS-1:0] state_next_stream,
+  output logic                   state_stream_open,
+  output logic                   state_preempted,
+  output logic [2:0]             state_phase,
+  output logic                   state_express,
+  output logic [STREAM_BITS-1:0] state_stream
 );
 
   // ===========================================================================
@@ -182,7 +191,14 @@ module preemption_merge
     .ev_express     (ev_express),
     .ev_preemption  (ev_preemption),
     .ev_underrun    (ev_underrun),
-    .busy           (sequencer_busy)
+    .busy           (sequencer_busy),
+    .state_next_valid  (state_next_valid),
+    .state_next_stream (state_next_stream),
+    .state_stream_open (state_stream_open),
+    .state_preempted   (state_preempted),
+    .state_phase       (state_phase),
+    .state_express     (state_express),
+    .state_stream      (state_stream)
   );
 
   // ===========================================================================

@@ -39,6 +39,8 @@ module status_port
   input  logic [15:0]            wait_limit,
   output logic [4:0]             reg_rd_addr,
   input  logic [31:0]            reg_rd_data,
+  output logic [5:0]             status_address,
+  input  logic [31:0]            queue_word,
 
   // Clock control
   output logic                   status_change
@@ -215,6 +217,8 @@ module status_port
   // returns it on the reserved word 0x1F.
   assign reg_rd_addr = {read_address[4:1], read_address[0] | ~read_address[5]};
 
+  assign status_address = read_address;
+
   for (genvar s = 0; s < MAX_STREAMS; s++) begin : g_stream_word
     assign counter_word[s]     = frames_sent[s];
     assign counter_word[8 + s] = lines_dropped[s];
@@ -240,7 +244,9 @@ module status_port
   assign counter_value = counter_word[read_address[4:0]];
   assign register_read = read_address[5] | (read_address[4:0] == 5'h1E);
   assign reserved_read = read_address[5] & (read_address[1:0] == 2'd3);
-  assign read_value    = register_read ? (reg_rd_data & {32{~reserved_read}}) : counter_value;
+  // The STATUS queue bits join after the select, so the slowest path from
+  // the address register gains one gate
+  assign read_value    = (register_read ? (reg_rd_data & {32{~reserved_read}}) : counter_value) | queue_word;
 
   always_ff @(posedge clk_status or negedge mac_rst_n) begin
     if (!mac_rst_n) begin

@@ -268,6 +268,54 @@ task automatic settle();
 endtask
 
 // -----------------------------------------------------------------------------
+// STATUS log
+// -----------------------------------------------------------------------------
+// While status_watch is set, sts_rdata is logged at every edge. The entry of
+// edge m holds what a read registered at edge m returns after edge m + 1,
+// and is valid when that read was of STATUS. Hold samples are kept by the
+// edge at which the design takes them.
+bit          status_watch;
+longint      watch_first;
+logic [31:0] watch_values [$];
+bit          watch_valid [$];
+longint      watch_holds [$];
+int          watch_records;
+int          watch_frames;
+logic [5:0]  watch_address [2];
+int          streams_built;
+
+initial begin
+  status_watch = 0;
+  streams_built = 8;
+  void'($value$plusargs("streams=%d", streams_built));
+end
+
+always @(posedge clk_mac) begin
+  if (status_watch) begin
+    if (watch_values.size() == 0)
+      watch_first = edge_count - 1;
+    watch_values.push_back(sts_rdata);
+    watch_valid.push_back(watch_address[1] === STS_STATUS);
+    if (pcs_tx_hold === 1'b1)
+      watch_holds.push_back(edge_count + 1);
+  end
+  watch_address[1] = watch_address[0];
+  watch_address[0] = sts_addr;
+end
+
+// First clk_mac edge after time t
+function automatic longint edge_after(realtime t);
+  return longint'($floor((t - 1.0 - period_ns / 2.0) / period_ns)) + 2;
+endfunction
+
+// The line buffer shows a line to the packetizer at the fifth clk_mac edge
+// after the clk_csi edge that commits it, the packetizer pops the
+// descriptor at the next edge and pushes the control word in the fourth
+// cycle after the pop. No word of a line is therefore taken before the
+// eleventh clk_mac edge after the clk_csi edge that samples its last byte.
+localparam int QUEUE_TAKE_EDGES = 10;
+
+// -----------------------------------------------------------------------------
 // Resets
 // -----------------------------------------------------------------------------
 task automatic reset_all();
@@ -590,8 +638,10 @@ task automatic serve(line_request_t request);
   end
 
   u_ppi.send(packet);
-  if (expected)
+  if (expected) begin
     u_scoreboard.set_start_time(target, u_ppi.header_time[31:0]);
+    u_scoreboard.set_queued_edge(target, edge_after(u_ppi.end_time) + QUEUE_TAKE_EDGES);
+  end
   if (accepted)
     accepted_time = u_ppi.header_time;
   u_ppi.rest();
@@ -771,6 +821,7 @@ endfunction
 
 task automatic restart_bench();
   sts_addr = '0;
+  status_watch = 0;
   enabled = '0;
   mac_ctrl = '0;
   config_applied = 0;

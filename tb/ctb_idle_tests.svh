@@ -140,7 +140,7 @@ function automatic logic [31:0] status_value(logic [5:0] address);
     6'h1A:   return 32'(u_monitor.nonfinal_fragments);
     6'h1B:   return wait_limit;
     6'h1E:   return mac_ctrl;
-    6'h1F:   return 32'd1;
+    6'h1F:   return 32'd1;   // queues drained in blanking
     default: return register_value(int'(address) - 32);
   endcase
 endfunction

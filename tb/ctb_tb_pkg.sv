@@ -134,6 +134,7 @@ package ctb_tb_pkg;
   // ---------------------------------------------------------------------------
   class word_log;
     longint edges[$];
+    int     words;
   endclass
 
   // ---------------------------------------------------------------------------
@@ -149,6 +150,7 @@ package ctb_tb_pkg;
     int         fragments;
     longint     start_edge;
     longint     end_edge;
+    longint     count_edge;           // edge at which FRAMES_SENT or EXPRESS_SENT counts it
     longint     wire_bytes;
     bit         underrun;
     bit         bad;

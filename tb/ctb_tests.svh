@@ -200,11 +200,18 @@ task automatic run_workload();
   for (int vc = 0; vc < 4; vc++)
     send_short(2'(vc), DT_FRAME_END);
 
-  // Blanking: the sensor idles and the queues drain
+  // Blanking: the sensor idles and the queues drain. The status address
+  // has stayed at STATUS since the set-up, so it is parked elsewhere before
+  // the window for the read inside it to count.
   wait_quiet(300);
-  wait_mac(250);
+  @(posedge clk_mac);
+  #1;
+  sts_addr = STS_CONFIG_APPLIED;
+  wait_mac(249);
   idle_start = $realtime;
-  wait_mac(2500);
+  wait_mac(1000);
+  window_status_read();
+  wait_mac(1492);
   idle_end = $realtime;
 
   // Mean spacing of 1,518-byte frame starts while backlogged
@@ -349,6 +356,7 @@ task automatic run_express();
   longint base;
 
   configure(8'h01, 512, 32'h1);
+  watch_queue_bits();
 
   // Idle link, one frame at a time
   lengths = '{14, 15, 16, 17, 59, 60, 61, 63, 64, 65, 100, 301, 1514};
@@ -456,6 +464,7 @@ task automatic run_express();
            express_first, stream_first);
   if (express_first == 0 || stream_first == 0)
     fail("the offsets did not reach both sides of the pick");
+  end_watch("express frames and picks");
 
   express_stall_case(id);
 
@@ -604,6 +613,8 @@ task automatic run_preempt();
   wait_config();
   preempt_case(library_line(GROUP_WORKLOAD, 2, 4), 300, 2, 40, 90, id);
 
+  preempt_status_cases(id);
+
   finish_run();
   check_express_counters();
   check_line_accounting();
@@ -620,6 +631,7 @@ task automatic run_hold();
   hold_lengths = '{1, 2, 3, 1, 2, 3, 1, 2, 3, 20};
   hold_chance = 40;
   hold_rules = 1;
+  watch_queue_bits();
 
   // Preempted stream frames, padded stream and express frames, gaps
   for (int k = 0; k < 8; k++) begin
@@ -674,6 +686,9 @@ task automatic run_hold();
   hold_chance = 0;
   wait (background == 0);
   wait_quiet(60);
+  end_watch("hold");
+
+  stream_status_cases();
 
   finish_run();
   check_express_counters();
@@ -1475,6 +1490,8 @@ task automatic run_reset_mac();
   u_scoreboard.preemption_enabled = 0;
   wait_quiet(100);
 
+  reset_status_case(id);
+
   finish_run();
   check_express_counters();
 endtask
@@ -1861,6 +1878,8 @@ task automatic run_underrun();
   if (u_scoreboard.express_underruns != 2 + late)
     fail($sformatf("%0d underruns seen, expected %0d", u_scoreboard.express_underruns, 2 + late));
 
+  underrun_status_cases(id);
+
   // rst_mac_n while the source pauses after word 60 of a 600-byte frame,
   // before the lane has run out of its words
   late = u_express.words_taken;
@@ -1920,6 +1939,12 @@ task automatic run_sweep();
   end
   for (int s = streams; s < 8; s++)
     expect_status(STS_REGISTERS + 6'(4*s), 32'd0, "STREAM_CTRL of a stream not built");
+
+  // Every built stream has frames queued and none leaves
+  read_status(STS_STATUS, value);
+  if (value[31:1] !== {15'd0, 1'b0, 8'((1 << streams) - 1), 7'd0})
+    fail($sformatf("STATUS reads %08h with every region full, bits 8 to %0d expected and no other above bit 0",
+                   value, 7 + streams));
   hold_force = 0;
   wait_quiet(400, 400000);
 
@@ -1943,3 +1968,4 @@ task automatic run_sweep();
 endtask
 
 `include "ctb_idle_tests.svh"
+`include "ctb_status_tests.svh"

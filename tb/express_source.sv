@@ -71,6 +71,7 @@ module express_source
       words_taken++;
       if (word == 0) begin
         current_log = new();
+        current_log.words = words;
         first_edges.push_back(edge_count + 1);
         word_edges.push_back(current_log);
       end

@@ -31,6 +31,7 @@ module lane_monitor
   // Counts since arming
   int     nonfinal_fragments;
   longint last_byte_edge;
+  longint previous_byte_edge;
 
   // Lane history
   logic       hold_q1;
@@ -68,6 +69,7 @@ module lane_monitor
       holds[k][p] = 0;
     nonfinal_fragments = 0;
     last_byte_edge     = 0;
+    previous_byte_edge = 0;
     hold_q1            = 1'b0;
     hold_q2            = 1'b0;
     previous           = '0;
@@ -151,6 +153,7 @@ module lane_monitor
       end
       packet.push_back(lane[7:0]);
       packet_er.push_back(lane[8]);
+      previous_byte_edge = last_byte_edge;
       last_byte_edge = edge_count;
     end
     else begin
@@ -184,6 +187,7 @@ module lane_monitor
     logic [31:0] received;
     logic [31:0] crc;
     lane_frame frame;
+    longint count_edge;
     int data_bytes;
     bit final_fragment;
     int minimum;
@@ -233,6 +237,10 @@ module lane_monitor
     data_bytes = last_data - first + 1;
     received = {packet[length - 1], packet[length - 2], packet[length - 3], packet[length - 4]};
 
+    // A hold on the last check byte does not delay the count, which comes
+    // one edge after the byte before it
+    count_edge = previous_byte_edge + 1;
+
     // Express frame, or a stream frame sent without preemption
     if (index < 0) begin
       frame = new();
@@ -241,6 +249,7 @@ module lane_monitor
       frame.fragments   = 1;
       frame.start_edge  = packet_start;
       frame.end_edge    = last_byte_edge;
+      frame.count_edge  = count_edge;
       frame.wire_bytes  = length;
       frame.fragment_sizes.push_back(data_bytes);
       for (int i = first; i <= last_data; i++)
@@ -305,6 +314,7 @@ module lane_monitor
     open_frame.fragment_sizes.push_back(data_bytes);
     open_frame.wire_bytes += length;
     open_frame.end_edge = last_byte_edge;
+    open_frame.count_edge = count_edge;
 
     if (received == ~open_crc)
       final_fragment = 1;

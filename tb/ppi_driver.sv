@@ -22,8 +22,10 @@ module ppi_driver
   int filler;        // bytes sent after the packet's end
   int blanking;      // idle cycles after the burst, at least 16
 
-  // ptp_time when the first header byte was on the lanes
+  // ptp_time when the first header byte was on the lanes, and the clk_csi
+  // edge that samples the packet's last byte
   logic [63:0] header_time;
+  realtime     end_time;
   bit          busy;
 
   initial begin
@@ -33,6 +35,7 @@ module ppi_driver
     filler      = 0;
     blanking    = 16;
     header_time = '0;
+    end_time    = 0;
     busy        = 0;
     ppi_data    = '0;
     ppi_valid   = '0;
@@ -77,6 +80,7 @@ module ppi_driver
     int stop [2];
     int cycles;
     int extra;
+    int last_cycle;
 
     while (busy)
       @(posedge clk_csi);
@@ -98,12 +102,15 @@ module ppi_driver
       if (stop[l] + tail > cycles)
         cycles = stop[l] + tail;
     end
+    last_cycle = start[(packet.size() - 1) % 2] + (packet.size() - 1) / 2;
 
     // Inputs change 1 ns after the edge. A task called from an initial block
     // gets no nonblocking assignment in Verilator, and a change at the edge
     // itself would race with the design's flip-flops.
     for (int c = 0; c < cycles; c++) begin
       @(posedge clk_csi);
+      if (c == last_cycle + 1)
+        end_time = $realtime;
       #1;
       for (int l = 0; l < 2; l++) begin
         ppi_active[l] = (c >= start[l] - lead) && (c < stop[l] + tail);
@@ -116,6 +123,8 @@ module ppi_driver
     end
 
     @(posedge clk_csi);
+    if (cycles == last_cycle + 1)
+      end_time = $realtime;
     #1;
     ppi_active = '0;
     ppi_valid  = '0;

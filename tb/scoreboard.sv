@@ -141,6 +141,7 @@ module scoreboard
     int          line_number;
     bit          allow_a;
     bit          allow_b;
+    longint      queued_edge;
   endclass
 
   class expected_express;
@@ -165,6 +166,10 @@ module scoreboard
     int     stream;          // -1 for express
     longint start_edge;
     longint end_edge;
+    longint sent_edge;       // FRAMES_SENT or EXPRESS_SENT count
+    longint queued_edge;     // earliest take of the line's first word, -1 if not known
+    int     words;           // queue words of a stream frame
+    int     skipped;         // lines of the stream skipped before it
     int     length;
     longint wire_bytes;
     int     fragments;
@@ -239,6 +244,7 @@ module scoreboard
     entry.line_number = line_number;
     entry.allow_a     = allow_a;
     entry.allow_b     = allow_b;
+    entry.queued_edge = -1;
     pending[entry.stream].push_back(entry);
   endfunction
 
@@ -256,6 +262,7 @@ module scoreboard
     entry.line_number = line_number;
     entry.allow_a     = 1;
     entry.allow_b     = 0;
+    entry.queued_edge = -1;
     if (stream_format(entry.stream) != 0)
       fail($sformatf("part of line %0d expected from stream %0d, which is not format 0", line, entry.stream));
     while (entry.payload.size() > length)
@@ -281,6 +288,13 @@ module scoreboard
       pending[stream][pending[stream].size() - 1].start_time = start_time;
   endfunction
 
+  // Earliest edge at which the queue can take the first word of the line
+  // just sent
+  function automatic void set_queued_edge(int stream, longint earliest);
+    if (pending[stream].size() > 0)
+      pending[stream][pending[stream].size() - 1].queued_edge = earliest;
+  endfunction
+
   function automatic int pending_lines(int stream);
     return pending[stream].size();
   endfunction
@@ -304,6 +318,10 @@ module scoreboard
     record_t record;
     record.start_edge     = frame.start_edge;
     record.end_edge       = frame.end_edge;
+    record.sent_edge      = frame.count_edge;
+    record.queued_edge    = -1;
+    record.words          = 0;
+    record.skipped        = 0;
     record.length         = frame.data.size();
     record.wire_bytes     = frame.wire_bytes;
     record.fragments      = frame.fragments;
@@ -332,7 +350,7 @@ module scoreboard
                      frame.data[4], frame.data[5]));
       return;
     end
-    record.line = check_stream(frame, int'(frame.data[5]));
+    record.line = check_stream(frame, int'(frame.data[5]), record);
     received.push_back(record);
   endfunction
 
@@ -398,7 +416,7 @@ module scoreboard
     return -1;
   endfunction
 
-  function automatic int check_stream(lane_frame frame, int stream);
+  function automatic int check_stream(lane_frame frame, int stream, inout record_t record);
     expected_line entry;
     int found;
     int hlen;
@@ -443,6 +461,9 @@ module scoreboard
       void'(pending[stream].pop_front());
     lines_skipped[stream] += found;
     entry = pending[stream].pop_front();
+    record.queued_edge = entry.queued_edge;
+    record.words       = 1 + (hlen + entry.payload.size() + 7) / 8;
+    record.skipped     = found;
 
     if (preemption_enabled != 2 && frame.preemptable != preemption_enabled)
       fail($sformatf("stream %0d frame sent %0s an SMD-S", stream, frame.preemptable ? "with" : "without"));

@@ -29,7 +29,7 @@ sweep: $(foreach streams,$(SWEEP_STREAMS),$(SWEEP_BUILD)/streams_$(streams).log)
 	@for log in $^; do printf '%-40s %s\n' $$log "$$(grep '^BENCH' $$log)"; done
 
 $(SWEEP_BUILD)/streams_%/Vctb_sweep_tb: $(SWEEP_RTL) $(SWEEP_BENCH) tb/ctb_bench.svh tb/ctb_tests.svh \
-                                       tb/ctb_idle_tests.svh
+                                       tb/ctb_idle_tests.svh tb/ctb_status_tests.svh
 	mkdir -p $(SWEEP_BUILD)/streams_$*
 	verilator $(SWEEP_FLAGS) -GSTREAMS=$* --Mdir $(SWEEP_BUILD)/streams_$* -o Vctb_sweep_tb \
 	  $(SWEEP_MODELS) $(SWEEP_RTL) $(SWEEP_BENCH)
