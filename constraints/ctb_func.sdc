@@ -57,6 +57,35 @@ set_timing_derate -late  1.05
 set pcs_inputs  [get_ports pcs_tx_hold]
 set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 
+# Mean clock arrival of the 11 port flops, by the same midway rule as
+# mean_clock_arrival, and 0 before the tree
+proc pcs_port_edge {corner inputs outputs} {
+    set names {}
+    foreach flop [concat [all_fanin -to $outputs -startpoints_only -only_cells] \
+                         [all_fanout -from $inputs -endpoints_only -only_cells]] {
+        lappend names [get_full_name $flop]
+    }
+
+    lassign [::clock_arrival::measure clk_mac] name pins means
+    if {![dict size $means]} {
+        return 0.0
+    }
+    if {[dict size $means] == 1} {
+        set corner [lindex [dict keys $means] 0]
+    }
+
+    set times {}
+    dict for {pin corners} $pins {
+        if {[sta::get_full_name [$pin instance]] in $names} {
+            lappend times [dict get $corners $corner]
+        }
+    }
+    if {[llength $times] != 11} {
+        error "pcs_port_edge: [llength $times] PCS port flops found, 11 expected"
+    }
+    return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
 # Before the tree the port flops are clocked at the pin, and so is the PCS
 set pcs_slow_edge [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? 2.4 : 0.0}]
 
@@ -66,7 +95,7 @@ if {$corner_role eq "slow"} {
     set_output_delay -clock clk_mac -max 2.8 $pcs_outputs
     set_output_delay -clock clk_mac -min [expr {-$pcs_slow_edge}] $pcs_outputs
 } elseif {$corner_role in {fast typical}} {
-    set pcs_edge [expr {max(0.0, min(2.4, [mean_clock_arrival clk_mac $corner_role]))}]
+    set pcs_edge [expr {max(0.0, min(2.4, [pcs_port_edge $corner_role $pcs_inputs $pcs_outputs]))}]
     set_input_delay  -clock clk_mac -max 7.6 $pcs_inputs
     set_input_delay  -clock clk_mac -min $pcs_edge $pcs_inputs
     set_output_delay -clock clk_mac -max 2.8 $pcs_outputs

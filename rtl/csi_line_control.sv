@@ -21,6 +21,8 @@ module csi_line_control
   input  logic [LINE_BYTE_BITS-1:0] line_bytes,
   input  logic [LINE_WORD_BITS-1:0] line_words,
   input  logic [1:0]                line_repack,
+  input  logic                      line_format,
+  input  logic [HDR_LEN_BITS-1:0]   line_hdr_len,
   input  logic                      end_valid,
   input  logic                      end_crc_ok,
   input  logic                      end_truncated,
@@ -116,12 +118,14 @@ module csi_line_control
 
   always_ff @(posedge clk_unpack) begin
     if (accept) begin
-      wr_desc.stream      <= line_stream;
-      wr_desc.bytes       <= line_bytes;
-      wr_desc.frame_start <= frame_started[line_vc];
-      wr_desc.line_number <= line_counter[line_vc];
-      accepted_words      <= line_words;
-      accepted_repack     <= line_repack;
+      wr_desc.stream       <= line_stream;
+      wr_desc.bytes        <= line_bytes;
+      wr_desc.format       <= line_format;
+      wr_desc.header_bytes <= line_hdr_len;
+      wr_desc.frame_start  <= frame_started[line_vc];
+      wr_desc.line_number  <= line_counter[line_vc];
+      accepted_words       <= line_words;
+      accepted_repack      <= line_repack;
     end
     if (end_valid) begin
       wr_desc.crc_ok <= end_crc_ok;

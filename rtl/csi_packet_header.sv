@@ -34,6 +34,8 @@ module csi_packet_header
   output logic [LINE_BYTE_BITS-1:0]            line_bytes,
   output logic [LINE_WORD_BITS-1:0]            line_words,
   output logic [1:0]                           line_repack,
+  output logic                                 line_format,
+  output logic [HDR_LEN_BITS-1:0]              line_hdr_len,
   output logic                                 busy
 );
 
@@ -117,6 +119,7 @@ module csi_packet_header
   logic                    match_mapped;
   logic [STREAM_BITS-1:0]  match_stream;
   logic [HDR_LEN_BITS-1:0] match_hdr_len;
+  logic                    match_format;
   logic [1:0]              match_repack;
   logic [1:0]              match_vc;
   logic [15:0]             match_wc;
@@ -149,6 +152,7 @@ module csi_packet_header
       match_mapped    <= |hit;
       match_stream    <= hit_stream;
       match_hdr_len   <= hit_hdr_len;
+      match_format    <= hit_format;
       match_repack[0] <= hit_format && (check_dt == DT_RAW10);
       match_repack[1] <= hit_format && (check_dt == DT_RAW12);
       match_vc        <= check_vc;
@@ -182,6 +186,8 @@ module csi_packet_header
       line_bytes    <= match_wc[10:0];
       line_words    <= word_count;
       line_repack   <= match_repack;
+      line_format   <= match_format;
+      line_hdr_len  <= match_hdr_len;
     end
   end
 

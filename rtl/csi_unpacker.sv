@@ -105,6 +105,8 @@ module csi_unpacker
   logic [LINE_BYTE_BITS-1:0] line_bytes;
   logic [LINE_WORD_BITS-1:0] line_words;
   logic [1:0]                line_repack;
+  logic                      line_format;
+  logic [HDR_LEN_BITS-1:0]   line_hdr_len;
   logic                      header_busy;
 
   csi_packet_header #(
@@ -137,6 +139,8 @@ module csi_unpacker
     .line_bytes      (line_bytes),
     .line_words      (line_words),
     .line_repack     (line_repack),
+    .line_format     (line_format),
+    .line_hdr_len    (line_hdr_len),
     .busy            (header_busy)
   );
 
@@ -225,6 +229,8 @@ module csi_unpacker
     .line_bytes      (line_bytes),
     .line_words      (line_words),
     .line_repack     (line_repack),
+    .line_format     (line_format),
+    .line_hdr_len    (line_hdr_len),
     .end_valid       (end_valid),
     .end_crc_ok      (end_crc_ok),
     .end_truncated   (end_truncated),

@@ -31,6 +31,8 @@ package ctb_pkg;
   typedef struct packed {
     logic [STREAM_BITS-1:0]    stream;
     logic [LINE_BYTE_BITS-1:0] bytes;
+    logic                      format;
+    logic [HDR_LEN_BITS-1:0]   header_bytes;
     logic                      frame_start;
     logic [15:0]               line_number;
     logic                      crc_ok;

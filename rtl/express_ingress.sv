@@ -108,16 +108,11 @@ module express_ingress
   logic [EXP_ADDR_BITS-1:0] read_pointer;
   logic [EXP_ADDR_BITS:0]   used_next;
   logic [EXP_ADDR_BITS:0]   avail;
+  logic [EXP_ADDR_BITS:0]   advance;
   logic                     read_advance;
 
-  always_comb begin
-    used_next = used;
-    if (store & ~read_advance) begin
-      used_next = used + 1'b1;
-    end else if (read_advance & ~store) begin
-      used_next = used - 1'b1;
-    end
-  end
+  assign read_advance = advance != '0;
+  assign used_next    = used + (EXP_ADDR_BITS+1)'(store) - advance;
 
   always_ff @(posedge clk_mac or negedge mac_rst_n) begin
     if (!mac_rst_n) begin
@@ -135,17 +130,9 @@ module express_ingress
         written_pointer <= written_pointer + 1'b1;
       end
 
-      if (read_advance) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-
-      used <= used_next;
-
-      if (pop & ~read_advance) begin
-        avail <= avail + 1'b1;
-      end else if (read_advance & ~pop) begin
-        avail <= avail - 1'b1;
-      end
+      read_pointer <= read_pointer + advance[EXP_ADDR_BITS-1:0];
+      used         <= used_next;
+      avail        <= avail + (EXP_ADDR_BITS+1)'(pop) - advance;
     end
   end
 
@@ -158,9 +145,14 @@ module express_ingress
   logic                     descriptors_high;
   logic                     at_end;
   logic                     frame_end;
+  logic [EXP_ADDR_BITS:0]   frame_left;
+  logic                     skip_to_end;
+  logic                     skipping;
 
-  assign at_end    = descriptor_valid & (read_pointer == descriptor_end);
-  assign frame_end = read_advance & at_end;
+  assign at_end      = descriptor_valid & (read_pointer == descriptor_end);
+  assign frame_left  = (EXP_ADDR_BITS+1)'(descriptor_end - read_pointer) + 1'b1;
+  assign skip_to_end = skipping & descriptor_valid & (frame_left <= avail);
+  assign frame_end   = (x_rd_req & at_end) | skip_to_end;
 
   express_descriptor_fifo #(
     .DEPTH (DESCRIPTORS)
@@ -180,15 +172,24 @@ module express_ingress
   // ===========================================================================
   // Reader state
   // ===========================================================================
-  // After x_abort the reader steps over the rest of the frame, one written
-  // word a cycle, until it passes the frame's last word.
+  // After x_abort the reader steps over every written word of the frame in
+  // each cycle, up to and including its last. Words that arrived while the
+  // merge waited for its reads are passed at once, so they do not delay the
+  // next frame's start.
   logic at_start;
   logic at_start_next;
-  logic skipping;
-  logic skip_step;
 
-  assign skip_step    = skipping & (avail != '0);
-  assign read_advance = x_rd_req | skip_step;
+  always_comb begin
+    if (x_rd_req) begin
+      advance = (EXP_ADDR_BITS+1)'(1);
+    end else if (skip_to_end) begin
+      advance = frame_left;
+    end else if (skipping) begin
+      advance = avail;
+    end else begin
+      advance = '0;
+    end
+  end
 
   always_comb begin
     at_start_next = at_start;

@@ -87,6 +87,8 @@ module packetizer_control
   step_t                     step;
   logic [1:0]                phase;
   logic                      crc_ok;
+  logic                      line_format;
+  logic [HDR_LEN_BITS-1:0]   line_header;
   logic                      written;
   logic [4:0]                read_count;
   logic                      template_done;
@@ -146,6 +148,8 @@ module packetizer_control
   logic                    decide;
   logic                    skip;
   logic                    room;
+  logic                    changed;
+  logic                    ready;
   logic                    start;
   logic                    drop;
   logic                    abandon;
@@ -164,18 +168,28 @@ module packetizer_control
     end
   end
 
-  // The settings take three loads, and the fourth cycle decides on them.
+  // The settings take three loads, and the fourth cycle decides on them. A
+  // configuration frame changes a stream's settings and template only while
+  // its lock is high, so the check starts again from the first load whenever
+  // the lock is seen, and a line never takes settings from two frames.
   assign settings_load = state == CHECK ? 3'(4'b0001 << phase) : 3'b000;
   assign decide        = state == CHECK && phase == 2'd3;
   assign skip          = !crc_ok || !stream_enable;
   assign room          = free > {1'b0, data_words};
+
+  // The unpacker packed the line and checked its size with the format and
+  // header length in its descriptor. A line whose stream has other values
+  // now is dropped, so that no frame mixes two formats or exceeds 1,522 bytes.
+  assign changed       = format != line_format || header_bytes != line_header;
+  assign ready         = !locked && !changed && (room || draining);
+
   // A line that can start now always starts, because it empties the line
   // buffer. Only a line left waiting is dropped when the line buffer is
   // almost full, and only a line that started on a draining region, whose
   // writes wait for the merge, is abandoned.
-  assign start         = decide && !skip && !locked && (room || draining);
-  assign drop          = decide && !skip && (lb_almost_full || (wait_expired && other_behind))
-                         && !(!locked && (room || draining));
+  assign start         = decide && !skip && ready;
+  assign drop          = decide && !skip && !ready
+                         && ((!locked && changed) || lb_almost_full || (wait_expired && other_behind));
   assign abandon       = state == WRITE && lb_almost_full && started_short && !commit_taken;
   assign writing       = state == WRITE;
 
@@ -322,7 +336,7 @@ module packetizer_control
         end
 
         CHECK: begin
-          phase <= phase + 2'd1;
+          phase <= locked ? 2'd0 : phase + 2'd1;
           if (start) begin
             state         <= WRITE;
             started_short <= !room;
@@ -426,6 +440,8 @@ module packetizer_control
   always_ff @(posedge clk_pkt) begin
     if (state == IDLE && desc_valid) begin
       payload_bytes     <= desc.bytes;
+      line_format       <= desc.format;
+      line_header       <= desc.header_bytes;
       line_number       <= desc.line_number[14:0];
       presentation_time <= desc_time;
     end else if (push_control) begin
