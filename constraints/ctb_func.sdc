@@ -61,8 +61,8 @@ set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 # mean_clock_arrival, and 0 before the tree
 proc pcs_port_edge {corner inputs outputs} {
     set names {}
-    foreach flop [concat [all_fanin -to $outputs -startpoints_only -only_cells] \
-                         [all_fanout -from $inputs -endpoints_only -only_cells]] {
+    foreach flop [concat [get_fanin -to $outputs -startpoints_only -only_cells] \
+                         [get_fanout -from $inputs -endpoints_only -only_cells]] {
         lappend names [get_full_name $flop]
     }
 
