@@ -194,6 +194,13 @@ type, format, header length) is copied to clk_csi after each STREAM_CTRL
 write and after each reset. A line that starts while the copy is under way
 can be mapped by either the old or the new map.
 
+The unpacker packs a line (section 6.3) and checks its size (section 6.2)
+with the format and header length of the map that it was mapped by, and
+these govern the line to its last byte. When the packetizer starts the line,
+a stream whose STREAM_CTRL then holds another format or header length drops
+the line and counts it in LINES_DROPPED. A frame's header, stamps and
+payload therefore follow one format and one header length.
+
 4. Status port
 ==============
 
@@ -211,7 +218,8 @@ streams at and above ``STREAMS`` read zero.
 Address       Name                Content
 ============  ==================  =============================================
 0x00 + s      FRAMES_SENT         Stream frames sent whole (last fragment sent)
-0x08 + s      LINES_DROPPED       Lines dropped by the packetizer for room
+0x08 + s      LINES_DROPPED       Lines dropped by the packetizer (sections
+                                  3.2 and 6.4)
 0x10          ECC_CORRECTED       Packet headers with a corrected bit
 0x11          ECC_ERRORS          Packet headers dropped for an ECC error
 0x12          CRC_ERRORS          Long packets with a CRC error (line skipped)
@@ -240,14 +248,14 @@ to four clk_mac cycles.
 4.2 STATUS queue bits
 ---------------------
 
-ECO 1 adds the queue bits below to STATUS, so that software can see that a
-stream's queue has drained before it disables the stream or changes its
-template. Bit 0 and every other register read as before. The bits show the
+The queue bits of STATUS let software see that a stream's queue has drained
+before it disables the stream or changes its template. The bits show the
 frame queue and the express queue only. A line that the unpacker has
 accepted and that is still in the line buffer, waits for queue room or is
 being packetized sets no bit, so a zero read shows that no frame of the
 stream is queued, not that no line of it is still to come. Such a line is
-built with the settings in force when the packetizer starts it (section 8).
+built with the settings in force when the packetizer starts it (section 8),
+or dropped if its format or header length has changed (section 3.2).
 
 =====  ==============  ======================================================
 Bit    Field           Set while
@@ -500,7 +508,7 @@ With queues backlogged and no express traffic, 1,518-byte frames start every
 1,538 cycles: 8 bytes of preamble and delimiter, 1,518 frame bytes and 12
 bytes of inter-packet gap. On an idle link, the first preamble byte of an
 express frame is on the lane within 6 cycles of the handshake of its first
-word.
+word, also when the frame follows one ended by an underrun.
 
 6. CSI-2 input
 ==============
@@ -546,6 +554,9 @@ order, at its header.
    virtual channel's line counter gives its line number (section 5.2). Line
    numbers start at 0 after a frame start or a reset of either domain. A word
    count of 0 gives a line with no payload.
+
+The header length of step 2 is the one of section 3.2, which the packetizer
+holds the line to, so no frame exceeds 1,522 bytes with its FCS.
 
 An accepted line whose CRC fails is counted in CRC_ERRORS and never sent. Its
 line number is still used. A burst that ends before the packet's last byte
@@ -630,6 +641,13 @@ change, same edge                          registers the address is seen. A
 Two writes to one register in one frame    The later value stays.
 STREAM_CTRL write and a line in progress   The line finishes with the old
                                            settings.
+Configuration frame and a line about to    The line takes its settings and
+start                                      template from one frame, old or
+                                           new. Its start waits while the
+                                           frame's commands for its stream
+                                           are applied.
+Format or header length written between    The line is dropped and counted in
+a line's header and its start              LINES_DROPPED (section 3.2).
 Express word in the cycle of a pick        The express frame goes first; the
                                            preemptable start is confirmed one
                                            cycle after the pick. While the
@@ -645,10 +663,14 @@ Access in the first cycle after a reset    Accepted if the port is ready in
 
 The changes specified after release 1.2 are listed below.
 
-=====  ==============  ======================================================
-ECO    Sections        Change
-=====  ==============  ======================================================
-1      4.1 to 4.3, 8   STATUS gains bit 8 + s for each stream's queue and
-                       bit 16 for the express queue. Specified ahead of its
-                       RTL. Release 1.2 reads bits 1 to 31 of STATUS as zero.
-=====  ==============  ======================================================
+=======  ==============  ====================================================
+Release  Sections        Change
+=======  ==============  ====================================================
+1.4      4.1 to 4.3, 8   STATUS gains bit 8 + s for each stream's queue and
+                         bit 16 for the express queue (ECO 1). Release 1.2
+                         reads bits 1 to 31 of STATUS as zero.
+1.5      3.2, 4.1, 6.2,  A line whose stream's format or header length
+         8               changes between its header and its start is dropped
+                         and counted in LINES_DROPPED. A line takes its
+                         settings and template from one configuration frame.
+=======  ==============  ====================================================

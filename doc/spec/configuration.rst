@@ -182,11 +182,12 @@ register them before the macro.
 tpl_lock[s] rises at the edge after the first template write of stream s in a
 frame reaches the head, or at the edge that applies a write to one of stream
 s's registers that is not the frame's last command, and falls at the edge that
-pops the frame's last command. A line therefore never pairs settings and a
-template from different frames. tpl_wr_req for stream s is raised only while
+pops the frame's last command. tpl_wr_req for stream s is raised only while
 tpl_lock[s] is high, so the lock is seen by the packetizer no later than the
-first write of the group. The packetizer must not start to read the header of
-stream s while tpl_lock[s] is high. A header read that began before the lock
+first write of the group. The packetizer must see tpl_lock[s] low in every
+cycle from the load of a line's settings to its start, and starts its check
+again otherwise, so a line never pairs settings and a template from different
+frames. A header read that began before the lock
 holds off the write, because a template write waits for a cycle with no
 template read. Every header is then built wholly from the old or wholly from
 the new template.

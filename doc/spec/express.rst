@@ -57,7 +57,7 @@ Register         Changes
 write pointer    +1 for each word stored
 written pointer  +1 when a word moves from the buffer into the macro
                  registers
-read pointer     +1 for each read or skipped word
+read pointer     +1 for each read, + the words skipped in a cycle
 used             Words stored and not yet read or skipped, 0 to 256
 avail            Words in the macro and not yet read or skipped, 0 to 256
 ===============  ===========================================================
@@ -143,12 +143,15 @@ high.
 ===========
 
 The merge raises x_abort for one cycle when it needs a word of the current
-frame and x_avail is zero. From the next edge the ingress steps its read
-pointer over the rest of that frame, one word a cycle as the words reach the
-macro, until it steps over the frame's last word. The source keeps sending
-the frame meanwhile, and its words are taken normally. x_avail reads zero
-and x_pending is low until the step over the last word, so the merge sees
-the next frame only after the whole aborted frame is gone. Data of reads
+frame and x_avail is zero. From the next edge the ingress skips the rest of
+that frame. In each cycle its read pointer passes every word of the frame in
+the macro, up to and including the frame's last word once that word is
+there. The source keeps sending the frame meanwhile, and its words are taken
+normally. x_avail reads zero and x_pending is low until the last word is
+passed, so the merge sees the next frame only after the whole aborted frame
+is gone. The last word is passed at the second edge after it is taken, so
+when the next frame's first word follows it at once, x_pending rises one
+edge after that word is taken, one edge later than on an empty queue. Data of reads
 taken before x_abort still returns. The merge ends the frame on the byte
 lane and counts it (preemption merge chapter).
 

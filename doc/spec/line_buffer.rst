@@ -37,13 +37,13 @@ wr_room           out   1       Room for that line, same cycle
 wr_valid          in    1       Word valid
 wr_word           in    32      Word
 wr_end            in    1       Line end
-wr_desc           in    32      Line descriptor (line_desc_t)
+wr_desc           in    40      Line descriptor (line_desc_t)
 clk_mac           in    1       Ungated core clock
 clk_pkt           in    1       Packetizer region clock
 mac_rst_n         in    1       clk_mac reset
 ptp_time          in    64      gPTP time
 desc_valid        out   1       Head descriptor and its time are present
-desc              out   32      Head descriptor (line_desc_t)
+desc              out   40      Head descriptor (line_desc_t)
 desc_time         out   32      ptp_time[31:0] at the head line's start
 desc_pop          in    1       Pops the head descriptor
 rd_req            in    1       Reads the next pair

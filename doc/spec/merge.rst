@@ -182,7 +182,7 @@ at the boundary edge in this order:
 The last rule confirms a preemptable start. A stream frame picked at edge k
 starts at edge k + 1 at the earliest, and x_pending is looked at again then.
 An express word taken at or before edge k therefore goes first. The one
-exception follows an underrun. While the ingress steps over the rest of an
+exception follows an underrun. While the ingress skips the rest of an
 aborted frame, x_pending stays low, so an express word taken then can lose to
 a pick in the same cycle and waits for the next preemption point.
 

@@ -58,9 +58,11 @@ ev_stream             out   Stream of the dropped line
 When desc_valid is high and the unit is idle, the next clk_pkt edge takes the
 descriptor and the timestamp into the line registers and pops them. The unit
 then loads the stream's settings in three pipeline steps and decides in the
-fourth cycle. A line whose CRC failed or whose stream is disabled is read
-through and discarded. Otherwise the line starts when the stream's template is
-not locked and its queue region has room (section 3). The frame is written as
+fourth cycle. A cycle with the stream's template lock high starts the four
+cycles again from the first load. A line whose CRC failed or whose stream is
+disabled is read through and discarded. A line whose stream now has another
+format or header length than its descriptor carries is dropped. Otherwise the
+line starts when its queue region has room (section 3). The frame is written as
 a control word, the header words and the payload words. The line ends at the
 edge that takes its last word, and the sequence counter of the stream then
 counts up by one.
@@ -123,15 +125,20 @@ built from the last pair alone, once the last pair has been written.
 3.1 Decision
 ------------
 
-The decision cycle comes every fourth cycle while a line waits, and its
-outcomes are given below in order of priority. Frame words are 1 + ceil(F/8).
+The decision cycle is the fourth of four cycles in which tpl_lock[s] is low,
+and it comes every fourth cycle while a line waits and the lock stays low.
+Its outcomes are given below in order of priority. Frame words are
+1 + ceil(F/8). The descriptor's format and header length are those with which
+the unpacker packed the line and checked its size.
 
 =================================================  ====================================
 Condition in the decision cycle                    Outcome
 =================================================  ====================================
 CRC failed, or stream disabled                     Read through, pop, no event
-tpl_lock[s] low, and q_free_words[s] >= frame      Start
-words or q_draining[s]
+tpl_lock[s] high                                   Start again from the first load
+Stream format or header length differs from the    Read through, pop, ev_line_dropped
+descriptor's
+q_free_words[s] >= frame words or q_draining[s]    Start
 lb_almost_full                                     Read through, pop, ev_line_dropped
 Wait limit reached and the next line is of         Read through, pop, ev_line_dropped
 another stream (section 3.3)
@@ -208,12 +215,14 @@ read therefore never sees a word of its own stream change.
 4.2 Template group rule
 -----------------------
 
-A line starts only in a decision cycle in which tpl_lock[s] is low. The
-configuration path raises the lock no later than the first write of a group
-and drops it after the last (configuration path chapter, Template group lock).
-A group either finished before the decision or waits for the header's last
-read, so every header is built wholly from the old or wholly from the new
-template.
+A line starts only after four cycles with tpl_lock[s] low, the first of
+which loads its settings. The configuration path raises the lock no later
+than the first write of a group, and with the first setting of the stream
+that a frame writes ahead of its last command, and drops it after the frame's
+last command (configuration path chapter, Template group lock). A frame
+therefore either finished before the first load or waits for the header's
+last read, so every header is built wholly from the old or wholly from the
+new template, with the settings of the same frame.
 
 4.3 Settings
 ------------
@@ -221,7 +230,10 @@ template.
 The enable, format, VLAN, header length and offset of the stream are loaded in
 the first pipeline step. A line uses the values held four cycles before the
 edge at which it starts, and a register write that takes effect at a later
-edge applies from the next line.
+edge applies from the next line. The format and header length must equal
+those in the line's descriptor, or the line is dropped (section 3.1), so a
+frame's header, stamps and payload follow one format and one header length,
+and no frame exceeds 1,522 bytes.
 
 5. Pipeline
 ===========

@@ -44,7 +44,7 @@ wr_room           in    1                      Line buffer has room, same cycle
 wr_valid          out   1                      Payload word valid
 wr_word           out   32                     Payload word
 wr_end            out   1                      Line end, with wr_desc
-wr_desc           out   32                     Line descriptor (line_desc_t)
+wr_desc           out   40                     Line descriptor (line_desc_t)
 events            out   6                      Event pulses for the status counters
 ================  ====  =====================  ================================================
 
@@ -170,7 +170,9 @@ repacked. The line is oversize when header length + word count exceeds 1,518.
 
 The stream, header length, format and data type are latched at the map stage
 and hold for the whole line, so a map copy that arrives later changes only
-the lines after it. A long packet with a word count of zero is accepted as a
+the lines after it. The format and header length also go into the line's
+descriptor, so that the packetizer can drop a line whose stream has changed
+them since. A long packet with a word count of zero is accepted as a
 line of zero bytes and zero words.
 
 4.3 Line counters
@@ -221,8 +223,9 @@ cycles, so the line buffer write port never stalls it.
 ------------
 
 wr_end follows the last word. Its descriptor carries the stream, the word
-count as bytes, frame_start, line_number and crc_ok, which is high only when
-the packet ended with a zero CRC register.
+count as bytes, the format and header length of the map stage, frame_start,
+line_number and crc_ok, which is high only when the packet ended with a zero
+CRC register.
 
 6. Errors and resets
 ====================
