@@ -104,9 +104,9 @@ by reasoning after the reviews. Each is listed with its state.
 Case    Found                                         State                                          Covered by
 ======  ============================================  =============================================  ==========================
 W-1     Bench: with one stream starved of credit,     Fixed: the line buffer reports almost full at  bench ``shaper``
-        short lines of another filled the 8-entry     seven lines held, and the packetizer drops
-        descriptor FIFO below 768 words and were      only a line that cannot start
-        lost (a hole in the fix of DR-6)
+        short lines of another filled the 8-entry     nine lines held, counting the waiting line,
+        descriptor FIFO below 768 words and were      and the packetizer drops only a line that
+        lost (a hole in the fix of DR-6)              cannot start
 W-2     Bench: lines behind a starved stream's        Fixed with IP-2: a waiting head line with      bench ``shaper`` (seen,
         waiting line stay in the line buffer through  another stream's line behind it is dropped     not checked); IP-2's
         blanking until the level is reached           and counted after WAIT_LIMIT (reset value      bench case
@@ -351,9 +351,10 @@ E1-7    minor     The text said both that a read opens the      Every change of 
                   status gate and that no gate opens, and a     status gate for one edge. Software that polls  STATUS read in blanking
                   host that changes the address every cycle in  in blanking keeps the address at 0x1F. The
                   blanking keeps that gate open                 idle check measures a blanking read
-E1-8    minor     With IDLE_SLOPE at zero a stream's frames     The text says that frames leave only while     not covered by a run: a
-                  never leave, so software that clears it       IDLE_SLOPE is above zero, so software clears   software sequence
-                  first waits for the bit forever               it after the bit reads zero
+E1-8    minor     With IDLE_SLOPE at zero a stream's frames     The text says that a stream whose IDLE_SLOPE   not covered by a run: a
+                  never leave, so software that clears it       is zero stops once its credit is below zero,   software sequence
+                  first waits for the bit forever               so software clears it after the bit reads
+                                                                zero
 ======  ========  ============================================  =============================================  ==========================
 
 Cases 1 to 10 of the review that the text decided correctly were the read

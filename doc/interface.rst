@@ -59,8 +59,9 @@ The three clocks are asynchronous to each other. Each domain has its own reset
 port. A reset port is synchronized into its domain on both edges, so that
 every flip-flop of the domain is cleared at one clock edge, two to three edges
 after the port falls, and released two to three edges after it rises. The
-clock of a domain must run while its reset is asserted. In test mode the
-synchronizers are bypassed.
+clock of a domain must run while its reset is asserted. clk_csi and clk_rx
+must also run while rst_mac_n is asserted. In test mode the synchronizers are
+bypassed.
 
 The effects of a reset of one domain alone are given in the table below.
 
@@ -84,9 +85,9 @@ rst_csi_n      The unpacker is reset and drops the packet in progress. A line wh
                until it has been reloaded from clk_mac, which happens without
                software action within 20 clk_mac cycles of the release. Counters
                keep their values.
-rst_rx_n       The configuration receiver is reset and drops the frame in progress.
-               Commands of frames that were committed before the reset still
-               apply, and the registers keep their values.
+rst_rx_n       The configuration receiver is reset and drops the frame in progress
+               without counting it. Commands of frames that were committed before
+               the reset still apply, and the registers keep their values.
 =============  ====================================================================
 
 No port accepts a transfer while the logic behind it is in reset. exp_tready
@@ -96,8 +97,9 @@ A reset port must stay low for at least four cycles of its own clock, and
 after power-up all three must be low together for at least four cycles of the
 slowest clock. rst_mac_n also resets the configuration receiver, so that no
 part of a frame cut by it is applied. A configuration frame whose cfg_rx_dv
-rises before the receiver's reset is released, two to three clk_rx edges after
-rst_rx_n rises, is ignored.
+is first sampled high before the clk_rx edge at which the receiver is
+released, the second or third after rst_rx_n rises, is ignored. One first
+sampled high at that edge or later is received.
 
 2. Configuration frames
 =======================
@@ -223,14 +225,15 @@ Address       Name                Content
 0x18          EXPRESS_SENT        Express frames sent
 0x19          EXPRESS_UNDERRUNS   Express frames ended by an underrun
 0x1A          PREEMPTIONS         Stream frames preempted (per interruption)
-0x1B          WAIT_LIMIT          As written
+0x1B          WAIT_LIMIT          Defined fields as written, other bits zero
 0x1C          LINE_TIME_LOW       ptp_time[31:0] at the last accepted line start
 0x1D          LINE_TIME_HIGH      ptp_time[63:32] at the same event
-0x1E          MAC_CTRL            As written
+0x1E          MAC_CTRL            Defined fields as written, other bits zero
 0x1F          STATUS              [0] CSI-side map valid (synchronized),
                                   [8 + s] stream s queued, [16] express
                                   queued (section 4.2)
-0x20 + a      register a          Register a (0x00 to 0x1F) as written
+0x20 + a      register a          Register a (0x00 to 0x1F), defined fields as
+                                  written, other bits zero
 ============  ==================  =============================================
 
 The CSI-side counters (0x10 to 0x15) and CONFIG_DROPPED count in their own
@@ -302,9 +305,9 @@ queue, because a line cut by it never reaches the packetizer and a line
 whose descriptor was written before it is written and sent whole. A frame
 that the merge has read from the queue but not yet sent whole keeps the bit
 set, and so does a preempted frame through the express frames between its
-fragments. A stream's frames leave the queue only while its IDLE_SLOPE is
-above zero (section 5.3), so software that stops a stream clears IDLE_SLOPE
-only after bit 8 + s has read zero.
+fragments. A stream whose IDLE_SLOPE is zero stops once its credit is below
+zero (section 5.3), so software that stops a stream clears IDLE_SLOPE only
+after bit 8 + s has read zero.
 
 Bit 16 follows the express queue's fill level directly. A change of the
 queue at edge k is seen by a read whose address is registered at edge k or
@@ -573,8 +576,9 @@ The line buffer holds 1,024 32-bit words. Each line starts on an even word
 and takes its payload bytes rounded up to an even number of words. A line is
 passed on only with its descriptor, after its last byte. While a line waits
 for queue room, the lines behind it wait in the line buffer. When the line
-buffer holds 768 words or more, or seven lines, the packetizer drops the
-waiting line, or abandons the line that it is writing, and counts it in
+buffer holds 768 words or more, or nine lines, counting the waiting line (or
+the line being written) and a line still being received, the packetizer drops
+the waiting line, or abandons the line that it is writing, and counts it in
 LINES_DROPPED, so that one stream cannot hold the others. A waiting line is
 also dropped and counted in LINES_DROPPED when it has waited WAIT_LIMIT x
 1,024 cycles or more and the next line in the line buffer is of another
@@ -599,7 +603,7 @@ express queue runs empty before tlast, the merge ends the frame with
 pcs_tx_er high on its last byte and an inverted FCS, counts it in
 EXPRESS_UNDERRUNS, and discards the rest of the frame up to tlast.
 
-exp_tready is high when the 256-word express queue has room, fewer than four
+exp_tready is high when the 256-word express queue has room, fewer than three
 complete frames wait in it, and the logic is out of reset. After rst_mac_n
 alone, if the source was inside a frame when the reset came, the words up to
 and including the next tlast are taken and discarded. After a reset of all

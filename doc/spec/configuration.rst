@@ -22,9 +22,9 @@ clk_rx, and the parser works on the registered bytes on clk_receive
 first byte 0xD5 ends the preamble, and the frame ends where cfg_rx_dv falls.
 The input registers have no reset, so at the release of rx_rst_n (two to
 three clk_rx edges after rst_rx_n or rst_mac_n rises) the parser knows
-whether cfg_rx_dv was already high. A frame whose cfg_rx_dv rose before that
-release is ignored up to its end, while one whose cfg_rx_dv rises in the
-first cycle after it is received.
+whether cfg_rx_dv was already high. A frame whose cfg_rx_dv is first sampled
+high before the clk_rx edge that releases rx_rst_n is ignored up to its end.
+One first sampled high at that edge or later is received.
 
 The FCS is checked by a CRC-32 (IEEE 802.3) computed over every byte after
 the delimiter, FCS included, one byte per clk_rx cycle. The register is
@@ -332,6 +332,5 @@ the GMII receive interface, and its path to the enable flip-flop is one OR
 gate longer than the input register's.
 
 The enable flip-flop is set by rx_rst_n or rx_mac_rst_n, so the receiver is
-clocked through its reset. A frame whose cfg_rx_dv rose before the release
-is then ignored as before (section 1.1), and one whose cfg_rx_dv rises in
-the first cycle after it is received.
+clocked through its reset and treats a frame at the release as given in
+section 1.1.

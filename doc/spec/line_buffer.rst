@@ -49,7 +49,7 @@ desc_pop          in    1       Pops the head descriptor
 rd_req            in    1       Reads the next pair
 rd_data           out   64      Pair {odd word, even word}
 rd_valid          out   1       rd_data valid
-almost_full       out   1       768 words or 7 lines held, on clk_mac
+almost_full       out   1       768 words or 7 descriptors held, on clk_mac
 last_start_time   out   64      ptp_time at the last line start
 ================  ====  ======  =====================================================
 
@@ -162,12 +162,14 @@ the accepts. The head load therefore pairs them without a tag.
 On clk_csi the reserved pairs are the committed pair pointer, plus the pairs
 of the open line, less the synchronized read pointer. The almost-full level
 is registered high when they are 384 pairs (768 words) or more, or when
-seven descriptors are held, counting the open line. The second condition
-stops short lines from filling the 8-entry descriptor FIFO behind a line
-that waits for queue room, long before the words reach 768. It reaches
-clk_mac through u_sync_almost_full, so almost_full lags the write side by one
-clk_csi edge and two to three clk_mac edges, and the read side by the read
-pointer's synchronizer as well.
+seven descriptors are held, counting the open line. The line in the head
+register and the line that the packetizer holds come on top, so the second
+condition is met when the line buffer holds nine lines. It stops short lines
+from filling the 8-entry descriptor FIFO behind a line that waits for queue
+room, long before the words reach 768. The level reaches clk_mac through
+u_sync_almost_full, so almost_full lags the write side by one clk_csi edge
+and two to three clk_mac edges, and the read side by the read pointer's
+synchronizer as well.
 
 7. Clock-domain crossings
 =========================
@@ -329,7 +331,7 @@ up to 1,861,632 / IDLE_SLOPE cycles after that stream's previous frame (shaper
 chapter, section 2.1). That is correct for the waiting stream but not for a
 line of another stream behind it, which is stamped with its own line start and
 would leave late whenever the wait exceeds its presentation offset. With
-IDLE_SLOPE = 1 the wait is about 12.5 ms, and the 768-word and seven-line
+IDLE_SLOPE = 1 the wait is about 12.5 ms, and the 768-word and nine-line
 level is never reached when only one or two lines are behind.
 
 The packetizer therefore drops the waiting line when it has waited longer

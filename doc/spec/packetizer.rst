@@ -29,7 +29,7 @@ desc, desc_time       in    Head descriptor (line_desc_t) and ptp_time[31:0] at 
 desc_pop              out   Pops the head descriptor, one cycle per line
 rd_req                out   Reads the next pair of line buffer words
 rd_data, rd_valid     in    Pair {odd word, even word}, two edges after the request
-lb_almost_full        in    Line buffer holds 768 words or 7 lines
+lb_almost_full        in    Line buffer holds 768 words or 9 lines
 wait_limit            in    WAIT_LIMIT register, in units of 1,024 cycles
 cfg_*                 in    Per-stream enable, format, VLAN, header length, offset
 tpl_wr_req            in    Template write request, held until acknowledged
@@ -169,7 +169,7 @@ once the last of those pairs has returned.
 3.3 Wait limit
 --------------
 
-The 768-word and seven-line level does not bound the wait of a line whose
+The 768-word and nine-line level does not bound the wait of a line whose
 stream waits for credit while the lines behind it stay below the level, for
 example in vertical blanking. A line of another stream behind it would then
 wait as long as the stream's credit takes to recover, up to 1,861,632 /
