@@ -63,6 +63,15 @@ clock of a domain must run while its reset is asserted. clk_csi and clk_rx
 must also run while rst_mac_n is asserted. In test mode the synchronizers are
 bypassed.
 
+clk_csi may stop between bursts from the 8th edge after the one that samples
+a burst's last byte, and clk_rx between frames from the 8th edge after the
+one that samples the last FCS byte. No line or frame is then lost, and the
+line's start event, LINE_TIME and presentation time are exact. A line is
+passed to the packetizer once its descriptor is written, at the 11th clk_csi
+edge after that byte with both lanes aligned and up to the 13th with lane
+skew or a late fall of ppi_active. A line whose clk_csi stops earlier waits
+in the line buffer until clk_csi runs again.
+
 The effects of a reset of one domain alone are given in the table below.
 
 =============  ====================================================================
@@ -636,7 +645,8 @@ Queue bank read and write in one cycle     The read goes first. The write
 Express queue read and write               A word can be read from the cycle
                                            after it is written.
 Configuration frame and rst_rx_n           Committed frames apply, others
-                                           are dropped.
+                                           are dropped without being
+                                           counted.
 Configuration frame and rst_mac_n          All are dropped, registers reset.
 Status read and counter event or STATUS    A change at the edge that
 change, same edge                          registers the address is seen. A
@@ -659,7 +669,9 @@ Express word in the cycle of a pick        The express frame goes first; the
                                            discarded, the pick can go first.
 Access in the first cycle after a reset    Accepted if the port is ready in
                                            that cycle (exp_tready high, PPI
-                                           burst start, cfg_rx_dv rising).
+                                           burst start, cfg_rx_dv first
+                                           sampled high at the release edge,
+                                           section 1.2).
 =========================================  ===================================
 
 9. Engineering changes

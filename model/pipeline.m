@@ -767,13 +767,18 @@ begin
   x_pipe_valid[2] := x_pipe_valid[1];
   undefine x_pipe[1];
   x_pipe_valid[1] := false;
-  if read_advance then
+  -- a skip passes every word of the aborted frame in the macro, up to and
+  -- including its last
+  if x_rd_req then
     frame_end := xq[0].last;
-    if x_rd_req then
-      x_pipe[1] := xq[0];
-      x_pipe_valid[1] := true;
-    endif;
+    x_pipe[1] := xq[0];
+    x_pipe_valid[1] := true;
     XqPop();
+  elsif skipping then
+    while xq_count > 0 & !frame_end do
+      frame_end := xq[0].last;
+      XqPop();
+    endwhile;
   endif;
 
   -- the write buffer moves a word into the macro in a cycle without a read
