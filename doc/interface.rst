@@ -330,7 +330,7 @@ Bit 16 follows the express queue's fill level directly. A change of the
 queue at edge k is seen by a read whose address is registered at edge k or
 later, as for bit 8 + s. A word enters the queue at its handshake, unless it is
 discarded after rst_mac_n alone (section 7), and leaves it at the edge at
-which the merge reads it or the ingress steps over it after an underrun. A
+which the merge reads it or the ingress passes it after an underrun. A
 word taken at the edge at which the last word leaves keeps the bit set. The
 bit clears when the queue is empty, which comes before the last bytes of the
 frame are on the lane. While the express source offers a word (exp_tvalid
@@ -342,13 +342,13 @@ merge reads word j of a frame (j of 2 or more) at edge p + 4j + 3, with p and
 the word numbers as in section 7. A frame of n words (n of 3 or more) queued
 alone therefore clears bit 16 at edge p + 4n - 1, at which its last word is
 read. After an underrun counted in EXPRESS_UNDERRUNS at edge c, the
-ingress steps over the rest of the frame one word per edge. Where the rest
-is already in the queue, the first step comes between edges c + 1 and c + 4.
-A word taken later is stepped over no earlier than the second edge after its
-handshake. Bit 16 therefore stays set
-while the source delivers the rest one word per cycle, and clears at the
-edge of the step over the word with tlast, unless a word of a later frame has
-been taken. The words discarded after rst_mac_n alone, up to and including
+ingress skips the rest of the frame. At one edge between c + 1 and c + 4 it
+passes every word of the frame then in the queue's macro. A word taken later
+is passed no earlier than the second edge after its handshake, and the word
+with tlast at the edge after its handshake when no other word waits before
+it. Bit 16 therefore stays set while the source delivers the rest one word
+per cycle, and clears at the edge that passes the word with tlast, unless a
+word of a later frame has been taken. The words discarded after rst_mac_n alone, up to and including
 the first tlast, never set it.
 
 4.3 STATUS queue bits under resets and gates
@@ -410,7 +410,7 @@ Abandon of a partly written frame and a         Bit 8 + s clears at that edge
 FRAMES_SENT count of the same stream, nothing
 else queued
 Express word taken and the last word read or    Bit 16 stays set
-stepped over
+passed after an underrun
 rst_mac_n and any event                         All bits are cleared
 ==============================================  ================================
 
@@ -664,9 +664,7 @@ Format or header length written between    The line is dropped and counted in
 a line's header and its start              LINES_DROPPED (section 3.2).
 Express word in the cycle of a pick        The express frame goes first; the
                                            preemptable start is confirmed one
-                                           cycle after the pick. While the
-                                           rest of an underrun frame is being
-                                           discarded, the pick can go first.
+                                           cycle after the pick.
 Access in the first cycle after a reset    Accepted if the port is ready in
                                            that cycle (exp_tready high, PPI
                                            burst start, cfg_rx_dv first

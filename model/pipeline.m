@@ -486,6 +486,7 @@ var underrun      : boolean;
 var stream_start  : boolean;
 var read_advance  : boolean;
 var frame_end     : boolean;
+var skip_entering : boolean;
 var abort_in      : boolean;
 begin
   underrun := false;
@@ -768,7 +769,8 @@ begin
   undefine x_pipe[1];
   x_pipe_valid[1] := false;
   -- a skip passes every word of the aborted frame in the macro, up to and
-  -- including its last
+  -- including its last, and the last also as it enters the macro
+  skip_entering := false;
   if x_rd_req then
     frame_end := xq[0].last;
     x_pipe[1] := xq[0];
@@ -779,12 +781,17 @@ begin
       frame_end := xq[0].last;
       XqPop();
     endwhile;
+    skip_entering := !frame_end;
   endif;
 
   -- the write buffer moves a word into the macro in a cycle without a read
   if wbuf_count > 0 & !x_rd_req then
-    xq[xq_count] := wbuf[0];
-    xq_count := xq_count + 1;
+    if skip_entering & wbuf[0].last then
+      frame_end := true;
+    else
+      xq[xq_count] := wbuf[0];
+      xq_count := xq_count + 1;
+    endif;
     if wbuf_count = 2 then wbuf[0] := wbuf[1]; endif;
     wbuf_count := wbuf_count - 1;
     undefine wbuf[wbuf_count];
@@ -879,9 +886,7 @@ begin
     fetch_total := 3;
     undefine length_q;
     length_valid := false;
-    -- x_pending stays low while the ingress skips an aborted frame, so an
-    -- express word taken then cannot claim the pick cycle
-    if skipping | x_abort_q then owed := 0; else owed := x_unstarted; endif;
+    owed := x_unstarted;
   endif;
 
   if stream_start & owed > 0 then

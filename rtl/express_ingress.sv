@@ -151,7 +151,7 @@ module express_ingress
 
   assign at_end      = descriptor_valid & (read_pointer == descriptor_end);
   assign frame_left  = (EXP_ADDR_BITS+1)'(descriptor_end - read_pointer) + 1'b1;
-  assign skip_to_end = skipping & descriptor_valid & (frame_left <= avail);
+  assign skip_to_end = skipping & descriptor_valid & (frame_left <= avail + (EXP_ADDR_BITS+1)'(pop));
   assign frame_end   = (x_rd_req & at_end) | skip_to_end;
 
   express_descriptor_fifo #(
@@ -172,10 +172,10 @@ module express_ingress
   // ===========================================================================
   // Reader state
   // ===========================================================================
-  // After x_abort the reader steps over every written word of the frame in
-  // each cycle, up to and including its last. Words that arrived while the
-  // merge waited for its reads are passed at once, so they do not delay the
-  // next frame's start.
+  // After x_abort the reader passes every word of the frame in the macro in
+  // each cycle, up to and including its last, which it passes as it enters
+  // the macro. Words that arrived while the merge waited for its reads
+  // therefore do not delay the next frame's x_pending.
   logic at_start;
   logic at_start_next;
 

@@ -142,17 +142,18 @@ high.
 4. Underrun
 ===========
 
-The merge raises x_abort for one cycle when it needs a word of the current
-frame and x_avail is zero. From the next edge the ingress skips the rest of
-that frame. In each cycle its read pointer passes every word of the frame in
-the macro, up to and including the frame's last word once that word is
-there. The source keeps sending the frame meanwhile, and its words are taken
+The merge raises x_abort for one cycle at an underrun (preemption merge
+chapter, Underrun). From the next edge the ingress skips the rest of that
+frame. In each cycle its read pointer passes every word of the frame in the
+macro, and the frame's last word at the edge at which that word moves from
+the write buffer into the macro, when every earlier word has been passed.
+The source keeps sending the frame meanwhile, and its words are taken
 normally. x_avail reads zero and x_pending is low until the last word is
 passed, so the merge sees the next frame only after the whole aborted frame
-is gone. The last word is passed at the second edge after it is taken, so
-when the next frame's first word follows it at once, x_pending rises one
-edge after that word is taken, one edge later than on an empty queue. Data of reads
-taken before x_abort still returns. The merge ends the frame on the byte
+is gone. With one word taken per cycle, the last word is passed at the edge
+after it is taken, so a next frame whose first word follows at once sees
+x_pending rise at the edge that takes that word, as on an empty queue. Data
+of reads taken before x_abort still returns. The merge ends the frame on the byte
 lane and counts it (preemption merge chapter).
 
 5. Resets

@@ -181,10 +181,9 @@ at the boundary edge in this order:
 
 The last rule confirms a preemptable start. A stream frame picked at edge k
 starts at edge k + 1 at the earliest, and x_pending is looked at again then.
-An express word taken at or before edge k therefore goes first. The one
-exception follows an underrun. While the ingress skips the rest of an
-aborted frame, x_pending stays low, so an express word taken then can lose to
-a pick in the same cycle and waits for the next preemption point.
+An express word taken at or before edge k therefore goes first, also after
+an underrun, because the ingress passes an aborted frame's last word at the
+edge at which the next frame's first word can be taken.
 
 preempt_enable and add_frag_size are sampled when a stream frame starts and
 hold for all its fragments. A frame started with preemption disabled is sent
@@ -242,7 +241,7 @@ express bytes sent, without padding, with pcs_tx_er high on the fourth check
 byte only, and pulses ev_underrun. Reads still in flight are dropped as they
 return. x_abort is raised for one cycle after the last of them returns,
 unless one of them was the frame's last word, since the ingress would then
-step over the next frame. The ingress drops the rest of the frame (express
+skip the next frame. The ingress drops the rest of the frame (express
 ingress chapter, Underrun).
 
 3.6 Shaper outputs
@@ -408,11 +407,11 @@ CE-1   pipeline.m, first version:     pick_ready is low while a frame is    Pree
        a pick was taken between two   preempted.                            a frame of stream 1 queued. No
        fragments and restarted the                                          rd_first for stream 1 before the
        prefetch (47 edges)                                                  final fragment of stream 0.
-CE-2   pipeline.m: an express word    Exception stated in section 3.2.      Underrun an express frame, send
-       taken while the ingress skips                                        its rest and the next frame's
-       an aborted frame lost to a                                           first word in the cycle of a pick.
-       pick in the same cycle                                               The next express frame follows
-       (66 edges)                                                           at the first preemption point.
+CE-2   pipeline.m: an express word    The ingress passes the aborted        Underrun an express frame, send
+       taken while the ingress skips  frame's last word as it enters the    its rest and the next frame's
+       an aborted frame lost to a     macro (express ingress chapter,       first word in the cycle of a pick.
+       pick in the same cycle         section 4), so the word goes first    The express frame goes first.
+       (66 edges)                     (section 3.2).                        Not yet in the bench.
 CE-3   pipeline.m, x_abort at the     x_abort waits for the reads in        Underrun an express frame whose
        underrun: with the last word   flight (section 3.5).                 last word is being read. The next
        in flight the ingress stepped                                        express frame is sent whole.
