@@ -123,10 +123,10 @@
       "+test=csi,idle_csi,idle_status",
       "+test=config,idle_config,ip3",
       "+test=reset_mac,idle_reset_mac,ip6",
-      "+test=reset_csi,idle_reset_csi",
-      "+test=reset_rx,idle_reset_rx",
+      "+test=reset_csi,idle_reset_csi,reset_rx,idle_reset_rx",
       "+test=bank,ip2",
-      "+test=underrun,ip1"
+      "+test=underrun,ip1",
+      "+test=settings_frame,settings_map,express_recover"
     ]
   },
   "spec": "doc/plan.rst",

@@ -126,9 +126,18 @@ scoreboard u_scoreboard (
   .edge_count (edge_count)
 );
 
+// Runs that build their own headers keep the frames for their own checks
+bit        frames_kept;
+lane_frame kept_frames[$];
+
+initial frames_kept = 0;
+
 always @(posedge clk_mac)
   while (u_monitor.done.size() > 0)
-    u_scoreboard.check(u_monitor.done.pop_front());
+    if (frames_kept)
+      kept_frames.push_back(u_monitor.done.pop_front());
+    else
+      u_scoreboard.check(u_monitor.done.pop_front());
 
 // Lane activity, for waits
 longint last_activity;
@@ -464,7 +473,7 @@ int vc_line [4];
 int csi_expected [6];   // ECC_CORRECTED to UNMAPPED_PACKETS
 
 // Packets go through one process, so that the builder is built once
-typedef enum {REQUEST_LINE, REQUEST_SHORT, REQUEST_UNEXPECTED} request_kind_t;
+typedef enum {REQUEST_LINE, REQUEST_SHORT, REQUEST_UNEXPECTED, REQUEST_PACKET} request_kind_t;
 
 typedef struct {
   request_kind_t kind;
@@ -489,6 +498,11 @@ line_request_t line_requests[$];
 logic [63:0]   accepted_time;      // header time of the last line the unpacker takes
 int            line_tickets;
 int            lines_done;
+
+// Payloads of REQUEST_PACKET, which the scoreboard does not follow
+byte_queue_t   packet_payloads[$];
+logic [63:0]   packet_header_times[$];
+longint        packet_end_edges[$];
 
 task automatic submit(line_request_t request);
   int ticket;
@@ -536,6 +550,14 @@ task automatic send_long(int line, int length);
   submit(request);
 endtask
 
+// A long packet of any payload, outside the scoreboard
+task automatic send_packet(logic [1:0] vc, logic [5:0] dt, byte_queue_t payload);
+  line_request_t request;
+  packet_payloads.push_back(payload);
+  request = '{kind: REQUEST_PACKET, vc: vc, dt: dt, default: 0};
+  submit(request);
+endtask
+
 // A library line that the scoreboard does not expect
 task automatic send_unexpected(int line);
   line_request_t request;
@@ -563,6 +585,14 @@ task automatic serve(line_request_t request);
 
   expected = 0;
   accepted = 0;
+  if (request.kind == REQUEST_PACKET) begin
+    packet = u_ppi.long_packet(request.vc, request.dt, packet_payloads.pop_front());
+    u_ppi.send(packet);
+    packet_header_times.push_back(u_ppi.header_time);
+    packet_end_edges.push_back(edge_after(u_ppi.end_time));
+    u_ppi.rest();
+    return;
+  end
   if (request.kind == REQUEST_SHORT) begin
     packet = u_ppi.header(request.vc, request.dt, request.value);
     if (request.dt == DT_FRAME_START)
@@ -799,6 +829,7 @@ endtask
 // Runs
 // =============================================================================
 `include "ctb_tests.svh"
+`include "ctb_change_tests.svh"
 
 // A run may list several cases, separated by commas, so that the bench stays
 // within its count of runs. Each case after the first starts from a fresh
@@ -815,6 +846,7 @@ function automatic int case_limit_us(string name);
     "idle_credit": return 4000;
     "ip1":         return 4000;
     "ip2":         return 4000;
+    "settings_frame": return 2500;
     default:       return 1000;
   endcase
 endfunction
@@ -832,6 +864,11 @@ task automatic restart_bench();
     vc_line[i] = 0;
   foreach (csi_expected[i])
     csi_expected[i] = 0;
+  frames_kept = 0;
+  kept_frames.delete();
+  packet_payloads.delete();
+  packet_header_times.delete();
+  packet_end_edges.delete();
   u_scoreboard.restart();
   u_scoreboard.time_window_ns = 400;
   u_scoreboard.line_tolerance = 0;
@@ -919,6 +956,9 @@ initial begin
       "bank":      run_bank();
       "underrun":  run_underrun();
       "sweep":     run_sweep();
+      "settings_frame":  run_settings_frame();
+      "settings_map":    run_settings_map();
+      "express_recover": run_express_recover();
       "idle_express", "idle_hold", "idle_status", "idle_config", "idle_csi", "idle_reset_mac",
       "idle_reset_csi", "idle_reset_rx", "idle_credit", "ip1", "ip2", "ip3", "ip5", "ip6":
                    run_idle_case();
