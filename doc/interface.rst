@@ -207,10 +207,14 @@ can be mapped by either the old or the new map.
 
 The unpacker packs a line (section 6.3) and checks its size (section 6.2)
 with the format and header length of the map that it was mapped by, and
-these govern the line to its last byte. When the packetizer starts the line,
-a stream whose STREAM_CTRL then holds another format or header length drops
-the line and counts it in LINES_DROPPED. A frame's header, stamps and
-payload therefore follow one format and one header length.
+these govern the line to its last byte. The packetizer loads the stream's
+settings four cycles before it starts the line. If STREAM_CTRL then holds
+another format or header length, the line is dropped and counted in
+LINES_DROPPED, and if the stream is disabled, the line is discarded without
+a count. A frame's header, stamps and payload therefore follow one format
+and one header length. For a STREAM_CTRL write applied while a line waits
+in the line buffer the order is free, and the line is either built with the
+settings loaded or dropped as above.
 
 4. Status port
 ==============
@@ -267,7 +271,8 @@ accepted and that is still in the line buffer, waits for queue room or is
 being packetized sets no bit, so a zero read shows that no frame of the
 stream is queued, not that no line of it is still to come. Such a line is
 built with the settings in force when the packetizer starts it (section 8),
-or dropped if its format or header length has changed (section 3.2).
+dropped if its format or header length has changed, or discarded if its
+stream has been disabled (section 3.2).
 
 =====  ==============  ======================================================
 Bit    Field           Set while
@@ -660,8 +665,10 @@ start                                      template from one frame, old or
                                            new. Its start waits while the
                                            frame's commands for its stream
                                            are applied.
-Format or header length written between    The line is dropped and counted in
-a line's header and its start              LINES_DROPPED (section 3.2).
+Format or header length written between    Order free. The line is built with
+a line's header and its start              the settings loaded for its start,
+                                           or dropped and counted in
+                                           LINES_DROPPED (section 3.2).
 Express word in the cycle of a pick        The express frame goes first; the
                                            preemptable start is confirmed one
                                            cycle after the pick.

@@ -125,20 +125,25 @@ built from the last pair alone, once the last pair has been written.
 3.1 Decision
 ------------
 
-The decision cycle is the fourth of four cycles in which tpl_lock[s] is low,
-and it comes every fourth cycle while a line waits and the lock stays low.
-Its outcomes are given below in order of priority. Frame words are
-1 + ceil(F/8). The descriptor's format and header length are those with which
-the unpacker packed the line and checked its size.
+The check of a waiting line runs in cycles of four, the first of which loads
+the settings. A cycle with tpl_lock[s] high ends the check and starts the
+next from the first load, so the decision cycle is the fourth cycle of a
+check and follows three cycles with the lock low. The lock is also sampled
+in the decision cycle itself. Every line, also one with a failed CRC or of a
+disabled stream, waits for a decision cycle. Its outcomes are given below in
+order of priority. Frame words are 1 + ceil(F/8). The descriptor's format
+and header length are those with which the unpacker packed the line and
+checked its size.
 
 =================================================  ====================================
 Condition in the decision cycle                    Outcome
 =================================================  ====================================
 CRC failed, or stream disabled                     Read through, pop, no event
-tpl_lock[s] high                                   Start again from the first load
-Stream format or header length differs from the    Read through, pop, ev_line_dropped
-descriptor's
-q_free_words[s] >= frame words or q_draining[s]    Start
+tpl_lock[s] low, format and header length as in    Start
+the descriptor, and q_free_words[s] >= frame
+words or q_draining[s]
+tpl_lock[s] low, and format or header length       Read through, pop, ev_line_dropped
+differs from the descriptor's
 lb_almost_full                                     Read through, pop, ev_line_dropped
 Wait limit reached and the next line is of         Read through, pop, ev_line_dropped
 another stream (section 3.3)
