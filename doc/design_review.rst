@@ -372,3 +372,79 @@ and 769 of 770 branches, and 28 of 30 mutants with 18 of 20 in control
 logic. One mutant of the draw lies in status_queue (a stream's unsent term
 stuck at 1), and the ``reset_mac`` run catches it. The four survivors are
 those of the release, listed in W-10.
+
+7. Faults found in release 1.4 and review of release 1.5
+========================================================
+
+Release 1.4 broke the rules below with legal input. Each fault was shown by a
+bench run that fails on the RTL of release 1.4 and passes on that of release
+1.5, and the layout of release 1.5 is built from the mended RTL.
+
+======  ========  ============================================  =============================================  ==========================
+Case    Severity  Failing case                                  Fix                                            Covered by
+======  ========  ============================================  =============================================  ==========================
+R5-1    serious   A configuration frame writes PRES_OFFSET and  The check starts again from the first load in  bench ``settings_frame``,
+                  then STREAM_CTRL of a running stream. A line  every cycle with the stream's lock high, and   192 frames at offsets 0
+                  whose first check cycle ends between the two  a line starts only after four cycles with the  to 95 cycles from a line,
+                  writes takes the new offset with the old      lock low                                       with and without template
+                  header length and VLAN stamps, or the old                                                    words
+                  settings with the new template
+R5-2    serious   A STREAM_CTRL write between a line's header   The descriptor carries the format and header   bench ``settings_map``,
+                  and its start gives a format 0 header on an   length of the map stage, and the packetizer    format both ways and
+                  RFC 4175 payload, or with header length 36    drops and counts a line whose stream has       header length 36 to 64
+                  to 64 under a 1,482-byte line a 1,550-byte    other values at its settings load              and back
+                  frame
+R5-3    serious   After an underrun the ingress stepped over    The ingress passes every word of the aborted   bench ``express_recover``,
+                  the aborted frame one word a cycle, so the    frame in the macro in one cycle                four frame shapes with the
+                  words that came while the merge waited for                                                   late word from 3 edges
+                  its reads delayed the next frame to 7 or 8                                                   early to 10 late
+                  cycles from first word to preamble
+R5-4    serious   With R5-3 mended, an aborted frame's last     The last word is passed as it enters the       ``make model``, the
+                  word was passed an edge after it entered the  macro, so x_pending rises at the edge that     pipeline model's order
+                  macro. A next express word taken at the edge  takes the next word                            check without exemption;
+                  of a stream pick then lost to the start and                                                  not yet in the bench
+                  waited about 85 cycles
+R5-5    minor     The PCS edge at the fast and typical corners  The edge is the mean arrival of the 11 PCS     sign-off ``slack`` at the
+                  was the mean of every clk_mac sink, 25 ps     port flip-flops, found from the byte lane's    fast and typical corners
+                  before that of the port flip-flops            ports
+R5-6    minor     CI ran the bench, mutants, coverage and the   ECO 1's patches are part of the RTL, bench     CI
+                  four-state check on release 1.3's RTL         and model, so CI runs the delivered RTL
+                  without ECO 1's patches
+======  ========  ============================================  =============================================  ==========================
+
+The change was reviewed from the requirements, the interface specification
+and the packetizer, configuration, unpacker, express ingress and merge
+chapters, without the RTL and apart from the change's writing. Its
+findings are listed below. R5-4 was its first finding.
+
+======  ========  ============================================  =============================================  ==========================
+Case    Severity  Failing case                                  Fix                                            Covered by
+======  ========  ============================================  =============================================  ==========================
+R6-1    serious   STATUS bit 16 was still said to clear one     The bit 16 text gives the new skip             bench ``underrun``,
+                  word per edge after an underrun, and section                                                 ``express_recover``
+                  9 left out the express change
+R6-2    minor     A STREAM_CTRL write that is a frame's only    The compare is stated at the settings load,    bench ``settings_map``
+                  command raises no lock, so a line that        and the order is free for a write while a
+                  loaded its settings at that edge is sent      line waits
+                  with the old ones, while the text said the
+                  line is dropped
+R6-3    minor     A line of a stream disabled before its start  Interface 3.2 states that such a line is       bench ``config``
+                  is discarded without a count, which the       discarded without a count
+                  interface did not say
+R6-4    minor     The packetizer's decision table listed the    The table gives the lock in each outcome,      bench ``settings_frame``
+                  lock below a failed CRC, so a CRC-failed      and every line waits for a decision cycle
+                  line's read timing under a lock was open
+R6-5    minor     A frame that disables stream 0 and enables    Open. Starting a map copy only after a         not covered
+                  stream 1 with the same virtual channel and    frame's last command is a change of the
+                  data type can have its first write copied to  configuration path that this release does
+                  clk_csi alone, so packets of that pair are    not make
+                  dropped as unmapped for about 50 ns
+======  ========  ============================================  =============================================  ==========================
+
+The review decided these cases correctly: commands for two streams in one
+frame, template-only frames, back-to-back frames, a VLAN-only change, format
+changes in both directions, a lagging map copy and a change made and
+reverted, a header length change from 40 to 64 and back, the descriptor's
+40 bits, steady configuration traffic, and underruns with the last word
+queued, in the write buffer or not yet taken, a second underrun and
+rst_mac_n during the skip.
