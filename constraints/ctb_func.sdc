@@ -58,12 +58,19 @@ set pcs_inputs  [get_ports pcs_tx_hold]
 set pcs_outputs [get_ports {pcs_txd[*] pcs_tx_en pcs_tx_er}]
 
 # Mean clock arrival of the 11 port flops, by the same midway rule as
-# mean_clock_arrival, and 0 before the tree
+# mean_clock_arrival, and 0 before the tree. The readback of the block's own
+# Liberty model sees the flops inside one cell, whose port figures do not
+# depend on this edge, and takes the mean arrival there.
 proc pcs_port_edge {corner inputs outputs} {
     set names {}
     foreach flop [concat [get_fanin -to $outputs -startpoints_only -only_cells] \
                          [get_fanout -from $inputs -endpoints_only -only_cells]] {
         lappend names [get_full_name $flop]
+    }
+
+    set names [lsort -unique $names]
+    if {[llength $names] == 1 && [get_property [get_cells [lindex $names 0]] ref_name] eq "ctb"} {
+        return [mean_clock_arrival clk_mac $corner]
     }
 
     lassign [::clock_arrival::measure clk_mac] name pins means
