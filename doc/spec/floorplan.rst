@@ -422,6 +422,16 @@ equal byte for byte (runs/r35_eco1.rst and runs/r36_release.rst). The
 clock stage of release 1.0 had built slightly different trees from one
 placed database in runs r15 to r17. That stage has since been replaced, and the cause was not traced.
 
+Run r37 built release 1.5 twice on one machine, at commits e526450 and
+4c08f6b, whose stages differ only in a part of the SDC that the flow does not
+execute. The synthesis netlist and the floorplan, power grid and placement
+databases were equal byte for byte. The clock stage placed the same cells at
+the same sites, but one clock buffer (clkbuf_tree_783) with orientation N in
+the first build and FN in the second, and the routed databases that follow
+differ. The machine was running other jobs during both builds. The cause was
+not found, so a rebuild is repeatable only up to placement until it is
+(runs/r37_signoff.rst).
+
 7. Results
 ==========
 
