@@ -6,11 +6,9 @@ Cadair-CTB integration notes
 and power grid, routed on Metal2 to TopMetal1. TopMetal2 is left to the chip,
 which feeds the block's supplies from it. Ports and registers are specified
 in the interface specification. The outline is fixed by the specification's
-limits. Every figure below comes from r30, the run of release 1.3 (commit
-3cae858), which passed the sign-off command with its release bars in both
-modes and every check of the project, so the block is signed off. Release
-1.4 adds ECO 1 (run r36, section 9), whose figures that differ are given
-there.
+limits. Every figure below comes from r37, the run of release 1.5 (commit
+4c08f6b). Its sign-off gave SIGNOFF PASS with 29 checks passed and none
+failed, and every check of the project passed, so the block is signed off.
 
 1. Outline and pins
 ===================
@@ -18,7 +16,7 @@ there.
 The block is 2,375.52 x 1,583.82 um, as in every run from commit 0cea417 on.
 Every signal pin is a 0.20 x 0.72 um rectangle on the block's edge, on
 Metal3 on the east and west edges and on Metal4 on the north and south
-edges. The pin groups of r30 are listed below, with the centre of each pin
+edges. The pin groups of r37 are listed below, with the centre of each pin
 along the edge counted from the south-west corner.
 
 =====================================  ======  ==========  =====  ======================
@@ -68,13 +66,13 @@ TopMetal1 strap of their net at each crossing. The static drop was computed
 with exactly these feed points, 248 on each net, which are listed in the
 sign-off configuration's source file. The specification allows 3% static
 drop on each rail of this flat block, taken from the feed points. The drop of
-r30 at the sign-off power of section 6 is given below.
+r37 at the sign-off power of section 6 is given below.
 
 =====  ==========  ========  ===========================================
 Rail   Worst drop  Share     Place
 =====  ==========  ========  ===========================================
-VDD    4.48 mV     0.374%    clkbuf_tree_300 (1,479.32, 301.95 um)
-VSS    1.35 mV     0.113%    output6638 (2,363.01, 820.47 um)
+VDD    1.02 mV     0.085%    clock_pad_542 (1,291.40, 619.60 um)
+VSS    0.98 mV     0.082%    FILLER_192_4903 (2,364.48, 737.10 um)
 =====  ==========  ========  ===========================================
 
 The chip's own grid up to the feed points is not part of these figures.
@@ -103,20 +101,27 @@ The clock insertion from each pin is given in the Liberty views as the
 clock tree path of that pin, the earliest and latest arrival at the block's
 sinks for a rising edge at the pin. The chip's clock tree must allow for it
 where it balances the block against its own registers. The figures of
-release 1.3 are listed below in ns.
+r37 are listed below in ns.
 
 =======  ==============  ==============  ==============
 Clock    Slow            Typical         Fast
 =======  ==============  ==============  ==============
-clk_mac  2.071 to 2.636  1.322 to 1.663  0.891 to 1.180
-clk_csi  1.483 to 1.998  0.987 to 1.273  0.692 to 0.867
-clk_rx   2.059 to 2.526  1.294 to 1.621  0.866 to 1.103
+clk_mac  2.042 to 2.617  1.293 to 1.682  0.878 to 1.143
+clk_csi  1.455 to 1.943  0.983 to 1.233  0.699 to 0.841
+clk_rx   1.911 to 2.512  1.206 to 1.623  0.802 to 1.106
 =======  ==============  ==============  ==============
 
-For comparison, the project's trunk report takes the mean of each sink's
-early and late arrival under the 5% derate, which gives 2.147 to 2.660 ns for clk_mac, 1.567 to
-2.028 ns for clk_csi and 2.153 to 2.578 ns for clk_rx at the slow corner
-(``runs/r30_trunk_report.rst``).
+For comparison, the project's clock trunk report of r37 takes the mean of
+each sink's early and late arrival under the 5% derate. At the slow corner
+it gives the insertion and skew below, in ns.
+
+=======  =====  ==============  =====
+Clock    Sinks  Insertion       Skew
+=======  =====  ==============  =====
+clk_mac  6,140  2.118 to 2.641  0.523
+clk_csi  1,511  1.536 to 1.976  0.440
+clk_rx   1,406  2.010 to 2.559  0.549
+=======  =====  ==============  =====
 
 3.2 Resets
 ----------
@@ -147,24 +152,24 @@ directly.
 =======
 
 Scan has eight chains from scan_in[7:0] to scan_out[7:0]. Their lengths in
-r30 are listed below. Lockup latches join segments on different clock
+r37 are listed below. Lockup latches join segments on different clock
 branches and hold no scan bit.
 
 =====  =======  =====  =======
 Chain  Clock    Flops  Lockups
 =====  =======  =====  =======
-0      clk_mac  1,017  1
-1      clk_mac  1,018  0
-2      clk_mac  1,018  6
-3      clk_mac  1,017  1
-4      clk_mac  1,018  1
-5      clk_mac  1,018  1
-6      clk_csi  1,418  2
+0      clk_mac  1,020  1
+1      clk_mac  1,020  5
+2      clk_mac  1,021  1
+3      clk_mac  1,020  1
+4      clk_mac  1,020  1
+5      clk_mac  1,021  1
+6      clk_csi  1,507  2
 7      clk_rx   1,405  1
 =====  =======  =====  =======
 
-The chains hold 8,929 flip-flops, and the longest holds 1,418. The scan
-shift check passed every chain on r30 in 1,482 shift cycles.
+The chains hold 9,034 flip-flops, and the longest holds 1,507. The scan
+shift check passed every chain on r37 in 1,571 shift cycles.
 In shift both scan_en and test_mode are held high and all three clocks run
 at 25 MHz (40 ns). test_mode bypasses the reset synchronizers and turns the
 SRAM macros off, so their BIST ports are tied off and memory test is left to
@@ -203,21 +208,26 @@ corner and keeps 5.2 ns on each side of that edge. Against the pin,
 pcs_tx_hold therefore arrives by 7.6 ns and the outputs are due 2.8 ns
 before the next edge. On the hold side the earliest change of pcs_tx_hold
 is taken at the PCS's edge, and an output must not change before that edge.
-At the fast and typical corners the PCS's edge is taken at the mean arrival
-of the block's own port flip-flops, no later than 2.4 ns. These budgets
-assume that the PCS is clocked from the same clk_mac point as the block's
-pin, with its 2.4 ns of insertion at the slow corner, and that the wire
-between the block's pins and the PCS is part of the PCS's 5.2 ns. The PCS's
-edge that the SDC sets at each corner of r30 is given below, with the
-latest arrival of pcs_tx_hold.
+At the fast and typical corners the PCS's edge is the mean clock arrival of
+the 11 PCS port flip-flops, which the SDC finds from the byte lane ports,
+and it is never later than 2.4 ns. These budgets assume that the PCS is
+clocked from the same clk_mac point as the block's pin, with its 2.4 ns of
+insertion at the slow corner, and that the wire between the block's pins
+and the PCS is part of the PCS's 5.2 ns. The PCS's edge that the SDC sets
+at each corner of r37 is given below, as the hand-off copy of the
+functional SDC names it, with the latest arrival of pcs_tx_hold.
 
 =======  ========  ==============
 Corner   PCS edge  pcs_tx_hold by
 =======  ========  ==============
 slow     2.400 ns  7.600 ns
-typical  1.471 ns  7.600 ns
-fast     0.995 ns  7.600 ns
+typical  1.401 ns  7.600 ns
+fast     0.949 ns  7.600 ns
 =======  ========  ==============
+
+These are the edges of the flow's view sessions. Sign-off times the block
+with its own extraction, and its sessions of r37 set the edge at 1.434 ns
+(typical) and 0.970 ns (fast).
 
 If the chip's PCS is clocked elsewhere, the hold sides must be checked
 again. The byte lane has no timing exception.
@@ -253,9 +263,8 @@ functional SDC give the routed database's derated figure plus 2 ps, on the
 pessimistic side. The construction and the comparison are given in the
 project checks' chapter, section 5.
 
-On r30 every figure of the three corners read back between 0 and 0.050 ns
-pessimistic, as listed below (``make liberty-check``, written to
-``liberty_check.rpt``).
+On r37 every figure of the three corners read back between 0 and 0.050 ns
+pessimistic, as listed below (``make liberty-check``).
 
 =======  ==========================  =====  ============
 Corner   Figure                      Arcs   Pessimism
@@ -280,36 +289,37 @@ derates by other than 5% gets the difference on the clock-to-output arcs.
 6. Power figures
 ================
 
-Sign-off gave 21.09 mW for r30 at the typical corner, in the full-load
-window of the bench's sustained workload (``+test=workload``): 16.05 mW
-internal, 5.02 mW switching and 0.02 mW leakage, with 10.32 mW in the clock
-network and 0.61 mW in the macros. The project's idle-power check measured
-20.65 mW of standard-cell power in that window and 3.60 mW in vertical
-blanking, a share of 17.4% against the specification's 18%. The blanking
-window covers 2,500 clk_mac cycles after the link has gone quiet.
+Sign-off gave 20.153 mW for r37 at the typical corner, in the full-load
+window of the bench's sustained workload (``+test=workload``). Of this,
+15.396 mW is internal, 4.740 mW switching and 0.016 mW leakage, with
+9.331 mW in the clock network and 0.605 mW in the macros. The project's
+idle-power check measured 19.71 mW of standard-cell power in that window
+and 3.44 mW in vertical blanking, a share of 17.5% against the
+specification's 18%. The blanking window covers 2,500 clk_mac cycles after
+the link has gone quiet.
 
-The clock network draws 10.46 mW at full load and 2.05 mW in blanking. The
-always-on part of each clock tree keeps running and takes 2.01 mW of it in
-blanking, while the gated trees below the 13 regional gates take 0.04 mW
-together. The check's clock table, summed by tree and cell kind, is given
-below.
+The check puts the clock network at 9.47 mW at full load and 1.79 mW in
+blanking. The always-on part of each clock tree keeps running and takes
+1.75 mW of it in blanking, while the gated trees below the 13 regional
+gates take 0.05 mW together. The check's clock table, summed by tree and
+cell kind, is given below.
 
 ====================  ======  =====  ==============  =============
 Tree                  Cells   Count  Full load (mW)  Blanking (mW)
 ====================  ======  =====  ==============  =============
-clk_mac always-on     buffer  317    0.980           1.000
+clk_mac always-on     buffer  308    0.685           0.709
 clk_mac always-on     trunk   6      0.295           0.295
-clk_mac always-on     pad     75     0.295           0.295
-clk_mac always-on     gate    35     0.096           0.067
-clk_csi always-on     all     75     0.307           0.199
-clk_rx always-on      all     16     0.155           0.155
-Gated trees           buffer  2,886  6.203           0.041
-Gated trees           pad     533    1.787           0.000
-Gated trees           gate    212    0.344           0.000
-All clock trees                      10.461          2.052
+clk_mac always-on     pad     72     0.332           0.332
+clk_mac always-on     gate    33     0.093           0.064
+clk_csi always-on     all     72     0.306           0.201
+clk_rx always-on      all     14     0.144           0.144
+Gated trees           buffer  2,935  5.851           0.045
+Gated trees           pad     535    1.416           0.001
+Gated trees           gate    212    0.343           0.000
+All clock trees                      9.465           1.791
 ====================  ======  =====  ==============  =============
 
-The 75 pads on the always-on part of clk_mac are balancing pads ahead of the
+The 72 pads on the always-on part of clk_mac are balancing pads ahead of the
 regional gates and inside the always-on taps.
 
 7. Views
@@ -321,26 +331,26 @@ flow's hand-off folder. Each was checked as its last column says.
 ====================  ======================================  ========================================
 View                  Content                                 Checked with
 ====================  ======================================  ========================================
-``ctb.gds``           Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r30)
+``ctb.gds``           Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r37)
                       and SRAM layouts merged, top cell ctb
-``ctb.lef``           Abstract with pins, supply straps,      ``abstract_lef.py`` (r30): outline,
+``ctb.lef``           Abstract with pins, supply straps,      ``abstract_lef.py`` (r37): outline,
                       obstructions and antenna areas          every pin on an edge, supplies on
                                                               TopMetal1 only, nothing on TopMetal2,
                                                               every cell on a port net found in the
                                                               cell LEF
-``ctb_*_late.lib``    Functional timing views at slow,        ``make liberty-check`` (r30, section
+``ctb_*_late.lib``    Functional timing views at slow,        ``make liberty-check`` (r37, section
 ``ctb_*_early.lib``   typical and fast, late and early        5.3), and its case with one optimistic
-                                                              arc, which fails as it must (r30)
-``ctb.v``             Netlist with scan, without fill         Scan shift check (r30). Sign-off's gate
+                                                              arc, which fails as it must (r37)
+``ctb.v``             Netlist with scan, without fill         Scan shift check (r37). Sign-off's gate
                                                               simulation and RTL match ran on the
-                                                              same database (r30)
+                                                              same database (r37)
 ``ctb_pg.v``          The same netlist with VDD and VSS       Written in the same session as
                       connections                             ``ctb.v``. Not checked on its own
 ``ctb_*.spef``        Parasitics at slow, typical and fast    Read by the views' sessions and the
                                                               project's checks. Not compared with
                                                               sign-off's own extraction
 ``ctb_func.sdc``,     Constraints of each mode, as committed  Sign-off's constraint checks on the
-``ctb_shift.sdc``     with a header of corner figures         committed files (r30)
+``ctb_shift.sdc``     with a header of corner figures         committed files (r37)
 ====================  ======================================  ========================================
 
 The slow and fast SPEF are the nominal extraction with the capacitance scaled
@@ -363,48 +373,50 @@ a functional change after hand-off must place new cells on freed fill sites
 and is an all-layer ECO, with new base layers, and not a metal-only one. The
 chip must then take a new GDS, netlist, LEF and Liberty views of the block.
 
-ECO 1 adds the queue bits of STATUS (interface specification, section 4.2)
-in this way, and release 1.4 is release 1.3 with ECO 1 (run r36). Its pins,
-outline, supply straps, clock tree and every placed cell of release 1.3 stay
-where they are, which the sign-off command's frozen check holds against
-release 1.3's database. The block's LEF of release 1.4 equals that of
-release 1.3 but for its header line, so the chip's floorplan does not
-change. The GDS, netlists, SPEF and Liberty views change. ``make
-eco1-handoff`` builds them from the ECO's database into
-``build/eco1/flow/handoff``, and ``make handoff`` still builds those of
-release 1.3 into ``build/flow/ctb/handoff``.
+Release 1.5 was not made in this way. It is a new layout, built from RTL
+that contains ECO 1's queue bits of STATUS (interface specification, section
+4.2) and that mends three faults of release 1.4 (design review, section 7).
+A line's settings and template now come from one configuration frame, a line
+whose format or header length changed between its header and its start is
+dropped and counted in LINES_DROPPED, and the express latency after an
+underrun is mended. The functional SDC also takes the PCS edge at the fast
+and typical corners from the 11 PCS port flip-flops (section 5.2). The
+outline and pin positions come from the same floorplan scripts as before,
+but every cell is placed anew, so the GDS, netlists, LEF, Liberty views and
+SPEF of release 1.5 all change. ECO 1's scripts and patches (``eco/``,
+``flow/ctb/eco1.tcl`` and ``signoff/ctb_eco1.toml``) are kept outside the
+build, and they run at commit b8929e5.
 
-The figures of the sections above are those of release 1.3 (r30). The main
-figures of release 1.4 are given below against them, from run r36. The
-clock latencies of the trunk report moved by at most 9 ps. The other
-figures of the sections above were not compared one by one for release
-1.4.
+The main figures of release 1.4 are given below against those of release
+1.5.
 
 ===================================  ===================  ===================
-Figure                               Release 1.3 (r30)    Release 1.4 (r36)
+Figure                               Release 1.4 (r36)    Release 1.5 (r37)
 ===================================  ===================  ===================
-Setup slack, func, slow (status      0.287 ns             0.195 ns
-read, the worst path)
-Hold slack, func, fast               0.050 ns             0.051 ns
-Power at full load, typical          21.091 mW            21.091 mW
-Clock network power                  10.321 mW            10.328 mW
-Idle standard-cell power             3.60 of 20.65 mW     3.60 of 20.65 mW
-                                     (17.4%)              (17.4%)
-Static IR drop, VDD                  0.374%               0.372%
-PCS port flip-flops after the pin,   2.313 to 2.364 ns    2.314 to 2.365 ns
+Setup slack, func, slow              0.195 ns             0.194 ns
+Worst setup path, func, slow         Status read          exp_tvalid to a
+                                                          clock gate enable
+Status read setup slack, func, slow  0.195 ns             0.315 ns
+Hold slack, func, fast               0.051 ns             0.053 ns
+Power at full load, typical          21.091 mW            20.153 mW
+Clock network power                  10.328 mW            9.331 mW
+Idle standard-cell power             3.60 of 20.65 mW     3.44 of 19.71 mW
+                                     (17.4%)              (17.5%)
+Static IR drop, VDD                  0.372%               0.085%
+PCS port flip-flops after the pin,   2.314 to 2.365 ns    2.257 to 2.259 ns
 slow
-Placed cells (fill aside)            50,601               50,930
-Utilization after routing            54.7%                54.8%
+Scan flip-flops                      8,929                9,034
+Placed cells (fill aside)            50,930               51,148
+Utilization after routing            54.8%                54.9%
 ===================================  ===================  ===================
 
 10. Open items
 ==============
 
-The block is signed off in both releases. The items below stay open on r30
-and r36 without failing a check.
+The items below stay open on r37 without failing a check.
 
 =============================  ====================================================
-Item                           State on r30 and r36
+Item                           State on r37
 =============================  ====================================================
 LEF antenna figures            The abstract's areas leave out the block's own wire
                                on each port net (section 1)
@@ -413,6 +425,20 @@ DRC density                    Sign-off's DRC did not check density, and the fil
                                The SRAM macros are black boxes in it
 Liberty views                  Exact at the SDC's input transition and output
                                load only (section 5.3)
-Surviving mutants              Four of 50 mutants survive the bench (design
-                               review, W-10)
+Surviving mutants              Four of 50 mutants survive the bench, of the same
+                               kind as before (design review, W-10)
+Map copy                       A frame that moves a virtual channel and data type
+                               from one stream to another can have its first
+                               write copied to clk_csi alone, so packets of that
+                               pair are dropped as unmapped for about 50 ns
+                               (design review, R6-5)
+Clock buffer orientation       The clock stage placed clkbuf_tree_783 with
+                               orientation N in one build and FN in another, from
+                               the same placed database at the same thread count,
+                               so the routed databases of the two builds differed.
+                               The cause was not found
+PCS edge of the views          The view sessions set the fast edge at 0.949 ns,
+                               21 ps before sign-off's 0.970 ns and the trunk
+                               report's mean of 0.968 ns for the same 11
+                               flip-flops. The cause was not traced (section 5.2)
 =============================  ====================================================
