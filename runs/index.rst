@@ -52,6 +52,8 @@ r33     d144c77  eco1      0.190    0.000     -         0         0       -     
 r34     849b7f6  eco1      0.147    0.000     -         0         0       -            r33_eco1.rst
 r35     18d2037  signoff   0.195    0.000     0.051     0         0       1,014,491    r35_eco1.rst
 r36     a694d12  signoff   0.195    0.000     0.051     0         0       1,014,491    r36_release.rst
+r37     4c08f6b  signoff   0.194    0.000     0.053     0         0       1,018,690    r37_signoff.rst
+r38     512caf6  signoff   0.194    0.000     0.053     0         0       1,018,690    r38_release.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
@@ -60,6 +62,7 @@ check. Run r28, the run of release 1.2, wrote the rows of ctb. Run r30, the
 release run of release 1.3, was compared with them by the record check and
 passed, since a release run may not write them. Run r35, the sign-off of
 ECO 1 as make builds it, wrote the rows of ctb_eco1, and run r36, the
-release run of release 1.4, passed against them. Runs r19 and r21 wrote
+release run of release 1.4, passed against them. Run r37 wrote the rows of
+ctb for release 1.5, and run r38, its release run, passed against them. Runs r19 and r21 wrote
 their own figures in their clones, and they were not copied, since those
 runs failed.

@@ -375,7 +375,7 @@ Both models pass. The figures below are from ``make model`` with 4 threads.
 Model        States        Rules fired   Time      Cover points reached
 ===========  ============  ============  ========  =========================
 link.m       109,440       314,752       < 1 s     5 of 5
-pipeline.m   8,737,882     104,854,584   149 s     9 of 9
+pipeline.m   8,357,658     100,291,896   96 s      9 of 9
 ===========  ============  ============  ========  =========================
 
 6.3 Decisions

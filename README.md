@@ -9,91 +9,82 @@ control processor by IEEE 802.3br frame preemption, and drives the
 1000BASE-T1 PCS one byte per 125 MHz clock. It is one flat block, `ctb`, in
 IHP SG13G2, with eight SRAM macros and a gated clk_mac trunk.
 
-![ctb after ECO 1: macros in blue, cell density in grey, clock gates in red, the ECO's cells in green](runs/r35_eco1.png)
+![ctb release 1.5: macros in blue, cell density in grey, clock gates in red](runs/r37_signoff.png)
 
-*Release 1.4, 2,376 x 1,584 um: the ECO database of run r35 (commit 18d2037), which the release run r36 of a694d12 rebuilt byte for byte (runs/r35_eco1.rst, runs/r36_release.rst).*
+*Release 1.5, 2,376 x 1,584 um: the routed database of run r37 (commit 4c08f6b, runs/r37_signoff.rst).*
 
-**Status: release 1.4, signed off.** Release 1.4 is release 1.3 with ECO 1,
-which adds the queue bits of STATUS (interface specification, section 4.2).
-Run r36 is `make eco1` of commit a694d12 from a clean checkout with an
-empty build folder and the lock in place, with the release bars. It took
-5,952 s (1 h 39 min). It rebuilt release 1.3's database from the frozen
-RTL and scripts, byte for byte that of run r35, built the ECO on it and
-gave SIGNOFF PASS for ctb_eco1 with 31 checks passed, the frozen table, the
-goals and the record check among them. The project's checks passed on the
-ECO database. The views of release 1.4 are those that `make eco1-handoff`
-builds, in `build/eco1/flow/handoff`.
+**Status: release 1.5, signed off.** Release 1.5 is a new layout from RTL that
+contains ECO 1's queue bits of STATUS and mends three faults of release 1.4
+(design review, section 7). A line now takes its settings and template from
+one configuration frame, a line whose format or header length changed
+between its header and its start is dropped and counted in LINES_DROPPED, so
+no frame exceeds 1,522 bytes, and an express frame that follows an underrun
+leaves within 6 cycles of its first word. The functional SDC takes the PCS
+edge at the fast and typical corners from the 11 PCS port flip-flops. Run
+r37 built the database with `make handoff` and recorded its sign-off figures
+(`signoff run signoff/ctb.toml -j 8 --record`, SIGNOFF PASS with 29 checks,
+and the project's checks passed). Run r38 is `make signoff` of commit
+512caf6 on that database, in the project's folder, with the release bars:
+SIGNOFF PASS for ctb in both modes with 30 checks passed, the record check
+among them (21 of 21 figures), and every project check passed, in about 40
+minutes. Make found every stage up to date by its content stamp, so r38 did
+not rebuild the database from a clean checkout. A clean clone built by CI
+gave the same synthesis netlist and placed database byte for byte, but the
+clock stage was seen to place one clock buffer with another orientation in
+a second build (specification, floorplan chapter, section 6.3).
 
-**Release 1.3** (commit 3cae858, run r30) stays signed off. Run r30 is
-`make signoff` from a clean checkout with the release bars. It gave SIGNOFF
-PASS for ctb in both modes with all 30 checks and the project's checks
-passed, and its stage databases are byte for byte those of release 1.2 (run
-r28). The commits after 3cae858 change documents and run records and add
-ECO 1, whose files no stage of the release reads, so that `make` rebuilds
-release 1.3's database unchanged, and `make handoff` builds its views. Run
-r35 rebuilt it on a new machine, and its sign-off gave r30's 19 recorded
-figures to six digits. The RTL of release 1.3 is frozen at commit 864b144
-(specification, section 9). Release 1.2 (commit f403979, run r28) was the
-first signed-off release.
-
-**ECO 1** is an all-layer ECO on release 1.3's routed database, since the
-block holds no spare cells. Its RTL, model and bench changes are patches in
-`eco/`, which make applies to a copy under `build/eco1/src`, synthesized
-with the release's script. The ECO stage (`flow/ctb/eco1.tcl`) builds the
-new status_queue unit's 171 cells from its own synthesis, finds its sources
-and targets in the database by register name, places the cells on freed
-fill sites without moving a start cell, and routes only the touched nets
-with the trunk held as routed. Its sign-off configuration,
-`signoff/ctb_eco1.toml`, has the same limits, a frozen table against
-release 1.3 (ports, pins, pin order, outline, placement and clock tree) and
-goals of at most 465 added cells, no moved cell and at most 600 rerouted
-nets. Its trials and first sign-offs are in `runs/r31_eco1.rst` to
-`runs/r35_eco1.rst`.
+Releases 1.4 (commit b8929e5, run r36) and 1.3 (commit 3cae858, run r30)
+were signed off. ECO 1's patches and scripts (`eco/`, `flow/ctb/eco1.tcl`,
+`flow/ctb/eco1_unit.tcl`, `flow/lib/unit_cells.py` and
+`signoff/ctb_eco1.toml`) stay in the tree outside the build and CI. They run
+at commit b8929e5, where `make eco1` builds release 1.4. The locked limits
+also hold `signoff/ctb_eco2.limits.toml`, which no configuration includes,
+because release 1.5 is a new layout and not an ECO.
 
 ## Targets and results
 
-The figures of release 1.4 come from run r36 and those of release 1.3 from
-run r30, each from the sign-off command's report or the project's checks in
-the same run. Runs are recorded under `runs/`, and `signoff/pending` lists
-no open item.
+The figures of release 1.5 come from run r38, the release run, and from run
+r37, whose database it signed off, each from the sign-off command's report
+or the project's checks. Those of release 1.4 come from run r36. Runs are
+recorded under `runs/`, and `signoff/pending` lists no open item.
 
-| Target | Limit | Release 1.3 (r30) | Release 1.4 (r36) | State | Source |
+| Target | Limit | Release 1.4 (r36) | Release 1.5 (r38) | State | Source |
 |---|---|---|---|---|---|
 | Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | 1,538 | met | bench `workload` |
-| Express latency on an idle link | at most 6 cycles | 3 (also after the egress gate has closed) | 3 | met | bench `express`, `idle_express` |
-| Bench runs, RTL | all pass | 17 of 17 items | 17 of 17 items, with the STATUS queue bits | met | sign-off `bench` |
-| Bench on both netlists | all pass | 24 of 24 items | 24 of 24 items | met | sign-off `gatesim` |
-| Coverage | 90% of lines and branches | 100% of lines (1,901), 99.87% of branches (771 of 772) | 100% of lines (1,900), 99.87% of branches (769 of 770) | met | sign-off `coverage` |
-| Mutants caught, all and control logic | 85% and 70% | 93.3% (28 of 30) and 90% (18 of 20); survivors 0, 11, 94 and 98 are listed in W-10 | the same, with the same survivors | met | sign-off `mutants` |
-| Cells against the planned 31,000 | sign-off's bar, 1.5 times the planned count | 34,363 synthesized, 32,290 logic (1.04 times 31,000), 50,601 placed | 34,474 synthesized, 32,456 logic, 50,930 placed | met | sign-off `size`, `placement` |
-| ECO 1: cells added, cells moved, nets routed again | at most 465, 0 and 600 | - | 322, 0 and 564 | met | sign-off `goals` |
-| ECO 1: ports, pins, pin order, outline, placement and clock tree of release 1.3 | unchanged | - | 0 changes each | met | sign-off `frozen` |
+| Express latency on an idle link | at most 6 cycles | 3, but 7 and 8 after an underrun | 3, and at most 6 after an underrun | met | bench `express`, `idle_express`, `express_recover` |
+| A line's settings and template from one configuration frame | every frame | not met (settings of two frames) | every frame of 192 sweeps | met | bench `settings_frame` |
+| A line's format and header length from its header | every frame, at most 1,522 bytes | not met (1,550-byte frame) | every frame | met | bench `settings_map` |
+| Bench runs, RTL | all pass | 17 of 17 items | 17 of 17 items (12 runs) | met | sign-off `bench` |
+| Bench on both netlists | all pass | 24 of 24 items | 24 of 24 items, with the new run | met | sign-off `gatesim` |
+| Coverage | 90% of lines and branches | 100% of lines (1,900), 99.87% of branches (769 of 770) | 100% of lines (1,906), 99.87% of branches (767 of 768) | met | sign-off `coverage` |
+| Mutants caught, all and control logic | 85% and 70% | 93.3% (28 of 30) and 90% (18 of 20) | 93.3% (28 of 30) and 90% (18 of 20); survivors 0, 11, 95 and 99 are those of W-10 | met | sign-off `mutants` |
+| Cells against the planned 31,000 | sign-off's bar, 1.5 times the planned count | 34,474 synthesized, 32,456 logic, 50,930 placed | 34,805 synthesized, 32,775 logic, 51,148 placed (flow report) | met | sign-off `size`, `placement` |
 | Equivalence, structure | pass | pass | pass | met | sign-off |
 | Crossings | every crossing listed | pass | pass | met | sign-off |
-| Setup, func, slow corner | at least 0 | 0.287 ns | 0.195 ns (both on the status read) | met | sign-off `slack` |
-| Hold, func | at least 0 | 0.176 ns slow, 0.103 ns typical, 0.050 ns fast | 0.176, 0.103 and 0.051 ns | met | sign-off `slack` |
-| Hold, shift | at least 0 | 0.205 ns slow, 0.125 ns typical, 0.067 ns fast | 0.205, 0.125 and 0.067 ns | met | sign-off `slack` |
+| Setup, func, slow corner | at least 0 | 0.195 ns (status read) | 0.194 ns (exp_tvalid to a clock gate enable) | met | sign-off `slack` |
+| Hold, func | at least 0 | 0.176 ns slow, 0.103 ns typical, 0.051 ns fast | 0.195 ns slow, 0.119 ns typical, 0.053 ns fast | met | sign-off `slack` |
+| Hold, shift | at least 0 | 0.205 ns slow, 0.125 ns typical, 0.067 ns fast | 0.195 ns slow, 0.128 ns typical, 0.066 ns fast | met | sign-off `slack` |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | no pin over | met | sign-off `electrical` |
-| Clock slew at the registers, typical | at most 150 ps | 64.5 ps | 64.5 ps | met | sign-off `clocks` |
+| Clock slew at the registers, typical | at most 150 ps | 64.5 ps | 61.8 ps | met | sign-off `clocks` |
 | Antenna | no violation | none | none | met | sign-off `antenna` |
 | Routing | no marker, open or short | none | none | met | sign-off `routing` |
 | Placement, grid, parasitics | clean | clean | clean | met | sign-off |
 | LVS | clean | clean | clean | met | sign-off `lvs` |
-| DRC | clean | clean, 590 rules (the kit's extra rules were left out) | clean, 862 rules | met | sign-off `drc`; density not checked and the SRAM macros black boxes in both |
-| Static IR drop per rail | at most 3% | VDD 0.374% (4.48 mV), VSS 0.113% (1.35 mV) | VDD 0.372% (4.46 mV), VSS 0.113% (1.35 mV) | met | sign-off `ir` |
-| Power at full load, typical | none | 21.09 mW (10.32 mW clock network, 0.61 mW macros) | 21.09 mW (10.33 mW clock network, 0.61 mW macros) | | sign-off `power` |
+| DRC | clean | clean, 862 rules | clean, 590 rules | met | sign-off `drc`; density not checked and the SRAM macros black boxes |
+| Static IR drop per rail | at most 3% | VDD 0.372% (4.46 mV), VSS 0.113% (1.35 mV) | VDD 0.085% (1.02 mV), VSS 0.082% (0.98 mV) | met | sign-off `ir` |
+| Power at full load, typical | none | 21.09 mW (10.33 mW clock network, 0.61 mW macros) | 20.15 mW (9.33 mW clock network, 0.61 mW macros) | | sign-off `power` |
 | Die area (outline frozen with the RTL) | at most 3,777,000 um2 | 3,762,396 um2 (2,375.52 x 1,583.82 um), 3:2 within a site | the same | met | sign-off `placement` |
-| Utilization after routing | 53% | 54.7% | 54.8% | met | sign-off `placement` |
-| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 2.660 ns, clk_csi 2.028, clk_rx 2.578 | the same | met | trunk report |
-| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 0.513 ns, clk_csi 0.461, clk_rx 0.425 | clk_mac 0.513 ns, clk_csi 0.459, clk_rx 0.422 | met | trunk report |
-| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.313 to 2.364 ns, pcs_tx_hold's 2.491 ns | 2.314 to 2.365 ns, pcs_tx_hold's 2.492 ns | met | trunk report |
-| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.462 ns, hold 0.462 ns at worst | the same | met | trunk report |
-| Idle standard-cell power in blanking | at most 18% of full load | 17.4% (3.60 of 20.65 mW) | 17.4% (3.60 of 20.65 mW), STATUS read in the window included | met | `make idle-power` |
-| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | the same chains (ECO 1 adds no flip-flop) | met | `make scan-shift` |
+| Utilization after routing | 53% | 54.8% | 54.9% (flow report) | met | sign-off `placement` |
+| Clock insertion, each domain (slow) | at most 2.7 ns | clk_mac 2.660 ns, clk_csi 2.028, clk_rx 2.578 | clk_mac 2.641 ns, clk_csi 1.976, clk_rx 2.559 | met | trunk report |
+| Clock skew, each domain (slow) | at most 0.6 ns | clk_mac 0.513 ns, clk_csi 0.459, clk_rx 0.422 | clk_mac 0.523 ns, clk_csi 0.440, clk_rx 0.549 | met | trunk report |
+| PCS port flip-flops after the pin (slow) | 2.2 to 2.6 ns | 2.314 to 2.365 ns, pcs_tx_hold's 2.492 ns | 2.257 to 2.259 ns, pcs_tx_hold's 2.257 ns | met | trunk report |
+| Gate enable slack, 13 gates, both modes and corners | at least 0 | setup 4.462 ns, hold 0.462 ns at worst | setup 4.321 ns, hold 0.407 ns at worst | met | trunk report |
+| Idle standard-cell power in blanking | at most 18% of full load | 17.4% (3.60 of 20.65 mW) | 17.5% (3.44 of 19.71 mW) | met | `make idle-power` |
+| Scan shift through every chain | every chain | 8 chains, 8,929 flops, exact lengths | 8 chains, 9,034 flops, exact lengths | met | `make scan-shift` |
 | Four-state reset simulation | no unknown control output | pass, 400 cycles | pass, 400 cycles | met | `make four-state` |
-| Liberty views against the routed database | no arc optimistic, at most 0.05 ns pessimistic | every arc 0.002 ns pessimistic, three corners | the same | met | `make liberty-check` |
-| Queue regions at 4 to 8 streams | every region filled intact | pass at 4, 5, 6, 7, 8 | not run on the patched copy | met for 1.3 | `make sweep`, RTL 864b144 (not part of r30) |
-| Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s | not run again; the patch only brings the merge sequencer's state out to the status unit | met for 1.3 | `make model`, 5ac5117 (not part of r30) |
+| Liberty views against the routed database | no arc optimistic, at most 0.05 ns pessimistic | every arc 0.002 ns pessimistic, three corners | every arc within 0 to 0.050 ns, three corners | met | `make liberty-check` |
+| Queue regions at 4 to 8 streams | every region filled intact | pass at 4 to 8 (RTL of release 1.3) | pass at 4, 5, 6, 7 and 8 on the RTL of 15ea96d, which differs from release 1.5 only in the express ingress | met | `make sweep` (not part of r38) |
+| Murphi models of the merge | no error, under 5 minutes | link 109,440 states, pipeline 8.7 million in 149 s (release 1.3) | link 109,440 states, pipeline 8,357,658 in 96 s, on the skip of release 1.5 | met | `make model`, commit e526450 (not part of r38) |
 
 The three cell counts differ in what they hold: the synthesized count is
 every cell of the synthesis netlist, the logic count leaves out its buffers
@@ -102,7 +93,7 @@ fill, so it adds the clock trees, the timing, hold and port buffers, the
 antenna diodes and the tie cells that the logic count leaves out. The
 sign-off limits give 62,000 as the planned count, twice the specification's
 31,000, so the command's bar is 93,000 cells. Against 31,000 the bar would
-be 46,500, which the 32,290 logic cells also meet.
+be 46,500, which the 32,775 logic cells also meet.
 
 The clock tree took seven attempts. The stage of release 1.1 balanced on a
 placement estimate with Metal5's wire figures and OpenROAD's tree builder,
@@ -144,6 +135,4 @@ off. The Murphi models need Debian's `rumur` package.
 | `make sweep` | The queue simulation at 4 to 8 streams (outside CI) |
 | `make cts`, `make route`, `make eco`, `make finish`, `make handoff` | Clock tree, routing, timing repair on the routed database, fill and GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make checks`, `make checks-cases` | The project's own checks, and each on its bad input (the Liberty view check's case, `make checks-view-cases`, needs the hand-off views) |
-| `make signoff` | Every stage to GDS, the full sign-off run with the release bars and the project's checks, then `make eco1` (hours) |
-| `make eco1` | ECO 1 on the release's database: the patched copy and its synthesis, the ECO stage, its hand-off views, its sign-off with the release bars and the project's checks on its database |
-| `make eco1-flow`, `make eco1-handoff`, `make eco1-checks` | The ECO stage alone, the hand-off views of the ECO's database (in `build/eco1/flow/handoff`), and the project's checks on it |
+| `make signoff` | Every stage to GDS and the hand-off views, then the full sign-off run with the release bars beside the project's checks (hours) |
