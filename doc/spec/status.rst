@@ -83,7 +83,7 @@ Status address  reg_rd_addr         Data
 0x1E            0x1F                MAC_CTRL, bits [2:0]
 0x1F            0x1F                STATUS, map_valid through a two-flop
                                     synchronizer and one more register, and
-                                    from ECO 1 the queue bits
+                                    the queue bits
 
 0x20 + a        a                   Register a, zero for a = 3 + 4s
 ==============  ==================  ================================================
@@ -95,7 +95,7 @@ config_registers into the counter multiplexer, in the word that was reserved
 before it. STATUS is read from a copy of the synchronized map_valid taken
 one clk_mac edge later on the ungated clk_mac (section 4).
 
-ECO 1 adds the queue bits of STATUS in a unit of its own, status_queue,
+The queue bits of STATUS come from a unit of their own, status_queue,
 which is pure logic on existing registers. For each stream it takes the free
 count of the frame queue (words taken and not yet read) and the merge
 sequencer's state (a frame picked, open, preempted, in its FCS bytes, or
@@ -128,7 +128,7 @@ clk_mac and not yet taken)                     edge
 The synchronized map_valid differs from the    The STATUS copy changes at that edge
 STATUS copy
 exp_tvalid high, or the express queue not      Bit 16 of STATUS can change at that edge
-empty                                          (ECO 1)
+empty
 =============================================  ==============================================
 
 status_tail is an always-on 2-bit count, set to 3 at every edge at which
