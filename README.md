@@ -51,9 +51,9 @@ recorded under `runs/`, and `signoff/pending` lists no open item.
 | Target | Limit | Release 1.4 (r36) | Release 1.5 (r38) | State | Source |
 |---|---|---|---|---|---|
 | Frame spacing, 1,518-byte frames backlogged | at most 1,538 cycles | 1,538 | 1,538 | met | bench `workload` |
-| Express latency on an idle link | at most 6 cycles | 3, but 7 and 8 after an underrun | 3, and at most 6 after an underrun | met | bench `express`, `idle_express`, `express_recover` |
-| A line's settings and template from one configuration frame | every frame | not met (settings of two frames) | every frame of 192 sweeps | met | bench `settings_frame` |
-| A line's format and header length from its header | every frame, at most 1,522 bytes | not met (1,550-byte frame) | every frame | met | bench `settings_map` |
+| Express latency on an idle link | at most 6 cycles | 3, and 7 or 8 after an underrun (the new bench run on its RTL) | 3, and at most 6 after an underrun | met | bench `express`, `idle_express`, `express_recover` |
+| A line's settings and template from one configuration frame | every frame | not met (the new bench run on its RTL) | every frame, with 192 configuration frames at offsets of 0 to 95 cycles | met | bench `settings_frame` |
+| A line's format and header length from its header | every frame, at most 1,522 bytes | not met (a 1,550-byte frame in the new bench run) | every frame | met | bench `settings_map` |
 | Bench runs, RTL | all pass | 17 of 17 items | 17 of 17 items (12 runs) | met | sign-off `bench` |
 | Bench on both netlists | all pass | 24 of 24 items | 24 of 24 items, with the new run | met | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 100% of lines (1,900), 99.87% of branches (769 of 770) | 100% of lines (1,906), 99.87% of branches (767 of 768) | met | sign-off `coverage` |
