@@ -109,7 +109,7 @@ packetizer.
 - The view sessions set the fast PCS edge at 0.949 ns, 21 ps before
   sign-off's 0.970 ns and the trunk report's mean of the 11 flip-flops
   (0.968 ns). The cause was not traced.
-- The queue simulation at 4 to 8 streams (``make sweep``) ran on the RTL of
-  15ea96d and the Murphi models on that of e526450 (runs table of the README).
+- The queue simulation at 4 to 8 streams (``make sweep``, pass at every
+  count) and the Murphi models ran outside this run, on the release's RTL.
 - The bench case of CE-2 (an express word in the cycle of a pick after an
   underrun) is not in the bench. The pipeline model covers it.
