@@ -14,14 +14,17 @@ POWER_SPEF     ?= $(CHECKS_FLOW)/finish.spef
 CHECKS_DESIGN  ?= design.json
 VIEW_CORNERS   ?= slow typical fast
 VIEW_REPORTS   ?= $(CHECKS_FLOW)/reports
+ANTENNA_GDS    ?= $(CHECKS_FLOW)/handoff/ctb.gds
+ANTENNA_DEF    ?= $(CHECKS_FLOW)/finish.def
+ANTENNA_LEFS   ?= $(BACKEND_LEFS)
 
 .PHONY: checks checks-cases four-state four-state-case scan-shift scan-shift-case \
         trunk-report trunk-report-case trunk-routing-case idle-power idle-power-case liberty-check liberty-check-case \
-        checks-view-cases
+        gds-antenna gds-antenna-case checks-view-cases
 
-checks: four-state scan-shift trunk-report idle-power liberty-check
+checks: four-state scan-shift trunk-report idle-power liberty-check gds-antenna
 
-checks-cases: four-state-case scan-shift-case trunk-report-case trunk-routing-case idle-power-case
+checks-cases: four-state-case scan-shift-case trunk-report-case trunk-routing-case idle-power-case gds-antenna-case
 
 # Needs the hand-off views, so it runs beside sign-off and not in CI
 checks-view-cases: liberty-check-case
@@ -47,6 +50,13 @@ idle-power:
 liberty-check: $(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/liberty_$(corner)_model.txt)
 	python3 scripts/views/compare_liberty.py --reports $(VIEW_REPORTS) --corners $(VIEW_CORNERS) \
 	    --out $(VIEW_REPORTS)/liberty_check.rpt
+
+# The kit's antenna deck, edited at run time so that a diode counts only from
+# the metal that joins it. check_antennas in sign-off sees no metal or gate
+# inside a macro.
+gds-antenna:
+	python3 scripts/gds_antenna.py --gds $(ANTENNA_GDS) --def $(ANTENNA_DEF) --lef $(ANTENNA_LEFS) \
+	    --out $(CHECKS_BUILD)/gds_antenna
 
 # =============================================================================
 # Failing cases
@@ -92,6 +102,14 @@ idle-power-case:
 	$(call checks_case,idle_power_case,\
 	    python3 scripts/idle_power.py --measured tests/cases/idle_power_over_limit.tsv,\
 	    ^idle-power: FAIL idle standard-cell power is 31.0% of full load)
+
+gds-antenna-case:
+	@mkdir -p $(CHECKS_BUILD)/gds_antenna_case
+	klayout -b -r tests/cases/gds_antenna_late_diode.py -rd out=$(CHECKS_BUILD)/gds_antenna_case/case.gds
+	$(call checks_case,gds_antenna_case,\
+	    python3 scripts/gds_antenna.py --gds $(CHECKS_BUILD)/gds_antenna_case/case.gds --top gds_antenna_late_diode \
+	        --out $(CHECKS_BUILD)/gds_antenna_case,\
+	    ^gds-antenna: Ant.b_Metal3 ratio 308.9 .limit 200.)
 
 # The slow early view with pcs_tx_hold's hold arc 0.1 ns optimistic, read back
 # as the release views are

@@ -2,13 +2,14 @@
 Project checks
 =============================================================================
 
-The sign-off command judges function, logic, layout and timing. Five short
+The sign-off command judges function, logic, layout and timing. Six short
 checks of the project cover the targets that it does not measure: no control
 output of ctb is unknown after reset, a pattern shifts through every scan
 chain in exactly the chain's length, the clock trunk meets its insertion,
 skew, port flop and enable targets, standard-cell power in blanking stays
-within its share of full load, and the hand-off Liberty views are nowhere
-optimistic against the routed database. Each check is a make target of
+within its share of full load, the hand-off Liberty views are nowhere
+optimistic against the routed database, and no gate of the GDS, the SRAM
+macros' own included, breaks an antenna rule. Each check is a make target of
 ``scripts/checks.mk`` and writes under ``build/checks/`` (``CHECKS_BUILD``).
 
 The targets and their inputs are listed below.
@@ -26,6 +27,9 @@ idle-power      scripts/idle_power.py       Routed database, nominal SPEF, bench
                                             design.json                                   POWER_SPEF
 liberty-check   scripts/views/              Port figures of the database and of the       VIEW_REPORTS
                 compare_liberty.py          views read back, at each corner
+gds-antenna     scripts/gds_antenna.py      GDS, final DEF and the LEF files that size    ANTENNA_GDS,
+                                            its cells                                     ANTENNA_DEF,
+                                                                                          ANTENNA_LEFS
 ==============  ==========================  ============================================  ===============
 
 Every input defaults to the flow's output under ``build/flow/ctb/``
@@ -42,9 +46,12 @@ TRUNK_ROUTED     build/flow/ctb/route.odb
 TRUNK_THREADS    4, the threads of each trunk report session
 POWER_SPEF       build/flow/ctb/finish.spef
 VIEW_REPORTS     build/flow/ctb/reports
+ANTENNA_GDS      build/flow/ctb/handoff/ctb.gds
+ANTENNA_DEF      build/flow/ctb/finish.def
+ANTENNA_LEFS     the flow's technology, cell and SRAM LEF files
 ===============  ==========================================
 
-``make checks`` runs all five. A check that cannot run fails. A missing tool,
+``make checks`` runs all six. A check that cannot run fails. A missing tool,
 input file or report section, a line of tool output that the script does not
 parse, a crash and a time-out each end the target with ``FAIL`` and a
 non-zero exit, never with a pass or a skip.
@@ -419,7 +426,51 @@ and expects ``liberty-check: slow pcs_tx_hold hold clk_mac rise: optimistic
 by 0.09``. It needs the views of a routed database, so it runs beside the
 sign-off run (``make checks-view-cases``) and not in CI.
 
-6. Run times
+6. Antennas on the GDS
+======================
+
+6.1 Run
+-------
+
+Sign-off's antenna check runs check_antennas, which knows a macro only from
+its LEF. The SRAMs' LEF gives each input its gate area and the metal of its
+Metal2 pin, but not the wire inside the macro that joins the pin to its
+gates. The kit's KLayout deck reads the whole GDS, but it treats a net as
+protected when any diffusion lies on it, however high the metal that joins
+them, and most faults at the macro pins pass there too.
+
+``scripts/gds_antenna.py`` therefore writes a copy of the kit's deck
+(``antenna.drc``) into its output folder at run time, with three edits. A
+metal or via layer's area counts toward a gate's ratio only while no diode
+or driver of more than 0.16 um2 is joined to the gate by that layer and the
+layers below it. The protected branch of the rules (Ant.e and Ant.f) is
+dropped, so every gate is held to the unprotected limits. The script stops
+when the kit's deck no longer holds each edited line exactly once. KLayout
+then runs the copy on the GDS in deep mode with 4 threads.
+
+6.2 Limit
+---------
+
+No gate may exceed the deck's limits, which are those of the technology LEF:
+a cumulative metal ratio of 200 (Ant.b) and a cumulative via ratio of 20
+(Ant.d), a poly ratio of 200 (Ant.a) and a contact ratio of 20 (Ant.c). A
+ratio of exactly the limit also fails. The script writes ``antenna.rpt``
+with one line for each gate over a limit, at the first layer where it is
+over, with its ratio, its location and the cell of the final DEF that holds
+it, and fails when there is any such line. A deck that stops early, a report
+that is missing or cannot be read and a marker of an unknown rule or without
+its ratio each fail the check.
+
+6.3 Bad input
+-------------
+
+``tests/cases/gds_antenna_late_diode.py`` is a KLayout script that draws one
+gate of 0.26 um2 with 80 um2 of Metal3 on it. A diode of 1 um2 is joined to
+that wire only through Metal4. The kit's deck passes this layout, because the
+net holds a diode. ``make gds-antenna-case`` expects ``gds-antenna:
+Ant.b_Metal3 ratio 308.9 (limit 200)``.
+
+7. Run times
 ============
 
 The checks were last run on the routed database of run r09
