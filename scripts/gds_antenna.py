@@ -69,7 +69,11 @@ def run_deck(deck, gds, top, report, log, threads):
         fail(f"klayout ran past {TIMEOUT_S} s, see {log}")
     if result.returncode != 0:
         fail(f"klayout exited with {result.returncode}, see {log}")
-    if "Executing rule Ant.i" not in Path(log).read_text():
+    # KLayout exits with 0 when it cannot write the report
+    text = Path(log).read_text()
+    if "ERROR:" in text:
+        fail(f"klayout reported an error, see {log}")
+    if "Executing rule Ant.i" not in text:
         fail(f"the deck stopped before its last rule, see {log}")
 
 

@@ -141,6 +141,21 @@ two bank channels and the east end of the template channel. The placer keeps
 cells out of them, so the wires that leave a channel meet no cells at its
 mouth.
 
+2.4 Antenna diodes
+------------------
+
+The route stage puts an antenna diode (sg13g2_antennanp) beside every
+signal input of each macro, its clock and tied pins included, and beside
+every cell input that a macro output drives. It does so before the global
+route. A diode for an input pin is put under the pin, 21 um beyond the
+macro's pin edge and so just outside the halo, and a diode for a cell input
+on that cell. The legalizer then moves them to free sites (up to 59 um from
+the nearest pin of their net in run r40, 11 um at the median). check_antennas knows a macro only from its LEF, which leaves out
+the wire inside the macro between a pin and its gates, so any route into or
+out of a macro can break the antenna rules in the GDS while the router's
+own repair passes it. The project's antenna check on the GDS (project
+checks, section 6) measures these nets.
+
 3. Pins
 =======
 

@@ -13,6 +13,56 @@ set ::clock_tree_built 1
 read_constraints
 
 # =============================================================================
+# Macro diodes
+# =============================================================================
+# check_antennas knows a macro only from its LEF, and the SRAMs' own wires
+# take up to 41% of the ratio limit in the GDS. Each macro input and each
+# gate that a macro drives gets a diode beside it, since any route can fault
+# on such a net. A diode below an input pin lies just outside the halo.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+
+proc add_diode {net x y} {
+    global diode_master diode_count
+    set diode [odb::dbInst_create [ord::get_db_block] $diode_master macro_diode_$diode_count]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {$x - [$diode_master getWidth] / 2}] $y
+    $diode setPlacementStatus PLACED
+    incr diode_count
+}
+
+foreach {role master pattern tier column} $macro_plan {
+    set macro [find_macro $role]
+    set box [$macro getBBox]
+    set gap [dbu [expr {$macro_halo + 1.0}]]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+                add_diode $net $x [expr {[$box yMin] - $gap - [$diode_master getHeight]}]
+            } else {
+                add_diode $net $x [expr {[$box yMax] + $gap}]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [$inst getMaster] eq $diode_master} continue
+                lassign [$inst getLocation] x y
+                add_diode $net [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+            }
+        }
+    }
+}
+utl::info FLW 61 "$diode_count macro diodes added"
+
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/route_violations.rpt
+connect_supplies
+
+# =============================================================================
 # Global route
 # =============================================================================
 # Nets between clock buffers (trunks, branches and the upper levels of the
@@ -71,6 +121,7 @@ if {[file exists $report_dir/route_drc.rpt]} {
     set markers [regexp -all -line {^violation type} [exec cat $report_dir/route_drc.rpt]]
 }
 set file [open $report_dir/route.rpt a]
+puts $file [format "%-24s %d" macro_diodes $diode_count]
 puts $file [format "%-24s %d" router_violations $markers]
 puts $file [format "%-24s %d" antenna_violations [check_antennas -report_file $report_dir/route_antenna.rpt]]
 close $file
