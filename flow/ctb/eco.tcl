@@ -456,6 +456,58 @@ if {[cell_states] ne $before} {
 } else {
     global_route -end_incremental
 }
+
+# =============================================================================
+# Round 3: antenna margin
+# =============================================================================
+# check_antennas passes a gate up to the limit on the LEF's gate areas, and
+# the drawn gates of the GDS can read smaller (a clock pad's input at 199.53
+# in check_antennas and 200.1 in the GDS). repair_antennas found no such gate
+# on a routed database read back, even at a margin of 50%, so each gate pin
+# at 90% of a limit or more gets a diode beside it here. Macro pins have
+# theirs from the route stage.
+proc near_limit_pins {report share} {
+    set pins {}
+    set ratio 0.0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+        if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+        if {[regexp {Required ratio:\s+([0-9.]+) \((Gate|Cumulative) area\)} $line -> limit kind]
+            && $limit > 0 && $ratio >= $share * $limit} {
+            dict set pins $pin 1
+        }
+    }
+    close $file
+    return [dict keys $pins]
+}
+
+set ratios $build_dir/eco_antenna_ratios.rpt
+check_antennas -verbose -report_file $ratios
+set near [near_limit_pins $ratios 0.9]
+file delete $ratios
+utl::info FLW 67 "[llength $near] gate pins at 90% of an antenna limit or more"
+
+if {[llength $near]} {
+    global_route -start_incremental
+    set before [cell_states]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach pin $near {
+        set slash [string last / $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master eco_diode_$diodes]
+        [$diode findITerm A] connect $net
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+    incr changed_nets [place_changes $before]
+    route_changes
+}
 set_trunk_rules 1
 foreach net $outside {
     $net setNonDefaultRule NULL
