@@ -50,5 +50,6 @@ failed, so a net this close to the limit kept no margin.
 ======
 
 The route stage now places a diode beside every macro input and every gate
-that a macro drives before the global route (run r40), and repairs the
-detailed routes at the global route's 10% margin (run r41).
+that a macro drives before the global route (run r40). The eco stage ends
+by placing a diode beside every gate pin at 90% of a ratio limit or more by
+check_antennas (run r42).

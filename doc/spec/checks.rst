@@ -495,3 +495,8 @@ The trunk report ran with two threads per session (``TRUNK_THREADS=2``) beside
 flow runs. Of the 549 s of the idle-power check, the Verilator build took
 about 345 s, the two bench runs about 30 s together, and the two power
 sessions 75 s and 88 s.
+
+The antenna check on the GDS came later and was timed on its own runs. It
+took 10 minutes 39 s on release 1.5's GDS (run r39), where it failed on 11
+gates, and about 11 minutes on run r42's GDS beside a sign-off run, where it
+passed. KLayout used about 1.8 GB. Its bad input finishes in about 3 s.

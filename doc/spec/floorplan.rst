@@ -153,8 +153,15 @@ on that cell. The legalizer then moves them to free sites (up to 59 um from
 the nearest pin of their net in run r40, 11 um at the median). check_antennas knows a macro only from its LEF, which leaves out
 the wire inside the macro between a pin and its gates, so any route into or
 out of a macro can break the antenna rules in the GDS while the router's
-own repair passes it. The project's antenna check on the GDS (project
-checks, section 6) measures these nets.
+own repair passes it.
+
+check_antennas reads every other gate from the cell LEF, whose gate areas
+can be a little larger than the drawn ones, so it passes a gate that the
+GDS puts just over the limit. The eco stage therefore ends with a round
+that puts a diode beside every gate pin at 90% of a ratio limit or more by
+check_antennas, and routes those nets again (30 pins on 23 nets in run
+r42). The project's antenna check on the GDS (project checks, section 6)
+measures the result.
 
 3. Pins
 =======
