@@ -448,3 +448,23 @@ reverted, a header length change from 40 to 64 and back, the descriptor's
 40 bits, steady configuration traffic, and underruns with the last word
 queued, in the write buffer or not yet taken, a second underrun and
 rst_mac_n during the skip.
+
+8. Faults found in the layout of release 1.5
+============================================
+
+Release 1.5's GDS broke the kit's antenna rules where sign-off's antenna
+check does not look. The fault was shown by the project's antenna check on
+the GDS, which fails on release 1.5's layout (run r39) and passes on
+release 1.6's (run r42).
+
+======  ========  ============================================  =============================================  ==========================
+Case    Severity  Failing case                                  Fix                                            Covered by
+======  ========  ============================================  =============================================  ==========================
+L1-1    serious   Four SRAM input nets reach ratios of 203.5    A diode beside every macro input and every     ``make gds-antenna``,
+                  to 257.0 against 200 on gates inside the      gate that a macro drives, placed before the    runs r39 and r42
+                  macro, whose wire the macro's LEF leaves      global route
+                  out, so check_antennas passes them
+L1-2    minor     A clock pad's input reaches 200.1 on Metal5   A diode beside every gate pin at 90% of a      ``make gds-antenna``,
+                  in the GDS and 199.53 in check_antennas,      ratio limit or more by check_antennas, at the  runs r40 and r42
+                  which reads the LEF's gate area               end of the eco stage
+======  ========  ============================================  =============================================  ==========================

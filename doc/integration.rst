@@ -6,9 +6,10 @@ Cadair-CTB integration notes
 and power grid, routed on Metal2 to TopMetal1. TopMetal2 is left to the chip,
 which feeds the block's supplies from it. Ports and registers are specified
 in the interface specification. The outline is fixed by the specification's
-limits. Every figure below comes from r37, the run of release 1.5 (commit
-4c08f6b). Its sign-off gave SIGNOFF PASS with 29 checks passed and none
-failed, and every check of the project passed, so the block is signed off.
+limits. Every figure below comes from r42, the run of release 1.6 (commit
+ac7578d). Its sign-off gave SIGNOFF PASS with 29 checks passed and none
+failed, and every check of the project passed, the antenna check on the GDS
+among them, so the block is signed off.
 
 1. Outline and pins
 ===================
@@ -16,7 +17,7 @@ failed, and every check of the project passed, so the block is signed off.
 The block is 2,375.52 x 1,583.82 um, as in every run from commit 0cea417 on.
 Every signal pin is a 0.20 x 0.72 um rectangle on the block's edge, on
 Metal3 on the east and west edges and on Metal4 on the north and south
-edges. The pin groups of r37 are listed below, with the centre of each pin
+edges. The pin groups of r42 are listed below, with the centre of each pin
 along the edge counted from the south-west corner.
 
 =====================================  ======  ==========  =====  ======================
@@ -66,13 +67,13 @@ TopMetal1 strap of their net at each crossing. The static drop was computed
 with exactly these feed points, 248 on each net, which are listed in the
 sign-off configuration's source file. The specification allows 3% static
 drop on each rail of this flat block, taken from the feed points. The drop of
-r37 at the sign-off power of section 6 is given below.
+r42 at the sign-off power of section 6 is given below.
 
 =====  ==========  ========  ===========================================
 Rail   Worst drop  Share     Place
 =====  ==========  ========  ===========================================
 VDD    1.02 mV     0.085%    clock_pad_542 (1,291.40, 619.60 um)
-VSS    0.98 mV     0.082%    FILLER_192_4903 (2,364.48, 737.10 um)
+VSS    0.98 mV     0.082%    output6766 (2,363.49, 736.89 um)
 =====  ==========  ========  ===========================================
 
 The chip's own grid up to the feed points is not part of these figures.
@@ -101,26 +102,26 @@ The clock insertion from each pin is given in the Liberty views as the
 clock tree path of that pin, the earliest and latest arrival at the block's
 sinks for a rising edge at the pin. The chip's clock tree must allow for it
 where it balances the block against its own registers. The figures of
-r37 are listed below in ns.
+r42 are listed below in ns.
 
 =======  ==============  ==============  ==============
 Clock    Slow            Typical         Fast
 =======  ==============  ==============  ==============
-clk_mac  2.042 to 2.617  1.293 to 1.682  0.878 to 1.143
-clk_csi  1.455 to 1.943  0.983 to 1.233  0.699 to 0.841
-clk_rx   1.911 to 2.512  1.206 to 1.623  0.802 to 1.106
+clk_mac  2.046 to 2.639  1.297 to 1.688  0.880 to 1.162
+clk_csi  1.394 to 1.942  0.927 to 1.233  0.650 to 0.838
+clk_rx   1.945 to 2.502  1.225 to 1.589  0.817 to 1.076
 =======  ==============  ==============  ==============
 
-For comparison, the project's clock trunk report of r37 takes the mean of
+For comparison, the project's clock trunk report of r42 takes the mean of
 each sink's early and late arrival under the 5% derate. At the slow corner
 it gives the insertion and skew below, in ns.
 
 =======  =====  ==============  =====
 Clock    Sinks  Insertion       Skew
 =======  =====  ==============  =====
-clk_mac  6,140  2.118 to 2.641  0.523
-clk_csi  1,511  1.536 to 1.976  0.440
-clk_rx   1,406  2.010 to 2.559  0.549
+clk_mac  6,140  2.123 to 2.665  0.542
+clk_csi  1,511  1.472 to 1.973  0.501
+clk_rx   1,406  2.041 to 2.546  0.505
 =======  =====  ==============  =====
 
 3.2 Resets
@@ -152,7 +153,7 @@ directly.
 =======
 
 Scan has eight chains from scan_in[7:0] to scan_out[7:0]. Their lengths in
-r37 are listed below. Lockup latches join segments on different clock
+r42 are listed below. Lockup latches join segments on different clock
 branches and hold no scan bit.
 
 =====  =======  =====  =======
@@ -169,7 +170,7 @@ Chain  Clock    Flops  Lockups
 =====  =======  =====  =======
 
 The chains hold 9,034 flip-flops, and the longest holds 1,507. The scan
-shift check passed every chain on r37 in 1,571 shift cycles.
+shift check passed every chain on r42 in 1,571 shift cycles.
 In shift both scan_en and test_mode are held high and all three clocks run
 at 25 MHz (40 ns). test_mode bypasses the reset synchronizers and turns the
 SRAM macros off, so their BIST ports are tied off and memory test is left to
@@ -214,20 +215,20 @@ and it is never later than 2.4 ns. These budgets assume that the PCS is
 clocked from the same clk_mac point as the block's pin, with its 2.4 ns of
 insertion at the slow corner, and that the wire between the block's pins
 and the PCS is part of the PCS's 5.2 ns. The PCS's edge that the SDC sets
-at each corner of r37 is given below, as the hand-off copy of the
+at each corner of r42 is given below, as the hand-off copy of the
 functional SDC names it, with the latest arrival of pcs_tx_hold.
 
 =======  ========  ==============
 Corner   PCS edge  pcs_tx_hold by
 =======  ========  ==============
 slow     2.400 ns  7.600 ns
-typical  1.401 ns  7.600 ns
-fast     0.949 ns  7.600 ns
+typical  1.406 ns  7.600 ns
+fast     0.952 ns  7.600 ns
 =======  ========  ==============
 
 These are the edges of the flow's view sessions. Sign-off times the block
-with its own extraction, and its sessions of r37 set the edge at 1.434 ns
-(typical) and 0.970 ns (fast).
+with its own extraction, and its sessions of r42 set the edge at 1.440 ns
+(typical) and 0.973 ns (fast).
 
 If the chip's PCS is clocked elsewhere, the hold sides must be checked
 again. The byte lane has no timing exception.
@@ -263,7 +264,7 @@ functional SDC give the routed database's derated figure plus 2 ps, on the
 pessimistic side. The construction and the comparison are given in the
 project checks' chapter, section 5.
 
-On r37 every figure of the three corners read back between 0 and 0.050 ns
+On r42 every figure of the three corners read back between 0 and 0.050 ns
 pessimistic, as listed below (``make liberty-check``).
 
 =======  ==========================  =====  ============
@@ -289,34 +290,34 @@ derates by other than 5% gets the difference on the clock-to-output arcs.
 6. Power figures
 ================
 
-Sign-off gave 20.153 mW for r37 at the typical corner, in the full-load
+Sign-off gave 20.196 mW for r42 at the typical corner, in the full-load
 window of the bench's sustained workload (``+test=workload``). Of this,
-15.396 mW is internal, 4.740 mW switching and 0.016 mW leakage, with
-9.331 mW in the clock network and 0.605 mW in the macros. The project's
-idle-power check measured 19.71 mW of standard-cell power in that window
-and 3.44 mW in vertical blanking, a share of 17.5% against the
+15.399 mW is internal, 4.780 mW switching and 0.016 mW leakage, with
+9.373 mW in the clock network and 0.608 mW in the macros. The project's
+idle-power check measured 19.75 mW of standard-cell power in that window
+and 3.47 mW in vertical blanking, a share of 17.6% against the
 specification's 18%. The blanking window covers 2,500 clk_mac cycles after
 the link has gone quiet.
 
-The check puts the clock network at 9.47 mW at full load and 1.79 mW in
+The check puts the clock network at 9.51 mW at full load and 1.82 mW in
 blanking. The always-on part of each clock tree keeps running and takes
-1.75 mW of it in blanking, while the gated trees below the 13 regional
+1.77 mW of it in blanking, while the gated trees below the 13 regional
 gates take 0.05 mW together. The check's clock table, summed by tree and
 cell kind, is given below.
 
 ====================  ======  =====  ==============  =============
 Tree                  Cells   Count  Full load (mW)  Blanking (mW)
 ====================  ======  =====  ==============  =============
-clk_mac always-on     buffer  308    0.685           0.709
-clk_mac always-on     trunk   6      0.295           0.295
-clk_mac always-on     pad     72     0.332           0.332
+clk_mac always-on     buffer  308    0.688           0.713
+clk_mac always-on     trunk   6      0.322           0.322
+clk_mac always-on     pad     72     0.331           0.331
 clk_mac always-on     gate    33     0.093           0.064
 clk_csi always-on     all     72     0.306           0.201
-clk_rx always-on      all     14     0.144           0.144
-Gated trees           buffer  2,935  5.851           0.045
-Gated trees           pad     535    1.416           0.001
-Gated trees           gate    212    0.343           0.000
-All clock trees                      9.465           1.791
+clk_rx always-on      all     14     0.138           0.138
+Gated trees           buffer  2,935  5.869           0.045
+Gated trees           pad     528    1.416           0.001
+Gated trees           gate    212    0.344           0.000
+All clock trees                      9.506           1.815
 ====================  ======  =====  ==============  =============
 
 The 72 pads on the always-on part of clk_mac are balancing pads ahead of the
@@ -331,26 +332,27 @@ flow's hand-off folder. Each was checked as its last column says.
 ====================  ======================================  ========================================
 View                  Content                                 Checked with
 ====================  ======================================  ========================================
-``ctb.gds``           Full layout with fill, the kit's cell   Sign-off's LVS and DRC (r37)
-                      and SRAM layouts merged, top cell ctb
-``ctb.lef``           Abstract with pins, supply straps,      ``abstract_lef.py`` (r37): outline,
+``ctb.gds``           Full layout with fill, the kit's cell   Sign-off's LVS and DRC, and the
+                      and SRAM layouts merged, top cell ctb   project's antenna check on the GDS
+                                                              (r42)
+``ctb.lef``           Abstract with pins, supply straps,      ``abstract_lef.py`` (r42): outline,
                       obstructions and antenna areas          every pin on an edge, supplies on
                                                               TopMetal1 only, nothing on TopMetal2,
                                                               every cell on a port net found in the
                                                               cell LEF
-``ctb_*_late.lib``    Functional timing views at slow,        ``make liberty-check`` (r37, section
+``ctb_*_late.lib``    Functional timing views at slow,        ``make liberty-check`` (r42, section
 ``ctb_*_early.lib``   typical and fast, late and early        5.3), and its case with one optimistic
-                                                              arc, which fails as it must (r37)
-``ctb.v``             Netlist with scan, without fill         Scan shift check (r37). Sign-off's gate
+                                                              arc, which fails as it must (r42)
+``ctb.v``             Netlist with scan, without fill         Scan shift check (r42). Sign-off's gate
                                                               simulation and RTL match ran on the
-                                                              same database (r37)
+                                                              same database (r42)
 ``ctb_pg.v``          The same netlist with VDD and VSS       Written in the same session as
                       connections                             ``ctb.v``. Not checked on its own
 ``ctb_*.spef``        Parasitics at slow, typical and fast    Read by the views' sessions and the
                                                               project's checks. Not compared with
                                                               sign-off's own extraction
 ``ctb_func.sdc``,     Constraints of each mode, as committed  Sign-off's constraint checks on the
-``ctb_shift.sdc``     with a header of corner figures         committed files (r37)
+``ctb_shift.sdc``     with a header of corner figures         committed files (r42)
 ====================  ======================================  ========================================
 
 The slow and fast SPEF are the nominal extraction with the capacitance scaled
@@ -373,50 +375,51 @@ a functional change after hand-off must place new cells on freed fill sites
 and is an all-layer ECO, with new base layers, and not a metal-only one. The
 chip must then take a new GDS, netlist, LEF and Liberty views of the block.
 
-Release 1.5 was not made in this way. It is a new layout, built from RTL
-that contains ECO 1's queue bits of STATUS (interface specification, section
-4.2) and that mends three faults of release 1.4 (design review, section 7).
-A line's settings and template now come from one configuration frame, a line
-whose format or header length changed between its header and its start is
-dropped and counted in LINES_DROPPED, and the express latency after an
-underrun is mended. The functional SDC also takes the PCS edge at the fast
-and typical corners from the 11 PCS port flip-flops (section 5.2). The
-outline and pin positions come from the same floorplan scripts as before,
-but every cell is placed anew, so the GDS, netlists, LEF, Liberty views and
-SPEF of release 1.5 all change. ECO 1's scripts and patches (``eco/``,
-``flow/ctb/eco1.tcl`` and ``signoff/ctb_eco1.toml``) are kept outside the
-build, and they run at commit b8929e5.
+Release 1.6 was not made in this way. It is a new layout of release 1.5's
+RTL and constraints, which adds antenna diodes where sign-off's antenna
+check cannot see the rules broken. Release 1.5's GDS held 11 gates over an
+antenna ratio limit: gates inside three SRAM macros, whose own wire the
+abstract of an SRAM leaves out, and one clock pad's input just over the
+limit. Release 1.6 has a diode beside every macro input and every gate that
+a macro drives, and beside every gate pin at 90% of a ratio limit or more
+by check_antennas (floorplan chapter, section 2.4). Synthesis, the
+floorplan, the power grid, the placement and the clock tree are those of
+release 1.5, but routing and the eco stage ran anew, so the GDS, netlists,
+LEF, Liberty views and SPEF of release 1.6 all change. ECO 1's scripts and
+patches (``eco/``, ``flow/ctb/eco1.tcl`` and ``signoff/ctb_eco1.toml``) are
+kept outside the build, and they run at commit b8929e5.
 
-The main figures of release 1.4 are given below against those of release
-1.5.
+The main figures of release 1.5 are given below against those of release
+1.6.
 
 ===================================  ===================  ===================
-Figure                               Release 1.4 (r36)    Release 1.5 (r37)
+Figure                               Release 1.5 (r37)    Release 1.6 (r42)
 ===================================  ===================  ===================
-Setup slack, func, slow              0.195 ns             0.194 ns
-Worst setup path, func, slow         Status read          exp_tvalid to a
-                                                          clock gate enable
-Status read setup slack, func, slow  0.195 ns             0.315 ns
-Hold slack, func, fast               0.051 ns             0.053 ns
-Power at full load, typical          21.091 mW            20.153 mW
-Clock network power                  10.328 mW            9.331 mW
-Idle standard-cell power             3.60 of 20.65 mW     3.44 of 19.71 mW
-                                     (17.4%)              (17.5%)
-Static IR drop, VDD                  0.372%               0.085%
-PCS port flip-flops after the pin,   2.314 to 2.365 ns    2.257 to 2.259 ns
+Gates over an antenna limit in the   11 (r39)             none
+GDS
+Setup slack, func, slow              0.194 ns             0.235 ns
+Worst setup path, func, slow         exp_tvalid to a      packetizer pairs to
+                                     clock gate enable    its output entry
+Hold slack, func, fast               0.053 ns             0.065 ns
+Power at full load, typical          20.153 mW            20.196 mW
+Clock network power                  9.331 mW             9.373 mW
+Idle standard-cell power             3.44 of 19.71 mW     3.47 of 19.75 mW
+                                     (17.5%)              (17.6%)
+Static IR drop, VDD                  0.085%               0.085%
+PCS port flip-flops after the pin,   2.257 to 2.259 ns    2.253 to 2.268 ns
 slow
-Scan flip-flops                      8,929                9,034
-Placed cells (fill aside)            50,930               51,148
-Utilization after routing            54.8%                54.9%
+Scan flip-flops                      9,034                9,034
+Placed cells (fill aside)            51,148               53,830
+Utilization after routing            54.9%                55.4%
 ===================================  ===================  ===================
 
 10. Open items
 ==============
 
-The items below stay open on r37 without failing a check.
+The items below stay open on r42 without failing a check.
 
 =============================  ====================================================
-Item                           State on r37
+Item                           State on r42
 =============================  ====================================================
 LEF antenna figures            The abstract's areas leave out the block's own wire
                                on each port net (section 1)
@@ -437,8 +440,12 @@ Clock buffer orientation       The clock stage placed clkbuf_tree_783 with
                                the same placed database at the same thread count,
                                so the routed databases of the two builds differed.
                                The cause was not found
-PCS edge of the views          The view sessions set the fast edge at 0.949 ns,
-                               21 ps before sign-off's 0.970 ns and the trunk
-                               report's mean of 0.968 ns for the same 11
-                               flip-flops. The cause was not traced (section 5.2)
+PCS edge of the views          The view sessions set the fast edge at 0.952 ns,
+                               21 ps before sign-off's 0.973 ns for the same 11
+                               flip-flops, and the typical edge at 1.406 ns
+                               against 1.440 ns. The cause was not traced
+                               (section 5.2)
+Antennas inside the macros     Sign-off's antenna check does not see the SRAMs'
+                               own wire and gates. The project's antenna check
+                               on the GDS stands in and passed on r42
 =============================  ====================================================

@@ -9,8 +9,9 @@ run and from the flow's estimate at the last stage reached otherwise; hold
 is the worst of all corners. DRC counts the detailed router's markers,
 and from r13 on the sign-off DRC's results. A dash means that the stage
 does not give the figure, and "lost" that the run's folder was lost
-before the figure was read. Runs r31 and r32 ran from working trees on top
-of their commit, and the WNS of r31, r33 and r34 is the flow's own timing of the
+before the figure was read. Runs r31, r32, r40 and r41 ran from working
+trees on top of their commit (r40's route stage is that of commit 2ed7373,
+and r41's changes were never committed), and the WNS of r31, r33 and r34 is the flow's own timing of the
 status read after the change.
 
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
@@ -54,6 +55,11 @@ r35     18d2037  signoff   0.195    0.000     0.051     0         0       1,014,
 r36     a694d12  signoff   0.195    0.000     0.051     0         0       1,014,491    r36_release.rst
 r37     4c08f6b  signoff   0.194    0.000     0.053     0         0       1,018,690    r37_signoff.rst
 r38     512caf6  signoff   0.194    0.000     0.053     0         0       1,018,690    r38_release.rst
+r39     6400420  checks    -        -         -         0         -       1,018,686    r39_antenna.rst
+r40     6400420  signoff   0.235    0.000     0.065     0         0       1,034,128    r40_diodes.rst
+r41     bb3fbe2  finish    -        -         -         0         0       -            r40_diodes.rst
+r42     ac7578d  signoff   0.235    0.000     0.065     0         0       1,034,291    r42_signoff.rst
+r43     aa9a784  signoff   0.235    0.000     0.065     0         0       1,034,291    r43_release.rst
 ======  =======  ========  =======  ========  ========  ========  ======  ===========  =================================
 
 ``runs/signoff.csv`` holds the main figures of the last sign-off run that
@@ -63,6 +69,8 @@ release run of release 1.3, was compared with them by the record check and
 passed, since a release run may not write them. Run r35, the sign-off of
 ECO 1 as make builds it, wrote the rows of ctb_eco1, and run r36, the
 release run of release 1.4, passed against them. Run r37 wrote the rows of
-ctb for release 1.5, and run r38, its release run, passed against them. Runs r19 and r21 wrote
+ctb for release 1.5, and run r38, its release run, passed against them. Run
+r42 wrote the rows of ctb for release 1.6, and run r43, its release run,
+passed against them. Runs r19 and r21 wrote
 their own figures in their clones, and they were not copied, since those
 runs failed.

@@ -36,8 +36,8 @@ stages' check_antennas reported no violation.
 check_antennas knows an SRAM from its LEF, which gives each input a gate
 area of 0.20085 um2 and the metal of its Metal2 pin only. The wire inside
 the macro between the pin and its gates is not counted, so the router's
-repair (at a 10% ratio margin on the global routes) left the three bank and
-template nets over the limit in the GDS. The two bank 0 nets pass it on
+repair (at a 10% ratio margin on the global routes) left the three bank nets and
+the template's net over the limit in the GDS. The two bank 0 nets pass it on
 Metal3, the bank 3 net on Metal5 and the template's on Metal2.
 
 The clock pad's input net, clknet_drive_u_gate_egress, has no macro on it.
